@@ -1,0 +1,603 @@
+Sankuru-MEE interface
+=====================
+
+Sankuru-MEE sits between an accelerator fabric and eight LPDDR5X channel
+controllers. Channel ``s`` of the block is served by slice ``u_slice<s>``.
+Every line that the fabric writes is encrypted in AES-128 counter mode and
+carries a 56-bit tag, and every line that it reads is decrypted and checked.
+This document gives what you see at the block's ports and registers. The
+internal structure is in the specification (Sankuru-MEE specification).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 909 ps (1.1 GHz). Every ``fab_`` and ``ctl_`` signal is
+       sampled and driven on its rising edge.
+   * - ``pclk``
+     - APB clock, 10 ns, asynchronous to ``clk``. Every ``apb_`` signal
+       belongs to it.
+   * - ``rst_n``
+     - Core reset, active low, asynchronous at the pin. It is released into
+       the core through a two-stage synchronizer, one pipeline stage at the
+       top and one in each slice, so every slice leaves reset in the same
+       cycle.
+   * - ``presetn``
+     - APB reset, active low, asynchronous at the pin, released through a
+       two-stage synchronizer on ``pclk``.
+
+A core reset clears the counter cache's valid, dirty and LRU bits, both key
+tables (the top's and every slice's copy), the write trackers, every queue and
+buffer, the re-encryption limiter and all registers. The secure region is
+lost: you must run the initialization command and load new keys afterwards.
+The controllers and the fabric port's partner share ``rst_n`` and drop every
+transfer in flight, as the slices do.
+
+An APB reset alone clears only the APB side of the bridge. A transfer in
+progress on the core side completes there, and its result is discarded.
+
+.. list-table:: Reset lengths and port behaviour
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Ports while asserted
+     - First accepted transfer after release
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer
+     - ``fab_req_ready``, ``fab_rsp_valid``, ``ctl_req_valid`` and
+       ``ctl_rsp_ready`` are 0. ``apb_pready`` is 0 for a transfer in
+       progress.
+     - A fabric request can be accepted from the 6th ``clk`` edge after
+       ``rst_n`` rises. Any ``fab_req_valid`` held from the first cycle is
+       taken when ``fab_req_ready`` rises.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - ``apb_pready`` is 0.
+     - An APB transfer can start in the first ``pclk`` cycle after the
+       synchronized release (the 3rd ``pclk`` edge). It waits in its access
+       phase until the core side has finished any transfer that the reset cut
+       short.
+
+An APB transfer that is in progress when ``rst_n`` is asserted keeps
+``apb_pready`` low until the core leaves reset, and is then performed. Its
+access may also have taken effect before the reset, which the reset then
+cleared. Both resets together leave both sides idle.
+
+Data formats
+------------
+
+A line is 64 bytes, held as a 512-bit value ``line[511:0]``. Beat 0 of a
+transfer carries ``line[255:0]`` and beat 1 carries ``line[511:256]``, on both
+the fabric and the controller port.
+
+The counter of a line is its page's 64-bit major counter and the line's own
+7-bit minor counter. A page is 4 KB, 64 lines. The line address
+``addr[25:0]`` splits into the page ``addr[25:6]`` and the line offset
+``addr[5:0]``.
+
+.. list-table:: Cipher input of block ``b`` (0 to 4) of a line
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:64]
+     - major counter
+   * - [63:57]
+     - minor counter
+   * - [56:31]
+     - line address ``addr[25:0]``
+   * - [30:28]
+     - slice number
+   * - [27:25]
+     - block index ``b``
+   * - [24:0]
+     - zero
+
+Bits [127:120] of a 128-bit value are byte 0 of FIPS-197. The pad of block
+``b`` (0 to 3) is the AES-128 encryption of its input under the line's key
+slot, and ``ciphertext[128b +: 128] = plaintext[128b +: 128] ^ pad_b``. Block
+4 is the tag mask.
+
+The hash is a Horner hash in GF(2^64) with the reduction polynomial
+x^64 + x^4 + x^3 + x + 1, where bit ``i`` of a word is the coefficient of x^i.
+Starting from 0, ten words are absorbed as ``h = (h ^ w) * H``, with ``H`` the
+slot's 64-bit hash key:
+
+.. list-table:: Hash words
+   :header-rows: 1
+
+   * - Step
+     - Word
+   * - 0 to 7
+     - ``ciphertext[64j +: 64]``, ``j`` = 0 to 7
+   * - 8
+     - ``{28'b0, slice[2:0], minor[6:0], addr[25:0]}``
+   * - 9
+     - major counter
+
+The tag is ``(h ^ mask[63:0])[55:0]``, with ``mask`` the encryption of block 4.
+
+A counter block holds one page's counters in 512 bits: the major in bits
+[63:0] and minor ``i`` in bits ``[64 + 7i +: 7]``. A line whose counter is
+(major 0, minor 0) has never been written.
+
+Fabric port
+-----------
+
+Each slice has its own fabric request and response channel. At the block each
+signal is a packed vector of eight channels, with slice ``s`` at
+``[s*W +: W]``. A beat is transferred in a cycle where valid and ready are both
+1. Valid, once asserted, stays asserted with its payload unchanged until the
+beat is taken.
+
+.. list-table:: Fabric request (per slice)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Description
+   * - ``fab_req_valid``
+     - 1
+     - in
+     - Beat valid
+   * - ``fab_req_ready``
+     - 1
+     - out
+     - Beat taken
+   * - ``fab_req_write``
+     - 1
+     - in
+     - 1 for a write, 0 for a read
+   * - ``fab_req_addr``
+     - 26
+     - in
+     - Line address
+   * - ``fab_req_key``
+     - 2
+     - in
+     - Key slot
+   * - ``fab_req_data``
+     - 256
+     - in
+     - Write data, ignored for a read
+   * - ``fab_req_last``
+     - 1
+     - in
+     - Last beat of the request
+
+.. list-table:: Fabric response (per slice)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Description
+   * - ``fab_rsp_valid``
+     - 1
+     - out
+     - Beat valid
+   * - ``fab_rsp_ready``
+     - 1
+     - in
+     - Beat taken
+   * - ``fab_rsp_write``
+     - 1
+     - out
+     - 1 for a write completion, 0 for read data
+   * - ``fab_rsp_data``
+     - 256
+     - out
+     - Read data, zero for a write completion or a failed read
+   * - ``fab_rsp_last``
+     - 1
+     - out
+     - Last beat of the response
+   * - ``fab_rsp_error``
+     - 1
+     - out
+     - Integrity failure, on both beats of a read
+
+A read request is one beat with ``fab_req_last`` = 1. A write request is two
+beats, ``fab_req_last`` = 0 then 1, with ``fab_req_write``, ``fab_req_addr``
+and ``fab_req_key`` equal on both. The slice takes them from the first beat.
+A request whose beats break this rule has no defined outcome.
+
+A read is answered with two beats of plaintext, the second with
+``fab_rsp_last`` = 1. A write is answered with one beat with
+``fab_rsp_write`` = 1 and ``fab_rsp_last`` = 1, sent when the controller has
+acknowledged the line. Responses leave in the order of the requests.
+
+A read of a line that has never been written returns zeros with
+``fab_rsp_error`` = 0 and makes no controller access. A read whose tag does
+not match returns zeros with ``fab_rsp_error`` = 1 on both beats and counts in
+``SLICE_STATUS.FAIL_COUNT``.
+
+All lines of a page must use one key slot. A line written under another slot
+than the one that a later read names fails that read.
+
+Controller port
+---------------
+
+.. list-table:: Controller request (per slice)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Description
+   * - ``ctl_req_valid``
+     - 1
+     - out
+     - Beat valid
+   * - ``ctl_req_ready``
+     - 1
+     - in
+     - Beat taken
+   * - ``ctl_req_write``
+     - 1
+     - out
+     - 1 for a write
+   * - ``ctl_req_addr``
+     - 27
+     - out
+     - Line address in the controller's space
+   * - ``ctl_req_data``
+     - 256
+     - out
+     - Write data
+   * - ``ctl_req_tag``
+     - 56
+     - out
+     - Tag, valid on the last beat of a write
+   * - ``ctl_req_last``
+     - 1
+     - out
+     - Last beat
+
+.. list-table:: Controller response (per slice)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Description
+   * - ``ctl_rsp_valid``
+     - 1
+     - in
+     - Beat valid
+   * - ``ctl_rsp_ready``
+     - 1
+     - out
+     - Beat taken
+   * - ``ctl_rsp_write``
+     - 1
+     - in
+     - 1 for a write acknowledgement
+   * - ``ctl_rsp_data``
+     - 256
+     - in
+     - Read data
+   * - ``ctl_rsp_tag``
+     - 56
+     - in
+     - Stored tag, valid on the last beat of read data
+   * - ``ctl_rsp_last``
+     - 1
+     - in
+     - Last beat
+
+The slice sends four kinds of request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Address
+     - Beats
+     - Response
+   * - Data read
+     - ``{1'b0, addr[25:0]}``
+     - 1, data and tag zero
+     - 2 beats of data, tag on the last
+   * - Data write
+     - ``{1'b0, addr[25:0]}``
+     - 2, tag on the last
+     - 1 beat, ``ctl_rsp_write`` = 1
+   * - Counter block read
+     - ``{1'b1, CTR_BASE[5:0], page[19:0]}``
+     - 1
+     - 2 beats of data, tag ignored
+   * - Counter block write
+     - ``{1'b1, CTR_BASE[5:0], page[19:0]}``
+     - 2, tag zero
+     - 1 beat, ``ctl_rsp_write`` = 1
+
+The controller must return every response in the order of the requests, and
+keep the order of requests to one address. It stores the tag with the line.
+The slice asserts ``ctl_rsp_ready`` whenever its two-entry input buffer has
+room, which is every cycle unless the controller answers faster than the slice
+can forward.
+
+Counter blocks carry no tag. A counter block that is changed in memory is not
+detected by its fetch.
+
+APB port and top registers
+--------------------------
+
+The APB port is an APB3 slave on ``pclk`` with wait states (``apb_pready``)
+and an error response (``apb_pslverr``). ``apb_paddr`` is a byte address; the
+two low bits are ignored. Every register is 32 bits. An access to an address
+that is not listed below completes with ``apb_pslverr`` = 1, reads as zero and
+has no effect. A transfer takes about 8 ``pclk`` cycles, because it is carried
+into the core domain and back through synchronizers.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D454531
+     - Block identifier
+   * - 0x004
+     - ``COMMAND``
+     - WO
+     - 0
+     - Bit 0 ``INIT``: start the initialization command. Bit 1 ``LOAD``:
+       load key slot ``SLOT`` into every slice. Bits [5:4] ``SLOT``. Reads as
+       0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 ``LOAD_BUSY``: a key load or a broadcast is in progress. Bits
+       [11:8] ``GRANTS``: re-encryptions granted now. Bits [23:16]
+       ``GRANTED``: one bit for each slice holding a grant.
+   * - 0x00C
+     - ``REENC_LIMIT``
+     - RW
+     - 1
+     - Bits [3:0]: the most re-encryptions granted at once. 0 acts as 1, and
+       values above 8 act as 8.
+   * - 0x010
+     - ``CTR_BASE``
+     - RW
+     - 0
+     - Bits [5:0]: the counter region's base, bits [25:20] of the controller
+       address. A write is copied into every slice.
+   * - 0x014
+     - ``INIT_PAGES``
+     - RW
+     - 0
+     - Bits [20:0]: the number of pages (0 to 2^20) whose counter blocks the
+       initialization command writes. A write is copied into every slice.
+   * - 0x100 + 0x20*k + 4*w
+     - ``KEY[k][w]``
+     - WO
+     - 0
+     - Key table, slot ``k`` (0 to 3), word ``w`` (0 to 5). Words 0 to 3
+       hold AES key bytes 4w to 4w+3, byte 4w in bits [31:24]. Word 4 holds
+       ``H[63:32]`` and word 5 ``H[31:0]``. Reads as 0.
+   * - 0x400 + 0x100*s + 4*r
+     - slice ``s``
+     - per register
+     -
+     - Slice register ``r`` of slice ``s`` (0 to 7), forwarded over the
+       slice register bus.
+
+Writes to ``CTR_BASE``, ``INIT_PAGES`` and ``COMMAND`` complete on APB when
+every slice has acknowledged the copy. A key load completes in the background
+and ``STATUS.LOAD_BUSY`` shows it. An APB access that arrives during a key load
+waits until the load has finished.
+
+Slice registers
+---------------
+
+Word address ``r`` in the slice window:
+
+.. list-table:: Slice registers
+   :header-rows: 1
+
+   * - ``r``
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00 + 6k + w
+     - ``SLOT_KEY[k][w]``
+     - WO
+     - 0
+     - Slice copy of key slot ``k``, word ``w`` as in ``KEY``. The slot takes
+       effect as a whole when word 5 is written, as described under key
+       loading. Reads as 0.
+   * - 0x20
+     - ``SLICE_COMMAND``
+     - WO
+     - 0
+     - Bit 0 ``INIT``: start the initialization command in this slice.
+   * - 0x21
+     - ``SLICE_CTR_BASE``
+     - RW
+     - 0
+     - Copy of ``CTR_BASE``
+   * - 0x22
+     - ``SLICE_INIT_PAGES``
+     - RW
+     - 0
+     - Copy of ``INIT_PAGES``
+   * - 0x28
+     - ``SLICE_STATUS``
+     - RO
+     - 0
+     - Bits [7:0] ``FAIL_COUNT``: integrity failures of reads and of
+       re-encrypted lines, saturating at 255. Bit 8 ``INIT_BUSY``. Bit 9
+       ``REENC_BUSY``. Bit 10 ``KEY_PENDING``: a slot waits to take effect.
+       Bits [24:16] are reserved and read as 0. Other bits read as 0.
+   * - 0x29
+     - ``READ_LINES``
+     - RO
+     - 0
+     - Fabric reads completed, wrapping at 2^32
+   * - 0x2A
+     - ``WRITE_LINES``
+     - RO
+     - 0
+     - Fabric writes completed
+   * - 0x2B
+     - ``CTR_MISSES``
+     - RO
+     - 0
+     - Counter-cache misses
+   * - 0x2C
+     - ``REENC_PAGES``
+     - RO
+     - 0
+     - Re-encryptions completed
+
+Other slice addresses read as 0 and ignore writes. The slice register bus
+inside the block carries one access at a time, and every access, read or
+write, is answered by one ``reg_rvalid`` pulse.
+
+Key loading
+-----------
+
+You write the six words of a slot into the top's key table, then write
+``COMMAND`` with ``LOAD`` = 1 and the slot number. The top sends the six words
+to every slice. Each slice holds the new words apart until word 5 arrives,
+then stops taking new requests into its lookup and waits until no line in
+flight and no re-encryption uses any key. It then makes the slot take effect
+in one cycle and acknowledges word 5. Lines accepted before the load use the
+old key in full, and lines behind it use the new key in full. A line is never
+encrypted or checked with a mix of the two.
+
+Lines written under the old key fail a read under the new key. Load a slot
+again only for pages that you will initialize again.
+
+Initialization command
+----------------------
+
+Writing ``COMMAND`` with ``INIT`` = 1 clears the top's key table and sends
+``SLICE_COMMAND.INIT`` to every slice. Each slice then stops taking fabric
+requests (``fab_req_ready`` = 0), lets every line in flight and any
+re-encryption finish, clears its four key slots, invalidates its counter
+cache without writing back dirty blocks, and writes zero counter blocks to
+pages 0 to ``INIT_PAGES`` - 1 of its counter region. ``SLICE_STATUS.INIT_BUSY``
+is 1 from the command until the last of these writes is acknowledged. Fabric
+requests are then taken again.
+
+Every key that you load after the initialization command must be new. Because
+the command clears the keys and every counter, a key that was used before
+would repeat its pads.
+
+Re-encryption
+-------------
+
+A write whose line's minor counter is 127 cannot take a new counter. The
+slice then asks the top for a re-encryption grant. The top grants at most
+``REENC_LIMIT`` re-encryptions at once, round-robin among the slices. With the
+grant, the slice moves the page to major + 1 with every minor 0, and streams
+its 64 lines through decrypt, verify, encrypt and re-tag under the triggering
+write's key slot. A line whose old counter is (0, 0) is not read, and is
+written as encrypted zeros. A line that fails verification is not written: its
+old ciphertext and tag stay in memory, where they fail every later read, and
+it counts in ``FAIL_COUNT``. The waiting write then takes minor 1.
+
+While a slice re-encrypts, it takes no new request into its lookup, so every
+access behind the triggering write waits until the page is done. Requests
+ahead of it complete normally.
+
+A change of ``REENC_LIMIT`` applies to the next grant. Grants already held
+stay held until their re-encryptions finish, even when the new limit is below
+the number held.
+
+Ordering of requests that meet
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read after a write to one line
+     - The read waits for the write's acknowledgement, then reads the
+       controller, and returns the written data.
+   * - A write after a read to one line
+     - The write is not sent to the controller before the read, so the read
+       returns the older data.
+   * - Two writes to one page in the pipeline
+     - Each takes its own minor counter in request order. Two writes to one
+       line take consecutive minors, reach the controller in order, and a
+       later read returns the second.
+   * - A write or read to a page under re-encryption
+     - It waits in the request queue until the re-encryption finishes, then
+       uses the new major.
+   * - A counter miss behind its own victim's write-back
+     - The fetch of a counter block waits until every write-back of that
+       block in flight has been acknowledged, so it returns the written-back
+       counters.
+   * - A key reload while the slot is in use
+     - See key loading: each line uses the old key or the new key in full.
+   * - ``REENC_LIMIT`` changed, or 0, while grants are held
+     - See re-encryption. A limit of 0 acts as 1.
+   * - A full write tracker
+     - The next write waits at its lookup, and so does every request behind
+       it, until an acknowledgement frees an entry.
+   * - An integrity failure during re-encryption
+     - The line is left as it is in memory and counted. The re-encryption
+       continues with the next line.
+   * - Requests of different slices
+     - Slices are independent. Only the re-encryption grant and the key
+       broadcast are shared, and the order among slices is free.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``scan_en``
+     - 1
+     - Shift enable. In shift mode both clocks run at 10 ns and both resets
+       are held inactive.
+   * - ``scan_in``
+     - 10
+     - Chain ``k`` (0 to 7) runs through chain ``k`` of slices 0 to 7 in
+       order. Chain 8 holds the top's ``clk`` registers and chain 9 its
+       ``pclk`` registers.
+   * - ``scan_out``
+     - 10
+     - Chain outputs
+
+In the first cycle with ``scan_en`` = 1, before anything shifts, the key
+tables, the round-key and cipher state registers, the hash key, hash state,
+line buffers and every register-bus and APB stage that carries key words are
+cleared. A shift therefore never unloads key material.
+
+Performance
+-----------
+
+With ``ROUND_STAGES`` = 1, a slice sustains one line every 50 cycles (1.41
+GB/s) for reads and writes that hit the counter cache, when the controller
+answers reads and acknowledges writes within 150 cycles and the fabric takes
+responses at once. With ``ROUND_STAGES`` = 2 the rate is one
+line every 25 cycles. Two cases are slower:
+
+* A counter-cache miss stalls the lookups behind it for the fetch's round
+  trip, and for the victim's write-back read if the victim is dirty.
+* A re-encryption holds the cipher for 64 lines of 10 blocks, 6,400 cycles at
+  ``ROUND_STAGES`` = 1, plus the controller latency of the first read.
