@@ -397,10 +397,20 @@ into the core domain and back through synchronizers.
      - Slice register ``r`` of slice ``s`` (0 to 7), forwarded over the
        slice register bus.
 
-Writes to ``CTR_BASE``, ``INIT_PAGES`` and ``COMMAND`` complete on APB when
-every slice has acknowledged the copy. A key load completes in the background
-and ``STATUS.LOAD_BUSY`` shows it. An APB access that arrives during a key load
-waits until the load has finished.
+Writes to ``CTR_BASE``, ``INIT_PAGES`` and ``COMMAND.INIT`` complete on APB
+when every slice has acknowledged the copy. A key load completes in the
+background and ``STATUS.LOAD_BUSY`` shows it. During a key load, reads of the
+top registers are answered at once, and every access that needs the slice
+register bus (the slice window and the writes that are copied into the slices)
+waits until the load has finished. A key load waits for each slice to drain,
+which can include a whole re-encryption (over 6,400 cycles), so such an access
+can wait for several microseconds.
+
+APB writes to slice registers 0x00 to 0x20 (the key slots and
+``SLICE_COMMAND``) are refused with ``apb_pslverr`` = 1 and have no effect. Keys
+and the initialization command reach the slices only through ``KEY``,
+``COMMAND.LOAD`` and ``COMMAND.INIT``, so that the top's key table and the
+slices' copies are always cleared together.
 
 Slice registers
 ---------------
@@ -482,8 +492,8 @@ in one cycle and acknowledges word 5. Lines accepted before the load use the
 old key in full, and lines behind it use the new key in full. A line is never
 encrypted or checked with a mix of the two.
 
-Lines written under the old key fail a read under the new key. Load a slot
-again only for pages that you will initialize again.
+Lines written under the old key fail a read under the new key, so reload a
+slot only after the initialization command, with a new key.
 
 Initialization command
 ----------------------
@@ -541,8 +551,8 @@ Ordering of requests that meet
        line take consecutive minors, reach the controller in order, and a
        later read returns the second.
    * - A write or read to a page under re-encryption
-     - It waits in the request queue until the re-encryption finishes, then
-       uses the new major.
+     - It waits in its line slot until the re-encryption finishes, then uses
+       the new major.
    * - A counter miss behind its own victim's write-back
      - The fetch of a counter block waits until every write-back of that
        block in flight has been acknowledged, so it returns the written-back
@@ -585,7 +595,8 @@ Scan and test
 
 In the first cycle with ``scan_en`` = 1, before anything shifts, the key
 tables, the round-key and cipher state registers, the hash key, hash state,
-line buffers and every register-bus and APB stage that carries key words are
+line buffers, tag masks, the re-encryption snapshot and line buffers, the hash
+input buffer, and every register-bus and APB stage that carries key words are
 cleared. A shift therefore never unloads key material.
 
 Performance
@@ -594,10 +605,12 @@ Performance
 With ``ROUND_STAGES`` = 1, a slice sustains one line every 50 cycles (1.41
 GB/s) for reads and writes that hit the counter cache, when the controller
 answers reads and acknowledges writes within 150 cycles and the fabric takes
-responses at once. With ``ROUND_STAGES`` = 2 the rate is one
-line every 25 cycles. Two cases are slower:
+responses at once. With ``ROUND_STAGES`` = 2 the cipher allows one
+line every 25 cycles, and the eight line slots bound the rate at about one line
+every 28 cycles under the same conditions. Two cases are slower:
 
 * A counter-cache miss stalls the lookups behind it for the fetch's round
-  trip, and for the victim's write-back read if the victim is dirty.
+  trip, and a dirty victim adds its write-back (two beats) ahead of the
+  fetch.
 * A re-encryption holds the cipher for 64 lines of 10 blocks, 6,400 cycles at
   ``ROUND_STAGES`` = 1, plus the controller latency of the first read.

@@ -1,0 +1,568 @@
+Sankuru-MEE specification
+=========================
+
+Sankuru-MEE encrypts and authenticates the secure region's traffic between
+an inference accelerator's fabric and its eight LPDDR5X channel controllers.
+The block is built in ASAP7 for a 1.1 GHz core clock. Its top level,
+``mee_top``, holds the APB register file, the key table and the
+re-encryption limiter, and instantiates the hardened partition ``mee_slice``
+eight times in a row (``u_slice0`` to ``u_slice7``, west to east). Slice
+``s`` serves channel ``s`` and works apart from the others.
+
+A slice takes 64-byte line reads and writes from its fabric port and issues
+the encrypted lines, each with a 56-bit tag, on its controller port. Every
+line is encrypted with AES-128 in counter mode under the key slot that the
+request names. The counter of a line is its page's 64-bit major and the
+line's own 7-bit minor. Every write increments the minor, so a pad is never
+used twice under one key. The tag is a polynomial hash of the ciphertext, the
+line's address and its counter, masked by a fifth AES block.
+
+The ports, registers, data formats and the outcome of every case where
+requests meet are given in the interface document (Sankuru-MEE interface).
+This document describes how the block produces them, and the sizes, budgets
+and structures that the implementation must keep. Figures that only a run can
+give are marked "to be measured", with the run that gives them.
+
+Slice
+-----
+
+Requests enter one of eight line slots. Each slot holds one request, its
+512-bit line buffer and its tag mask until the response has left. Responses
+leave in request order, so the slots are freed in order.
+
+A write arrives as two beats and its plaintext fills the slot's buffer. Its
+counter-cache lookup increments the line's minor and takes a write-tracker
+entry. The pad generator then computes five blocks for the line: four pads,
+which are XORed into the buffer in place to give the ciphertext, and the tag
+mask. The line hash takes the ciphertext words as they appear. The slice
+sends the ciphertext and tag to the controller, and answers the fabric when
+the controller acknowledges the line, which frees the tracker entry and the
+slot.
+
+A read arrives as one beat. Its lookup finds the line's counter and leaves it
+unchanged. A line whose counter is (0, 0) has never been written, and the slot
+answers with zeros at once, without a controller access. Otherwise the
+controller read is sent as soon as no older tracker entry holds the address.
+The pads and the returned ciphertext are XORed into the buffer in whichever
+order they arrive, and the ciphertext also goes through the hash. The
+computed tag is compared with the stored tag, and the slot returns the
+plaintext, or zeros with ``fab_rsp_error`` when they differ.
+
+.. list-table:: Slice units
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Module
+     - Function and key figures
+   * - Fabric interface
+     - ``fab_if``
+     - Request and response channels, two 256-bit beats a line.
+   * - Port stages
+     - ``skid_buffer``, ``send_port``
+     - Two-entry skid buffer on each receiving channel, and an output
+       register loaded under the ready input on each sending channel.
+   * - Request control
+     - ``slice_ctrl``
+     - Eight line slots, each with a line buffer and a 64-bit mask.
+       Runs accept, lookup, pad job, combine, hash job, compare and respond.
+   * - Line buffer
+     - ``line_store``
+     - One a slot. 512 bits in four 128-bit banks behind clock gates,
+       updated by XOR in place.
+   * - Counter cache
+     - ``ctr_cache``
+     - 64 sets, 4 ways, pseudo-LRU, write-back. Tags in two
+       ``fakeram7_64x28`` (two 14-bit ways an entry), counter blocks in four
+       ``fakeram_256x128`` addressed by {set, way}. Valid, dirty and LRU bits
+       in flops. A hit delivers the counter at the cipher input in 6 cycles.
+   * - Pad generator
+     - ``aes_pad``
+     - AES-128 encrypt only, key expanded on the fly, ``ROUND_STAGES`` (R)
+       round stages in the loop. 10 / R cycles a block, 50 / R a line.
+   * - Line hash
+     - ``line_hash``
+     - Horner hash in GF(2^64), ten steps of two cycles a line, 20 cycles.
+   * - Write tracker
+     - ``wr_tracker``
+     - 16 entries, page and line offset compared apart.
+   * - Re-encryption sequencer
+     - ``reenc_seq``
+     - 512-bit snapshot of the old counters, 64 lines a page, 6,400 cycles a
+       page at R = 1. Also writes the zero counter blocks of the
+       initialization command.
+   * - Slice registers
+     - ``slice_regs``
+     - Copy of the four key slots, the copies of ``CTR_BASE`` and
+       ``INIT_PAGES``, ``SLICE_STATUS`` and the counters.
+   * - Macro wrappers
+     - ``ram_256x128``, ``ram_64x28``
+     - The project's own behavioral models stand behind them, because the kit
+       ships none for the 64x28 and its 256x128 model ORs each write into the
+       old word.
+
+Line slots
+~~~~~~~~~~
+
+Eight slots replace the four-entry request queue of the first plan, because
+a write holds its place until the controller acknowledges it. With the
+controller answering in 150 cycles, a write is held for about 6 cycles of
+lookup, 50 of pads, the hash's last steps, 2 beats out, 150 cycles of
+acknowledgement and its response, about 225 cycles in all. At one line every
+50 cycles that is 4.5 lines in flight, so four places would idle the cipher,
+and eight give 400 cycles. A read is held for a shorter time, about 185
+cycles, since its controller access starts before its pads.
+
+At R = 2, eight slots cover only 8 x 25 = 200 cycles of a write's 225, so a
+stream of writes is expected to reach about one line every 225 / 8 = 28
+cycles, not 25. The figure at R = 2 is to be measured by +test=workload run
+with ``ROUND_STAGES`` = 2.
+
+Counter cache
+~~~~~~~~~~~~~
+
+A page's counter block is 512 bits: the major in bits [63:0] and minor ``i``
+in bits [64 + 7i +: 7]. It is held in the four data macros in that memory
+format, with macro ``k`` holding bits [128k +: 128], so a fill from the
+controller and a victim write-back move the two beats without reformatting.
+Minors 9, 27 and 45 straddle two macros and are written in both. The set is
+``addr[11:6]`` and the tag ``addr[25:12]``.
+
+The lookup of a request starts when it enters its slot. Lookups are
+serialized: the next one starts after the previous one's macro write, which
+removes the read-modify-write hazard inside the cache. A hit takes these
+cycles:
+
+.. list-table:: Counter-cache hit
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Action
+   * - 1
+     - The set address is registered into the two tag macros.
+   * - 2
+     - The four ways are compared with the valid bits and the hit way is
+       registered.
+   * - 3
+     - {set, way} is registered into the four data macros.
+   * - 4
+     - The major and the line's minor are selected from the 512 read bits
+       and registered, together with the 128-bit words that hold the minor.
+   * - 5
+     - The pad input is registered at the cipher, with the minor incremented
+       for a write.
+   * - 6
+     - For a write, the word (or both words) holding the new minor is written
+       back whole and the entry is marked dirty.
+
+The macros have no write mask, which is why cycle 4 keeps the whole words.
+The macros read in 218 ps, or 240 ps with the 10% derate that their
+typical-only views get. Cycle 4 then leaves 909 - 240 - 27 = 642 ps, less the
+register's setup, for the 64-to-1 minor select. Because the lookup takes 6
+cycles and a line 50, the lookups stay ahead of the cipher on hits.
+
+A miss stalls the lookups behind it. A dirty victim is read out and written
+back as a counter-block write, which takes a tracker entry. The fetch of the
+new block waits for every older tracker entry on its address, then fills the
+four macros, and the lookup is repeated. The cost of a miss is the fetch's
+round trip less the lead that the slots have built up, and is to be measured
+by +test=miss.
+
+AES loop and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pad generator is the basic iterative architecture of "Comparison of the
+Hardware Performance of the AES Candidates Using Reconfigurable Hardware"
+(section 4.2), with the Rijndael round of its section 6.3.1 and the key
+expanded one round at a time beside the state. A block enters the loop as
+its input XOR K0 in the same edge that the previous block's tenth round
+leaves, so a block holds the loop for exactly 10 cycles. At R = 2 two blocks
+circulate through two round stages, each stage with its own key step (the
+outer round pipelining of section 4.4). Counter mode lets any block be
+computed in any order (section 4.1.3), which is what allows this. The
+cipher input layout is in the interface document.
+
+A line needs five blocks, so the loop is busy for 5 x 10 / R cycles a line:
+50 cycles at R = 1. At 909 ps a cycle that is 64 B / 45.45 ns = 1.41 GB/s a
+slice, the secure region's budgeted share of a channel. Every other unit has
+room: the hash needs 20 cycles a line, each port two beats, and the counter
+cache at most four macro accesses. Note that the loop is the bottleneck with
+no idle cycle to spare, and the throughput goal is 50 cycles a line exactly.
+The figure is measured as ``cycles_per_line`` by +test=workload, which streams
+hits across many cached pages with a 150-cycle controller model.
+
+The rate holds for counter-cache hits with the controller answering within
+150 cycles. A miss costs its fetch's round trip, as above. A re-encryption
+holds the loop for 64 lines x 10 blocks x 10 / R cycles, 6,400 cycles at
+R = 1. One line written repeatedly overflows every 127 writes, which gives
+(127 x 50 + 6,400) / 127, about 100 cycles a line, for that pattern.
+
+Line hash
+~~~~~~~~~
+
+The hash absorbs ten 64-bit words a line (eight ciphertext words, then
+{slice, minor, line address}, then the major) as ``h = (h ^ w) * H`` in
+GF(2^64). Each step is a two-stage registered pipeline. The first stage adds
+the word to the accumulator and forms two 32 x 64 half products, and the
+second joins and reduces them into the accumulator. A step therefore
+completes in two cycles and a line takes 20 cycles. The tag is
+``(h ^ mask[63:0])[55:0]``. The polynomial and word layout are in the
+interface document.
+
+Ordering
+~~~~~~~~
+
+The slice keeps these rules, from which the outcomes in the interface
+document follow:
+
+* Responses leave the fabric port in request order, and the controller
+  returns its responses in request order.
+* A data write takes a tracker entry when it takes its counter, and a
+  counter-block write-back when its victim is chosen. The entry is freed by
+  the controller's acknowledgement.
+* A read sent to the controller, data or counter block, waits only while an
+  older tracker entry holds its address. Younger writes never hold it.
+* A write is not sent to the controller before an older, unsent read of its
+  line. The controller keeps the order of requests to one address.
+* Lookups are serialized, a miss stalls the lookups behind it, and a full
+  tracker stalls the write's lookup and everything behind it.
+* A page under re-encryption is locked in the cache, and no new request
+  enters the lookup until the re-encryption ends.
+
+The counter and write ordering is the block's main hazard, since a stale
+counter reuses a pad. It is checked with two small Murphi models (``make
+model``): one of the messages between request control, cache, tracker,
+sequencer, limiter and controller, with two lines, two pages and one set, and
+one of the cache's lookup pipeline cycle by cycle. They check that no (key,
+counter, address) is used for two different writes, that every read is
+decrypted with the counter it was written with, response order and deadlock.
+Their results, and what they leave out, are to be recorded here when they
+have run.
+
+Re-encryption
+~~~~~~~~~~~~~
+
+A write whose minor is 127 waits, and the slice raises ``reenc_req``. On
+``reenc_gnt`` it copies the old major and 64 minors into the sequencer's
+512-bit snapshot and writes the new block (major + 1, minors 0) into the
+cache, where the entry stays locked. For each line in turn the sequencer
+waits for the tracker, reads the line, verifies and decrypts it under the
+snapshot, encrypts and tags it under the new counter, and writes it. A line
+whose old counter is (0, 0) is not read and is written as encrypted zeros.
+The sequencer uses the triggering write's key slot.
+
+A line that fails verification is not written back. Its old ciphertext and
+tag stay in memory and fail every later read, because its counter has moved
+on. It counts in ``FAIL_COUNT``. Writing it back re-encrypted with its tag
+inverted would not be safe, because an attacker who inverts the stored tag
+again then holds a valid line of forged data.
+
+When the last line is done, the grant is released and the waiting write
+proceeds with minor 1.
+
+The top grants at most ``REENC_LIMIT`` re-encryptions at once, round-robin,
+treating 0 as 1.
+
+Keys and initialization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A key load reaches every slice as six words on the register bus. The slice
+holds the words apart until word 5 arrives, stops taking requests into its
+lookup, and waits until no line in flight and no re-encryption uses any key.
+It then makes the slot take effect in one cycle, so a line never mixes keys.
+
+The initialization command clears every key slot, in the top and in every
+slice, and invalidates the counter cache without write-back. The sequencer
+then writes zero counter blocks to pages 0 to ``INIT_PAGES`` - 1. Because
+every counter starts again from zero, every key loaded afterwards must be new,
+or its pads would repeat.
+
+Counter blocks carry no tag. A counter block that is changed in memory is not
+detected when it is fetched. A zeroed block makes written lines read as zeros
+without error, and lets the next write reuse a pad. This weakness is open
+(see the design review).
+
+Resets
+------
+
+Each clock domain has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for
+``pclk``. Each asserts asynchronously at its ``reset_sync`` and is released
+through its two stages. The reset synchronizers are the only flops with an
+asynchronous clear, since ASAP7 scan flops have none, and every other flop
+resets synchronously. The core reset reaches every slice through the same
+number of flops, so all slices leave reset in one cycle.
+
+A core reset clears the counter cache's valid, dirty and LRU bits, every key
+table, the trackers, the slots and every buffer, the limiter and the
+registers. The macro contents are left, but unused, so the secure region is
+lost and software must initialize it again. The controllers and the fabric's
+partner share ``rst_n`` and drop transfers in flight. An APB reset alone
+clears only the bridge's ``pclk`` side, and the four-phase handshake returns
+to idle on both sides. While a domain is in reset its ports accept nothing and
+present no valid beat, and ``apb_pready`` stays low while the core domain is
+in reset. The minimum lengths and the first accepted transfer are given in
+the interface document. +test=resets runs each reset at its minimum length,
+alone and together, in mid-traffic and in each cycle of an APB transfer.
+
+Top level
+---------
+
+.. list-table:: Top-level units
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Unit
+     - Module
+     - Function
+   * - APB bridge
+     - ``apb_bridge``
+     - ``pclk`` side of APB, four-phase request and acknowledge to the core
+       through ``sync_2ff`` wrappers, address and data held while qualified.
+   * - Register file
+     - ``mee_regs``
+     - Global control and status, ``REENC_LIMIT``, ``CTR_BASE``,
+       ``INIT_PAGES`` and the write-only key table of 4 slots of 128-bit AES
+       key and 64-bit hash key.
+   * - Key loader
+     - ``key_loader``
+     - Sends a slot over the ``reg_`` bus to all eight slices.
+   * - Re-encryption limiter
+     - ``reenc_limit``
+     - Counts grants, round-robin among ``reenc_req[7:0]``.
+   * - Resets
+     - ``reset_sync``
+     - One synchronizer a domain.
+   * - Slices
+     - ``mee_slice``
+     - Eight instances, hardened once.
+   * - Port buffers
+     - (cells)
+     - One buffer at each block port, about 9,700.
+
+The register bus (``reg_valid``, ``reg_write``, ``reg_addr[5:0]``,
+``reg_wdata[31:0]`` in, ``reg_rvalid``, ``reg_rdata[31:0]`` out) is registered
+at both ends and carries one access at a time.
+
+Clocking
+--------
+
+``clk`` enters at the west end and runs in a balanced trunk along the north
+strip, dropping to each slice's ``clk`` pin, all eight within 10 ps of each
+other. The trunk to ``u_slice7`` is about 860 um, which is expected to give
+about 300 ps at its pin and 400 ps at a slice register (to be measured at
+clock tree synthesis of the top). The top's own ``clk`` registers are delayed
+to the slices' insertion delay, as the slices' timing views give it, so that
+top and slice registers share one mean arrival. SRAM clock pins hang on the
+register tree. ``pclk`` serves only the bridge at the west end.
+
+Port delays count from the mean clock arrival at the port registers of their
+domain, not from the clock port, so clock insertion is not part of any port
+budget. What the budget must then hold is each port register's skew from that
+mean. Every port register, in the top and in all eight slices, must lie within
+30 ps of it. The flat timing script measures this (not built yet).
+
+Every ``ctl_`` and ``fab_`` input of a slice is registered within a few
+microns of its pin, and every output comes from a flop. Receiving channels
+(``fab_req``, ``ctl_rsp``) take beats into a two-entry skid buffer, because
+their registered ready falls a cycle late. On sending channels the ready
+input (``fab_rsp_ready``, ``ctl_req_ready``) steers the output register's load
+in the same cycle, through the clock gates of that bank. These two are the
+only pin paths with logic, and they have their own rows in the placed timing
+report.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The core period is 909 ps with 27 ps setup uncertainty, 5% OCV on cells and
+nets and 10% on the macros. The slice's share of a port path is the period
+less the slice SDC delay and the uncertainty.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 22 13 20 15 30
+
+   * - Path
+     - Block budget
+     - Top share
+     - Slice SDC delay
+     - Left inside the slice
+   * - Controller in or out
+     - 590 ps
+     - 60 ps (port buffer, 5 um)
+     - 590 + 60 = 650 ps
+     - 909 - 650 - 27 = 232 ps
+   * - Fabric in or out
+     - 410 ps
+     - 80 ps (port buffer, north strip)
+     - 410 + 80 = 490 ps
+     - 909 - 490 - 27 = 392 ps
+   * - ``reg_``, ``reenc_``, ``rst_n``
+     - register to register
+     - up to 500 ps along the strip
+     - 500 ps
+     - 909 - 500 - 27 = 382 ps
+   * - APB
+     - 5 ns of 10 ns
+     - all of it (top only)
+     -
+     -
+
+The slice's share must still hold the flop's clock-to-output or setup, the
+derate and up to 30 ps of skew. The controller's 590 ps leaves the block
+909 - 590 = 319 ps, the tightest budget in the design, which is why the
+controller port buffers sit in a 5 um strip directly under the slice pins.
+Hold is checked at SS and FF with 8 ps uncertainty and 0 ps outside delay.
+The placed slack of every row is to be measured at placement of each level.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core is sized from its cell and macro area at 46% starting
+utilization, as OpenROAD counts it:
+
+* Data macros: 4 x 16.72 x 84.0 um = 5,617.9 um2.
+* Tag macros: 2 x 14.63 x 6.0 um = 175.6 um2.
+* Standard cells: about 4,100 um2, from an estimate of about 5,000 flops (to
+  be measured by the first synthesis).
+* Core: (4,100 + 5,794) / 0.46 = 21,510 um2, so a 1:2 rectangle of
+  104 x 208 um (21,632 um2, 45.7%).
+
+The eight line slots hold 4,096 bits of line data, which that estimate may
+not include in full. If the first synthesis gives a cell area A, the
+core is (A + 5,794) / 0.46. For example 4,800 um2 gives 23,030 um2, about
+107 x 215 um.
+
+Two data macros stand flush with the west edge and two with the east edge,
+stacked in the middle of the height (168 of 208 um), pins facing the centre,
+the west column mirrored. The two tag macros sit above the west column, beside
+the cache control. The centre column, 104 - 2 x 16.72 = 70.6 um less the
+macro halos, about 63 um, runs from the fabric interface at the north edge
+through request control, cache control and the AES loop to the hash, line
+buffers and controller interface at the south edge. Leave free area near the
+slice control, because the later revisions add up to 300 cells a slice there.
+
+Controller pins (659) are on the south edge and fabric pins (549) on the
+north edge, on M5, in slice bit order. At the 48 nm M5 pitch the 104 um edge
+has 2,166 tracks, so the south edge uses about one track in three. The
+``reg_``, ``reenc_``, ``rst_n`` and scan pins sit at the west end of the north
+edge and ``clk`` at its centre. Signals route on M1 to M6.
+
+Top
+~~~
+
+The eight slices stand in a row with 10 um channels (the limit is 12 um). The
+top logic and the APB, clock, reset and scan pins take a region about 30 um
+wide at the west end. M7, the only top layer above the slices, runs
+north-south, so every east-west top net runs in a 15 um strip along the north
+edge on M2, M4 and M6, with its repeaters and pipeline flops. A 5 um strip
+along the south edge holds the controller port buffers. Fabric and controller
+block pins sit directly above and below their slice's pins.
+
+* Width: 30 + 8 x 104 + 7 x 10 = 932 um, about 935 um with the east margin.
+* Height: 15 + 208 + 5 = 228 um, about 234 um with the north and south
+  margins.
+* Ports: 8 x (549 + 659) = 9,664 channel ports, 81 APB ports and 25 clock,
+  reset and scan ports, 9,770 in all.
+
+The top's cell count is about 9,700 port buffers and 2,500 to 3,000 cells of
+logic and repeaters (to be measured by the first synthesis and placement).
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice grid uses M1 and M2 followpins and M5 and M6 straps, with supply
+pins on M6. At the top, M8 runs east-west and M9 north-south over the whole
+block, joined to the slices' M6 straps and the top rows' M5 straps by via
+stacks. Each rail is fed at 16 um bumps on a 50 um grid, which sign-off takes
+as the strap points under each bump. The block covers about 18 x 4 grid
+points of each rail.
+
+The 3% static drop allowed per rail is split between the levels, since
+their drops add: 1% (6.3 mV at 0.63 V) inside a slice and 2% (12.6 mV) at the
+top. The macros count 3 mW for each 256x128 and 0.5 mW for each 64x28, 13 mW
+a slice and 104 mW for the block. The logic power comes from the activity of
++test=workload. The drop at each level is to be measured by sign-off.
+
+Test and low power
+------------------
+
+Every flop except the reset synchronizers and the one flop that delays
+``scan_en`` is a scan flop. Chains are built for each clock domain by
+location, with no lockup latch, and never end on a synchronizer's first
+stage. A slice has 8 chains, and the block 10: chain ``k`` (0 to 7) runs
+through chain ``k`` of slices 0 to 7 in order, chain 8 holds the top's ``clk``
+registers and chain 9 its ``pclk`` registers. Shift runs both clocks at 10 ns
+with ``scan_en`` = 1 and both resets inactive. Chain lengths are to be
+measured by scan insertion.
+
+Registers that load rarely (line buffers, key copies, snapshot, tracker
+entries) sit behind ``clock_gate`` wrappers on the ASAP7 ICG, whose test
+enable is ``scan_en``.
+
+Key material must not leave through the chains. In the first cycle of shift,
+before anything shifts, these registers are cleared:
+
+* the key tables and the round-key and hash-key registers,
+* the cipher state, which holds the input XOR K0 one cycle after a block
+  enters,
+* the hash state and the hash input buffer,
+* every line buffer and mask, and the snapshot,
+* every register-bus and APB stage that carries key words.
+
+Their chains take a ``scan_en`` delayed by one cycle in a non-scan flop, so
+they are cleared before they shift. The scan shift simulation of the final
+netlist shows them at zero after a key load (not built yet).
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Need
+     - Provided
+   * - Cycles a line at R = 1
+     - 50
+     - 50, no margin (+test=workload)
+   * - Hit lookup at the cipher input
+     - 6 cycles
+     - 5 cycles, macro write in 6
+   * - Hash a line
+     - 50 cycles
+     - 20 cycles
+   * - Line slots at R = 1
+     - about 4.5
+     - 8
+   * - Minor select after the macro read
+     - 1 cycle
+     - 642 ps less setup
+   * - Slice utilization
+     - 46%
+     - 45.7% (to be measured by the floorplan utilization script)
+   * - Channel between slices
+     - at most 12 um
+     - 10 um
+   * - Controller pins on the south edge
+     - 659
+     - 2,166 M5 tracks
+   * - Port register skew
+     - within 30 ps
+     - to be measured (flat timing script)
+   * - Static IR drop
+     - 3%
+     - 1% slice and 2% top, to be measured
+   * - SLVT share of cells
+     - at most 28%
+     - to be measured (first synthesis)
+   * - Slice cells
+     - about 28,000
+     - to be measured (first synthesis)
+   * - Top cells
+     - about 12,000
+     - to be measured (first synthesis)
