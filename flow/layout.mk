@@ -1,0 +1,134 @@
+# Layout stages
+
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PYTHON ?= python3
+IMAGE_TOOL ?= openroad
+
+# Files and libraries, where the common settings have not given them
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS ?= $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+SLOW_LIBS ?= $(foreach vt,LVT SLVT, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+SLVT_MAX_PCT ?= 28
+
+SLICE_SYNTH_NETLIST ?= build/mee_slice/synth/mee_slice.v
+SLICE_SDC ?= constraints/mee_slice.sdc
+TOP_SYNTH_NETLIST ?= build/mee_top/synth/mee_top.v
+TOP_SDC ?= constraints/mee_top.sdc
+SLICE_ABSTRACT ?= build/mee_slice/place/mee_slice.lef
+SLICE_TIMING ?= build/mee_slice/place/mee_slice.lib
+
+SLICE_BUILD := build/mee_slice
+TOP_BUILD := build/mee_top
+COMMON_TCL := $(filter-out %/image.tcl,$(wildcard $(LAYOUT_ROOT)/flow/common/*.tcl))
+LAYOUT_SCRIPTS := $(addprefix $(LAYOUT_ROOT)/scripts/,layout_files.py utilization.py slvt_share.py)
+
+.PHONY: floorplan-slice pdn-slice place-slice dplace-slice floorplan-top place-top layout-force
+
+floorplan-slice: $(SLICE_BUILD)/floorplan/mee_slice.odb
+pdn-slice: $(SLICE_BUILD)/pdn/mee_slice.odb
+place-slice: $(SLICE_BUILD)/place/mee_slice.odb $(SLICE_BUILD)/place/slice.png
+dplace-slice: $(SLICE_BUILD)/dplace/mee_slice.odb $(SLICE_BUILD)/dplace/slice.png
+floorplan-top: $(TOP_BUILD)/floorplan/mee_top.odb
+place-top: $(TOP_BUILD)/place/mee_top.odb $(TOP_BUILD)/place/top.png
+
+# Rewrite the stamp $(1) only if the digest of the files $(2) and the words
+# $(3) changed. A stage runs again on that, not on a date. The digest is taken
+# when the recipe runs, since a stage's input database exists only once the
+# stage before it has run.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(strip $(3))'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "layout: inputs changed for $(1)"; fi
+endef
+
+layout-force:
+
+# Run a layout stage: $(1) design, $(2) stage, $(3) script, $(4) environment
+define run_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: include the router's make file"; exit 1; }
+	@echo "layout: $(1) $(2)"
+	@rm -f $(dir $@)$(1).odb
+	@cd $(LAYOUT_ROOT) && env OUT_DIR=$(abspath $(dir $@)) DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" $(4) \
+	  $(PNR) $(3) > $(abspath $(dir $@))/$(2).log 2>&1 \
+	  || { tail -40 $(abspath $(dir $@))/$(2).log; rm -f $(abspath $(dir $@))/$(1).odb; exit 1; }
+	@grep '^report:' $(dir $@)$(2).log || true
+endef
+
+SLICE_ENV = MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" SDC=$(abspath $(SLICE_SDC))
+SLICE_FIXED = $(LAYOUT_ROOT)/flow/slice/settings.tcl $(COMMON_TCL) $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+SLICE_WORDS = $(PNR) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS)
+
+# Slice stages: name, script, input stage
+SLICE_STAGES := floorplan:floorplan.tcl: scan:scan_swap.tcl:floorplan pdn:pdn.tcl:scan \
+  gplace:global_place.tcl:pdn place:stitch.tcl:gplace dplace:detail_place.tcl:place
+
+define slice_stage
+$(SLICE_BUILD)/$(1)/inputs.sum: layout-force | $(if $(3),$(SLICE_BUILD)/$(3)/mee_slice.odb,$(SLICE_SYNTH_NETLIST))
+	$$(call content_stamp,$$@,$(LAYOUT_ROOT)/flow/slice/$(2) $(SLICE_FIXED) \
+	  $(if $(3),$(SLICE_BUILD)/$(3)/mee_slice.odb,$(SLICE_SYNTH_NETLIST)),$(SLICE_WORDS))
+
+$(SLICE_BUILD)/$(1)/mee_slice.odb: $(SLICE_BUILD)/$(1)/inputs.sum
+	$$(call run_stage,mee_slice,$(1),flow/slice/$(2),$(SLICE_ENV) \
+	  $(if $(3),INPUT_DB=$(abspath $(SLICE_BUILD)/$(3)/mee_slice.odb),NETLIST=$(abspath $(SLICE_SYNTH_NETLIST))))
+endef
+
+$(foreach stage,$(SLICE_STAGES),$(eval $(call slice_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+$(SLICE_BUILD)/place/mee_slice.lef $(SLICE_BUILD)/place/mee_slice.lib $(SLICE_BUILD)/place/mee_slice.def: \
+  $(SLICE_BUILD)/place/mee_slice.odb
+
+# Early sign-off reads the placed slice
+SLICE_EARLY_INPUT = $(SLICE_BUILD)/place/mee_slice.def
+
+# Pictures come from the DEF, since the viewer can't read the router's database
+%/slice.png: %/mee_slice.odb
+	cd $(LAYOUT_ROOT) && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $*/mee_slice.def) IMAGE=$(abspath $@) \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  $(IMAGE_TOOL) -exit -no_splash flow/common/image.tcl > $(abspath $*)/image.log 2>&1 \
+	  || { tail -20 $(abspath $*)/image.log; exit 1; }
+
+# Top stages
+TOP_ENV = MACRO_LEFS="$(MACRO_LEFS) $(abspath $(SLICE_ABSTRACT))" \
+  SLOW_LIBS="$(SLOW_LIBS) $(abspath $(SLICE_TIMING))" SDC=$(abspath $(TOP_SDC))
+TOP_FIXED = $(LAYOUT_ROOT)/flow/top/settings.tcl $(COMMON_TCL) $(LAYOUT_SCRIPTS) $(TOP_SDC) \
+  $(SLICE_ABSTRACT) $(SLICE_TIMING)
+TOP_WORDS = $(SLICE_WORDS)
+TOP_STAGES := floorplan:floorplan.tcl: pdn:pdn.tcl:floorplan place:place.tcl:pdn
+
+define top_stage
+$(TOP_BUILD)/$(1)/inputs.sum: layout-force | $(if $(3),$(TOP_BUILD)/$(3)/mee_top.odb,$(TOP_SYNTH_NETLIST)) \
+  $(SLICE_ABSTRACT) $(SLICE_TIMING)
+	$$(call content_stamp,$$@,$(LAYOUT_ROOT)/flow/top/$(2) $(TOP_FIXED) \
+	  $(if $(3),$(TOP_BUILD)/$(3)/mee_top.odb,$(TOP_SYNTH_NETLIST)),$(TOP_WORDS))
+
+$(TOP_BUILD)/$(1)/mee_top.odb: $(TOP_BUILD)/$(1)/inputs.sum
+	$$(call run_stage,mee_top,$(1),flow/top/$(2),$(TOP_ENV) \
+	  $(if $(3),INPUT_DB=$(abspath $(TOP_BUILD)/$(3)/mee_top.odb),NETLIST=$(abspath $(TOP_SYNTH_NETLIST))))
+endef
+
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+%/top.png: %/mee_top.odb
+	cd $(LAYOUT_ROOT) && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $*/mee_top.def) IMAGE=$(abspath $@) \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(SLICE_ABSTRACT))" \
+	  $(IMAGE_TOOL) -exit -no_splash flow/common/image.tcl > $(abspath $*)/image.log 2>&1 \
+	  || { tail -20 $(abspath $*)/image.log; exit 1; }
+
+# Floorplan, scan and cell-mix checks on the placed slice
+SLICE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+.PHONY: check-slice-floorplan
+check-slice-floorplan: $(SLICE_BUILD)/place/mee_slice.odb
+	$(PYTHON) scripts/check_floorplan.py --lef $(SLICE_LEFS) --settings flow/slice/settings.tcl \
+	  --floorplan $(SLICE_BUILD)/floorplan/mee_slice.def --chains $(SLICE_BUILD)/place/scan_chains.txt \
+	  $(SLICE_BUILD)/place/mee_slice.def
+	$(PYTHON) scripts/slvt_share.py --limit $(SLVT_MAX_PCT) $(SLICE_BUILD)/place/mee_slice.def
+	$(PYTHON) scripts/utilization.py --lef $(SLICE_LEFS) -- $(SLICE_BUILD)/place/mee_slice.def

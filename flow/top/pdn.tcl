@@ -1,0 +1,50 @@
+# Top power grid
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/top/settings.tcl
+foreach part {load checks report} {
+  source $flow_dir/common/$part.tcl
+}
+
+open_stage
+
+proc strap_options {strap} {
+  set options {}
+  dict for {key value} $strap {
+    lappend options -$key $value
+  }
+  return $options
+}
+
+# Connect supply pins, the slices' too
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps in the top's rows, M8 and M9 over the whole block
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+foreach layer {M1 M2} {
+  add_pdn_stripe -grid core -layer $layer -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+}
+add_pdn_stripe -grid core -layer M5 {*}[strap_options $strap_m5]
+add_pdn_stripe -grid core -layer M8 {*}[strap_options $strap_m8]
+add_pdn_stripe -grid core -layer M9 {*}[strap_options $strap_m9]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# Join the slices' M6 supply pins to M8 through M7 straps. The vias
+# between M6 and M7 need a wider cut pitch than the generated one.
+define_pdn_grid -name slices -macro -cells [list $slice_master] -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 {*}[strap_options $strap_m7]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid slices -layers {M7 M8}
+pdngen
+
+check_supply_pins
+check_grid {VDD VSS}
+check_macros
+report_stage pdn
+save_stage -def

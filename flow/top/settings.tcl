@@ -1,0 +1,58 @@
+# Top layout settings
+
+# Floorplan
+set slice_master mee_slice
+set slice_count 8
+set slice_channel 10.0
+set west_region 30.0
+set east_margin 3.0
+set north_strip 15.0
+set south_strip 5.0
+set slice_halo 3.0
+set site asap7sc7p5t
+
+# Pins
+set pin_layer M5
+set pin_length 0.4
+set west_pin_layer M4
+set west_pin_pitch 0.192
+set west_pin_prefixes {clk pclk rst_n presetn scan_ apb_}
+
+# Tap cells
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 20
+
+# Power grid
+set grid_pin_layer M9
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m7 {width 0.544 spacing 0.416 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.6 pitch 20.0 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.6 pitch 25.0 offset 6.0}
+set cut_pitch_m6_m7 0.08
+set cut_pitch_m8_m9 0.114
+
+# Scan
+set scan_slice_chains 8
+set scan_top_chains {8 clk 9 pclk}
+set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set scan_sync_patterns {*sync*.stage[12]* *reset*.stage[12]*}
+set scan_sync_first_patterns {*sync*.stage1* *reset*.stage1*}
+set scan_delayed_enable {clk scan_en_delayed pclk scan_en_delayed_pclk}
+set scan_key_patterns {u_regs.*key* u_loader.* u_bridge.*key*}
+set scan_clock_gate_masters {ICG*}
+set scan_inverter INVx2_ASAP7_75t_L
+set scan_delay_flop DFFHQNx1_ASAP7_75t_L
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
+set port_buffer BUFx2_ASAP7_75t_L
+set place_density 0.60
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,1 @@
+This file was cut off before its header.
