@@ -1,0 +1,477 @@
+# Sankuru-MEE reference model
+
+from dataclasses import dataclass
+from functools import lru_cache
+
+MASK7 = (1 << 7) - 1
+MASK26 = (1 << 26) - 1
+MASK56 = (1 << 56) - 1
+MASK64 = (1 << 64) - 1
+MASK128 = (1 << 128) - 1
+MASK512 = (1 << 512) - 1
+
+SLICES = 8
+KEY_SLOTS = 4
+LINES_PER_PAGE = 64
+MINOR_LIMIT = 127
+GF64_REDUCTION = 0x1B
+
+BLOCK_ID = 0x4D454531
+REGISTER_ID = 0x000
+REGISTER_COMMAND = 0x004
+REGISTER_STATUS = 0x008
+REGISTER_REENC_LIMIT = 0x00C
+REGISTER_CTR_BASE = 0x010
+REGISTER_INIT_PAGES = 0x014
+KEY_TABLE_BASE = 0x100
+SLICE_WINDOW_BASE = 0x400
+
+SLICE_COMMAND = 0x20
+SLICE_CTR_BASE = 0x21
+SLICE_INIT_PAGES = 0x22
+SLICE_STATUS = 0x28
+SLICE_READ_LINES = 0x29
+SLICE_WRITE_LINES = 0x2A
+SLICE_CTR_MISSES = 0x2B
+SLICE_REENC_PAGES = 0x2C
+
+
+class PadReuseError(Exception):
+    pass
+
+
+class ModelLimitError(Exception):
+    pass
+
+
+# AES-128
+
+def _gf8_multiply(a, b):
+    product = 0
+    for _ in range(8):
+        if b & 1:
+            product ^= a
+        a = ((a << 1) ^ (0x1B if a & 0x80 else 0)) & 0xFF
+        b >>= 1
+    return product
+
+
+def _build_sbox():
+    sbox = []
+    for value in range(256):
+        inverse = 0
+        if value:
+            # Raise to the 254th power for the field inverse
+            inverse = 1
+            for _ in range(254):
+                inverse = _gf8_multiply(inverse, value)
+        result = 0x63
+        for shift in range(5):
+            result ^= ((inverse << shift) | (inverse >> (8 - shift))) & 0xFF
+        sbox.append(result)
+    return sbox
+
+
+SBOX = _build_sbox()
+TIMES2 = [_gf8_multiply(value, 2) for value in range(256)]
+TIMES3 = [_gf8_multiply(value, 3) for value in range(256)]
+
+
+@lru_cache(maxsize=64)
+def expand_key(key):
+    words = [(key >> (96 - 32 * i)) & 0xFFFFFFFF for i in range(4)]
+    round_constant = 1
+    for i in range(4, 44):
+        temp = words[i - 1]
+        if i % 4 == 0:
+            temp = ((temp << 8) | (temp >> 24)) & 0xFFFFFFFF
+            temp = int.from_bytes(bytes(SBOX[b] for b in temp.to_bytes(4, "big")), "big")
+            temp ^= round_constant << 24
+            round_constant = _gf8_multiply(round_constant, 2)
+        words.append(words[i - 4] ^ temp)
+    round_keys = []
+    for round_index in range(11):
+        round_key = 0
+        for word in words[4 * round_index:4 * round_index + 4]:
+            round_key = (round_key << 32) | word
+        round_keys.append(list(round_key.to_bytes(16, "big")))
+    return tuple(tuple(k) for k in round_keys)
+
+
+def aes128_encrypt(key, block):
+    round_keys = expand_key(key & MASK128)
+    state = [b ^ k for b, k in zip((block & MASK128).to_bytes(16, "big"), round_keys[0])]
+    for round_index in range(1, 11):
+        # SubBytes and ShiftRows, byte r + 4c is row r of column c
+        shifted = [SBOX[state[row + 4 * ((column + row) % 4)]] for column in range(4) for row in range(4)]
+        if round_index < 10:
+            mixed = []
+            for column in range(4):
+                a0, a1, a2, a3 = shifted[4 * column:4 * column + 4]
+                mixed += [
+                    TIMES2[a0] ^ TIMES3[a1] ^ a2 ^ a3,
+                    a0 ^ TIMES2[a1] ^ TIMES3[a2] ^ a3,
+                    a0 ^ a1 ^ TIMES2[a2] ^ TIMES3[a3],
+                    TIMES3[a0] ^ a1 ^ a2 ^ TIMES2[a3],
+                ]
+        else:
+            mixed = shifted
+        state = [b ^ k for b, k in zip(mixed, round_keys[round_index])]
+    return int.from_bytes(bytes(state), "big")
+
+
+# GF(2^64) hash and tag
+
+def gf64_multiply(a, b):
+    product = 0
+    for _ in range(64):
+        if b & 1:
+            product ^= a
+        a = ((a << 1) & MASK64) ^ (GF64_REDUCTION if a >> 63 else 0)
+        b >>= 1
+    return product
+
+
+def cipher_input(major, minor, address, slice_number, block_index):
+    return ((major & MASK64) << 64) | ((minor & MASK7) << 57) | ((address & MASK26) << 31) \
+        | ((slice_number & 7) << 28) | ((block_index & 7) << 25)
+
+
+def line_pad(key, major, minor, address, slice_number):
+    pad = 0
+    for block_index in range(4):
+        block = aes128_encrypt(key, cipher_input(major, minor, address, slice_number, block_index))
+        pad |= block << (128 * block_index)
+    return pad
+
+
+def line_hash(hash_key, ciphertext, major, minor, address, slice_number):
+    words = [(ciphertext >> (64 * j)) & MASK64 for j in range(8)]
+    words.append(((slice_number & 7) << 33) | ((minor & MASK7) << 26) | (address & MASK26))
+    words.append(major & MASK64)
+    state = 0
+    for word in words:
+        state = gf64_multiply(state ^ word, hash_key)
+    return state
+
+
+def line_tag(key, hash_key, ciphertext, major, minor, address, slice_number):
+    mask = aes128_encrypt(key, cipher_input(major, minor, address, slice_number, 4))
+    return (line_hash(hash_key, ciphertext, major, minor, address, slice_number) ^ mask) & MASK56
+
+
+def seal_line(key, hash_key, plaintext, major, minor, address, slice_number):
+    ciphertext = plaintext ^ line_pad(key, major, minor, address, slice_number)
+    return ciphertext, line_tag(key, hash_key, ciphertext, major, minor, address, slice_number)
+
+
+def open_line(key, hash_key, ciphertext, tag, major, minor, address, slice_number):
+    if line_tag(key, hash_key, ciphertext, major, minor, address, slice_number) != tag:
+        return None
+    return ciphertext ^ line_pad(key, major, minor, address, slice_number)
+
+
+# Counter blocks and controller addresses
+
+def pack_counter_block(major, minors):
+    block = major & MASK64
+    for index, minor in enumerate(minors):
+        block |= (minor & MASK7) << (64 + 7 * index)
+    return block
+
+
+def unpack_counter_block(block):
+    return block & MASK64, [(block >> (64 + 7 * index)) & MASK7 for index in range(LINES_PER_PAGE)]
+
+
+def data_address(address):
+    return address & MASK26
+
+
+def counter_address(ctr_base, page):
+    return (1 << 26) | ((ctr_base & 0x3F) << 20) | (page & 0xFFFFF)
+
+
+def key_from_words(words):
+    key = 0
+    for word in words[:4]:
+        key = (key << 32) | (word & 0xFFFFFFFF)
+    return key, ((words[4] & 0xFFFFFFFF) << 32) | (words[5] & 0xFFFFFFFF)
+
+
+def key_to_words(key, hash_key):
+    return [(key >> (96 - 32 * w)) & 0xFFFFFFFF for w in range(4)] + [hash_key >> 32, hash_key & 0xFFFFFFFF]
+
+
+@dataclass
+class ControllerWrite:
+    address: int
+    data: int
+    tag: int
+    major: int
+    minor: int
+
+
+@dataclass
+class ReadResult:
+    data: int
+    error: bool
+    accessed: bool
+
+
+class Dram:
+    # Locations that were never written read as zeros
+    def __init__(self):
+        self.lines = {}
+
+    def read(self, address):
+        return self.lines.get(address, (0, 0))
+
+    def write(self, address, data, tag=0):
+        self.lines[address] = (data & MASK512, tag & MASK56)
+
+
+class Slice:
+    def __init__(self, slice_number):
+        self.slice_number = slice_number
+        self.dram = Dram()
+        self.keys = [(0, 0)] * KEY_SLOTS
+        self.key_words = [[0] * 6 for _ in range(KEY_SLOTS)]
+        self.ctr_base = 0
+        self.init_pages = 0
+        self.fail_count = 0
+        self.read_lines = 0
+        self.write_lines = 0
+        self.reenc_pages = 0
+        self.controller_log = []
+        self.pad_uses = set()
+
+    # Keys and configuration
+
+    def load_key(self, slot, key, hash_key):
+        self.keys[slot] = (key & MASK128, hash_key & MASK64)
+
+    def initialize(self):
+        self.keys = [(0, 0)] * KEY_SLOTS
+        self.key_words = [[0] * 6 for _ in range(KEY_SLOTS)]
+        for page in range(min(self.init_pages, 1 << 20)):
+            self._write_counters(page, 0, [0] * LINES_PER_PAGE)
+
+    def counters(self, page):
+        data, _ = self.dram.read(counter_address(self.ctr_base, page))
+        return unpack_counter_block(data)
+
+    def _write_counters(self, page, major, minors):
+        self.dram.write(counter_address(self.ctr_base, page), pack_counter_block(major, minors))
+
+    # Encryption with the pad check
+
+    def _seal(self, slot, plaintext, major, minor, address):
+        key, hash_key = self.keys[slot]
+        use = (key, major, minor, address)
+        if use in self.pad_uses:
+            raise PadReuseError(f"slice {self.slice_number} reuses the pad of line {address:#x} at ({major}, {minor})")
+        self.pad_uses.add(use)
+        return seal_line(key, hash_key, plaintext, major, minor, address, self.slice_number)
+
+    def _count_failure(self):
+        self.fail_count = min(self.fail_count + 1, 255)
+
+    # Fabric requests
+
+    def write(self, address, slot, plaintext):
+        address &= MASK26
+        page, offset = address >> 6, address & 63
+        major, minors = self.counters(page)
+        if minors[offset] == MINOR_LIMIT:
+            self._reencrypt(page, slot)
+            major, minors = self.counters(page)
+        minors[offset] += 1
+        self._write_counters(page, major, minors)
+        ciphertext, tag = self._seal(slot, plaintext & MASK512, major, minors[offset], address)
+        self.dram.write(data_address(address), ciphertext, tag)
+        self.write_lines = (self.write_lines + 1) & 0xFFFFFFFF
+        record = ControllerWrite(data_address(address), ciphertext, tag, major, minors[offset])
+        self.controller_log.append(record)
+        return record
+
+    def read(self, address, slot):
+        address &= MASK26
+        page, offset = address >> 6, address & 63
+        major, minors = self.counters(page)
+        self.read_lines = (self.read_lines + 1) & 0xFFFFFFFF
+        if major == 0 and minors[offset] == 0:
+            return ReadResult(0, False, False)
+        key, hash_key = self.keys[slot]
+        ciphertext, tag = self.dram.read(data_address(address))
+        plaintext = open_line(key, hash_key, ciphertext, tag, major, minors[offset], address, self.slice_number)
+        if plaintext is None:
+            self._count_failure()
+            return ReadResult(0, True, True)
+        return ReadResult(plaintext, False, True)
+
+    # Re-encryption of a page on minor overflow
+
+    def _reencrypt(self, page, slot):
+        key, hash_key = self.keys[slot]
+        old_major, old_minors = self.counters(page)
+        new_major = (old_major + 1) & MASK64
+        self._write_counters(page, new_major, [0] * LINES_PER_PAGE)
+        for offset in range(LINES_PER_PAGE):
+            address = (page << 6) | offset
+            if old_major == 0 and old_minors[offset] == 0:
+                plaintext = 0
+            else:
+                ciphertext, tag = self.dram.read(data_address(address))
+                plaintext = open_line(key, hash_key, ciphertext, tag, old_major, old_minors[offset], address,
+                                      self.slice_number)
+                if plaintext is None:
+                    # Leave the old line, which fails every later read
+                    self._count_failure()
+                    continue
+            ciphertext, tag = self._seal(slot, plaintext, new_major, 0, address)
+            self.dram.write(data_address(address), ciphertext, tag)
+        self.reenc_pages = (self.reenc_pages + 1) & 0xFFFFFFFF
+
+    # Slice registers
+
+    def register_write(self, register, value):
+        value &= 0xFFFFFFFF
+        if register < 6 * KEY_SLOTS:
+            slot, word = divmod(register, 6)
+            self.key_words[slot][word] = value
+            if word == 5:
+                self.load_key(slot, *key_from_words(self.key_words[slot]))
+        elif register == SLICE_COMMAND:
+            if value & 1:
+                self.initialize()
+        elif register == SLICE_CTR_BASE:
+            self.ctr_base = value & 0x3F
+        elif register == SLICE_INIT_PAGES:
+            self.init_pages = value & 0x1FFFFF
+
+    def register_read(self, register):
+        if register == SLICE_CTR_BASE:
+            return self.ctr_base
+        if register == SLICE_INIT_PAGES:
+            return self.init_pages
+        if register == SLICE_STATUS:
+            return self.fail_count
+        if register == SLICE_READ_LINES:
+            return self.read_lines
+        if register == SLICE_WRITE_LINES:
+            return self.write_lines
+        if register == SLICE_CTR_MISSES:
+            raise ModelLimitError("the counter cache is not modelled, so CTR_MISSES has no value")
+        if register == SLICE_REENC_PAGES:
+            return self.reenc_pages
+        return 0
+
+
+class Block:
+    def __init__(self):
+        self.slices = [Slice(number) for number in range(SLICES)]
+        self.key_table = [[0] * 6 for _ in range(KEY_SLOTS)]
+        self.reenc_limit = 1
+        self.ctr_base = 0
+        self.init_pages = 0
+
+    # APB port, returning (read data, pslverr)
+
+    def apb_write(self, address, data):
+        address &= 0xFFC
+        data &= 0xFFFFFFFF
+        if address == REGISTER_COMMAND:
+            if data & 1:
+                self.key_table = [[0] * 6 for _ in range(KEY_SLOTS)]
+                for slice_model in self.slices:
+                    slice_model.initialize()
+            if data & 2:
+                slot = (data >> 4) & 3
+                for slice_model in self.slices:
+                    for word in range(6):
+                        slice_model.register_write(6 * slot + word, self.key_table[slot][word])
+            return False
+        if address == REGISTER_REENC_LIMIT:
+            self.reenc_limit = data & 0xF
+            return False
+        if address == REGISTER_CTR_BASE:
+            self.ctr_base = data & 0x3F
+            for slice_model in self.slices:
+                slice_model.register_write(SLICE_CTR_BASE, self.ctr_base)
+            return False
+        if address == REGISTER_INIT_PAGES:
+            self.init_pages = data & 0x1FFFFF
+            for slice_model in self.slices:
+                slice_model.register_write(SLICE_INIT_PAGES, self.init_pages)
+            return False
+        key_slot = self._key_location(address)
+        if key_slot is not None:
+            slot, word = key_slot
+            self.key_table[slot][word] = data
+            return False
+        window = self._slice_location(address)
+        if window is not None:
+            slice_number, register = window
+            if register <= SLICE_COMMAND:
+                return True
+            self.slices[slice_number].register_write(register, data)
+            return False
+        return address not in (REGISTER_ID, REGISTER_STATUS)
+
+    def apb_read(self, address):
+        address &= 0xFFC
+        if address == REGISTER_ID:
+            return BLOCK_ID, False
+        if address in (REGISTER_COMMAND, REGISTER_STATUS):
+            return 0, False
+        if address == REGISTER_REENC_LIMIT:
+            return self.reenc_limit, False
+        if address == REGISTER_CTR_BASE:
+            return self.ctr_base, False
+        if address == REGISTER_INIT_PAGES:
+            return self.init_pages, False
+        if self._key_location(address) is not None:
+            return 0, False
+        window = self._slice_location(address)
+        if window is not None:
+            slice_number, register = window
+            return self.slices[slice_number].register_read(register), False
+        return 0, True
+
+    def effective_reenc_limit(self):
+        return min(max(self.reenc_limit, 1), 8)
+
+    @staticmethod
+    def _key_location(address):
+        if KEY_TABLE_BASE <= address < KEY_TABLE_BASE + 0x20 * KEY_SLOTS:
+            slot, offset = divmod(address - KEY_TABLE_BASE, 0x20)
+            if offset < 24:
+                return slot, offset // 4
+        return None
+
+    @staticmethod
+    def _slice_location(address):
+        if SLICE_WINDOW_BASE <= address < SLICE_WINDOW_BASE + 0x100 * SLICES:
+            slice_number, offset = divmod(address - SLICE_WINDOW_BASE, 0x100)
+            return slice_number, offset // 4
+        return None
+
+    # Software sequences
+
+    def load_key(self, slot, key, hash_key):
+        for word, value in enumerate(key_to_words(key, hash_key)):
+            self.apb_write(KEY_TABLE_BASE + 0x20 * slot + 4 * word, value)
+        self.apb_write(REGISTER_COMMAND, 2 | (slot << 4))
+
+    def initialize(self, init_pages):
+        self.apb_write(REGISTER_INIT_PAGES, init_pages)
+        self.apb_write(REGISTER_COMMAND, 1)
+
+    # Fabric port
+
+    def write(self, slice_number, address, slot, plaintext):
+        return self.slices[slice_number].write(address, slot, plaintext)
+
+    def read(self, slice_number, address, slot):
+        return self.slices[slice_number].read(address, slot)

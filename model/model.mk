@@ -1,0 +1,30 @@
+# Reference and protocol models
+
+MODEL_BUILD = build/model
+MODEL_THREADS = 4
+MODEL_TIMEOUT = 300
+MURPHI_MODELS = model/murphi/protocol.m model/murphi/cache_pipeline.m
+MURPHI_BUGS = $(sort $(wildcard model/murphi/bugs/*.sed))
+
+.PHONY: model model-bugs model-python model-vectors
+
+# Check both Murphi models
+model:
+	@set -e; for source in $(MURPHI_MODELS); do \
+	  MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	    sh model/murphi/run_model.sh pass $$source $(MODEL_BUILD); \
+	done
+
+# Check that every planted bug gives a counterexample
+model-bugs:
+	@set -e; for plant in $(MURPHI_BUGS); do \
+	  MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	    sh model/murphi/run_model.sh fail model/murphi/$$(basename $$plant | cut -d- -f1).m \
+	    $(MODEL_BUILD)/bugs $$plant; \
+	done
+
+model-python:
+	python3 model/test_mee_model.py
+
+model-vectors:
+	python3 model/gen_vectors.py
