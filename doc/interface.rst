@@ -548,8 +548,13 @@ Ordering of requests that meet
        returns the older data.
    * - Two writes to one page in the pipeline
      - Each takes its own minor counter in request order. Two writes to one
-       line take consecutive minors, reach the controller in order, and a
-       later read returns the second.
+       line take consecutive minors and reach the controller in request
+       order, even when both were held behind an older read, and a later read
+       returns the second.
+   * - A re-encryption of a page while an older read of one of its lines
+       waits to be sent
+     - The sequencer does not write that line before the read has been
+       sent, so the read returns the data it was looking for.
    * - A write or read to a page under re-encryption
      - It waits in its line slot until the re-encryption finishes, then uses
        the new major.

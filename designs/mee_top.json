@@ -1,0 +1,93 @@
+{
+  "top": "mee_top",
+  "files": [
+    "rtl/aes_pad.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ctr_cache.sv",
+    "rtl/fab_if.sv",
+    "rtl/hash_feed.sv",
+    "rtl/key_loader.sv",
+    "rtl/line_hash.sv",
+    "rtl/line_store.sv",
+    "rtl/mee_regs.sv",
+    "rtl/mee_slice.sv",
+    "rtl/mee_top.sv",
+    "rtl/ram_256x128.sv",
+    "rtl/ram_64x28.sv",
+    "rtl/reenc_limit.sv",
+    "rtl/reenc_seq.sv",
+    "rtl/reset_sync.sv",
+    "rtl/send_port.sv",
+    "rtl/skid_buffer.sv",
+    "rtl/slice_ctrl.sv",
+    "rtl/slice_regs.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/wr_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mee_tb",
+    "files": [
+      "tb/mee_ref_pkg.sv",
+      "tb/mee_model_pkg.sv",
+      "tb/controller_model.sv",
+      "tb/fabric_agent.sv",
+      "tb/mee_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/line_vectors.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mee_model.py",
+  "macros": [
+    "mee_slice",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mee_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
