@@ -6,6 +6,7 @@
 include flow/common.mk
 -include flow/layout.mk
 include tools/tools.mk
+include model/model.mk
 
 .PHONY: all
 all: synth-slice synth-top

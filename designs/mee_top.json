@@ -55,8 +55,10 @@
     "files": [
       "tb/mee_ref_pkg.sv",
       "tb/mee_model_pkg.sv",
-      "tb/controller_model.sv",
+      "tb/mee_bus_if.sv",
+      "tb/mee_test_pkg.sv",
       "tb/fabric_agent.sv",
+      "tb/controller_model.sv",
       "tb/mee_tb.sv"
     ],
     "inc": [],
@@ -65,7 +67,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=miss +seed=1",
+      "+test=overflow +seed=1",
+      "+test=reenc_lines +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=resets +seed=1",
+      "+test=apb +seed=1",
+      "+test=integrity +seed=1",
+      "+test=ordering +seed=1",
+      "+test=vectors +seed=1",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,8 +51,12 @@ progress on the core side completes there, and its result is discarded.
    * - ``rst_n``
      - 64 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer
      - ``fab_req_ready``, ``fab_rsp_valid``, ``ctl_req_valid`` and
-       ``ctl_rsp_ready`` are 0. ``apb_pready`` is 0 for a transfer in
-       progress.
+       ``ctl_rsp_ready`` are 0 from the third ``clk`` edge after ``rst_n``
+       falls until the release, because the reset passes the top's pipeline
+       stage and the slice's input register first. The partners share
+       ``rst_n`` and present no valid beat while it is low, so no transfer
+       happens in the first two edges either. ``apb_pready`` is 0 for a
+       transfer in progress.
      - A fabric request can be accepted from the 6th ``clk`` edge after
        ``rst_n`` rises. Any ``fab_req_valid`` held from the first cycle is
        taken when ``fab_req_ready`` rises.
@@ -64,10 +68,13 @@ progress on the core side completes there, and its result is discarded.
        phase until the core side has finished any transfer that the reset cut
        short.
 
-An APB transfer that is in progress when ``rst_n`` is asserted keeps
-``apb_pready`` low until the core leaves reset, and is then performed. Its
-access may also have taken effect before the reset, which the reset then
-cleared. Both resets together leave both sides idle.
+An APB transfer that is in progress when ``rst_n`` is asserted completes
+after the core leaves reset, with ``apb_pslverr`` = 0. Whether its access takes
+effect is free: if the core had not yet taken it when the reset arrived, it is
+performed after the reset, and if the core had already performed it, the reset
+cleared its effect and it is not repeated. A read returns either the value from
+before the reset or the reset value. Repeat your register writes after a core
+reset. Both resets together leave both sides idle.
 
 Data formats
 ------------

@@ -88,6 +88,7 @@ $(SLICE_BUILD)/place/mee_slice.lef $(SLICE_BUILD)/place/mee_slice.lib $(SLICE_BU
 
 # Early sign-off reads the placed slice
 SLICE_EARLY_INPUT = $(SLICE_BUILD)/place/mee_slice.def
+SLICE_LAST_NETLIST = $(SLICE_BUILD)/place/mee_slice.v
 
 # Pictures come from the DEF, since the viewer can't read the router's database
 %/slice.png: %/mee_slice.odb

@@ -230,7 +230,7 @@ module slice_ctrl (
   logic              slot_issue;
 
   // Read port
-  logic [255:0]      line_half [20];
+  logic [255:0]      line_half [32];
   logic [4:0]        port_select;
   logic [255:0]      line_read_data;
   logic              port_for_request;
@@ -572,6 +572,11 @@ module slice_ctrl (
   for (genvar b = 0; b < 2; b++) begin : g_seq_half
     assign line_half[16 + 2 * b] = seq_buffer_data[b][255:0];
     assign line_half[17 + 2 * b] = seq_buffer_data[b][511:256];
+  end
+
+  // Fill the unused selections, so that no select reads past the end
+  for (genvar spare = 20; spare < 32; spare++) begin : g_spare_half
+    assign line_half[spare] = '0;
   end
 
   // Slot pointers
