@@ -54,3 +54,20 @@ early-slice: $(SLICE_EARLY_INPUT)
 
 early-top: $(TOP_EARLY_INPUT)
 	signoff run signoff/mee_top.toml --early $<
+
+# Landing checks
+# The testbench with mutants on each level, the slice flow through placement
+# with its floorplan and scan checks, equivalence of the placed slice with the
+# RTL, the early sign-off of each level and the reference model's self-test.
+SIGNOFF_CHECKS = lock,design,bench,mutants
+
+.PHONY: check check-function check-layout
+check: check-function check-layout
+
+check-function:
+	signoff run signoff/mee_slice.toml --only $(SIGNOFF_CHECKS)
+	signoff run signoff/mee_top.toml --only $(SIGNOFF_CHECKS)
+	python3 model/test_mee_model.py
+
+check-layout: place-slice check-slice-floorplan eqcheck-slice synth-top
+	$(MAKE) early-slice early-top

@@ -51,11 +51,12 @@ progress on the core side completes there, and its result is discarded.
    * - ``rst_n``
      - 64 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer
      - ``fab_req_ready``, ``fab_rsp_valid``, ``ctl_req_valid`` and
-       ``ctl_rsp_ready`` are 0 from the third ``clk`` edge after ``rst_n``
-       falls until the release, because the reset passes the top's pipeline
-       stage and the slice's input register first. The partners share
-       ``rst_n`` and present no valid beat while it is low, so no transfer
-       happens in the first two edges either. ``apb_pready`` is 0 for a
+       ``ctl_rsp_ready`` are 0 at every ``clk`` edge from the fourth after
+       ``rst_n`` falls until the release, because the reset passes the top's
+       pipeline stage, the slice's input register and then the port
+       registers. The partners share ``rst_n`` and present no valid beat
+       while it is low, so no transfer happens in the first three edges
+       either. ``apb_pready`` is 0 for a
        transfer in progress.
      - A fabric request can be accepted from the 6th ``clk`` edge after
        ``rst_n`` rises. Any ``fab_req_valid`` held from the first cycle is

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty,
+with ideal clocks before the clock tree. Hold, overflow and DRC count belong
+to stages that the flow has not reached yet, and read "not run".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S1
+     - 2e3fcc5
+     - slice
+     - synthesis, R = 1 and R = 2
+     - estimate -27
+     - 
+     - not run
+     - not run
+     - not run
+     - 8,800 um2 cells (R = 1)
+     - First synthesis and the choice of ROUND_STAGES
+   * - S2
+     - 2e3fcc5
+     - slice
+     - detailed placement
+     - -33.4 placed, +29.7 detailed
+     - -1,540 placed, 0 detailed
+     - not run
+     - not run
+     - not run
+     - 10,635 um2 cells, 51.8%
+     - First placement of the slice
+   * - T1
+     - 2e3fcc5
+     - top
+     - placement
+     - -15.9
+     - -29.6
+     - not run
+     - not run
+     - not run
+     - 1,866 um2 cells
+     - First placement of the top
+   * - E1
+     - 2e3fcc5
+     - slice
+     - equivalence of the placed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Equivalence of the placed slice
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   s1_first_synthesis
+   s2_slice_placement
+   t1_top_placement
+   e1_slice_equivalence
