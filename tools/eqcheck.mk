@@ -14,7 +14,9 @@ SLICE_LAST_NETLIST ?= $(SLICE_SYNTH_NETLIST)
 eqcheck-slice: $(SLICE_EQ)/equivalent
 
 # Job
-# eqcheck refuses links and inputs in its own folder, so it runs in the real
+# The key-material flops shift on the delayed scan enable, a register that
+# only settles to 0 one tick after power-up, so both sides start from three
+# ticks of rst_n. eqcheck refuses links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level down. Scan is compared with
 # scan_en held low, and scan_out, which stitching rewires, is left out on
 # both sides. Where the RTL leaves a value open (an x, an undriven net or a
@@ -32,6 +34,8 @@ golden_x: free
 coarse_cells: true
 clock: [clk]
 constants: {scan_en: 0}
+reset: {rst_n: 0}
+reset_cycles: 3
 hints: ['in/stages']
 threads: $(THREADS)
 budget_wall_s: 3600
@@ -49,7 +53,7 @@ $(SLICE_EQ)/equivalent: $(SLICE_LAST_NETLIST) $(SLICE_SYNTH_NETLIST) \
 	$(GATESYN) ref --top mee_slice $(addprefix --lib ,$(SLOW_LIBS)) --unit-per-file --remove-port scan_out \
 	  --findings $(SLICE_EQ)/in/ref.found -o $(SLICE_EQ)/in/ref.v $(SLICE_RTL) > $(SLICE_EQ)/ref.log 2>&1 || { cat $(SLICE_EQ)/ref.log; exit 1; }
 	python3 tools/eqcheck_netlist.py $(SLICE_LAST_NETLIST) $(SLICE_EQ)/in/net.v --top mee_slice --remove-port scan_out \
-	  --drop-cells 'TAPCELL*' --drop-cells 'FILLER*' --drop-cells 'DECAP*'
+	  --drop-cells 'TAPCELL*' --drop-cells 'FILLER*' --drop-cells 'DECAP*' --tie-low scan_en_delayed
 	cp -r $(SLICE_SYNTH)/stages $(SLICE_EQ)/in/stages
 	echo "$$slice_eqcheck_job" > $(SLICE_EQ)/job.yaml
 	! grep -E '^stop ' $(SLICE_EQ)/in/ref.found

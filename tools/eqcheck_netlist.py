@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-cells", action="append", default=[], help="pattern of cell names")
+    parser.add_argument("--tie-low", action="append", default=[], help="net whose flop driver is replaced by 0")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -55,10 +56,21 @@ def main():
 
         body = instance.sub(keep, body)
 
+    # Replace the flop that drives each tied net by a constant 0
+    # The delayed scan enable is scan_en one cycle late, so it is 0 whenever the
+    # check holds scan_en at 0; its flop exists only in the scan netlist.
+    for net in args.tie_low:
+        driver = re.compile(r"^\s*\S+\s+\S+\s*\((?:[^;]*?)\.QN?\(" + re.escape(net) + r"\)(?:[^;]*?)\)\s*;\s*\n", re.M | re.S)
+        body, count = driver.subn("", body)
+        if count != 1:
+            fail(f"found {count} flops driving {net}")
+        body = body + f"  assign {net} = 1'b0;\n"
+
     head = text[:header.start()] + f"module {args.top}(" + ", ".join(ports) + ");"
     with open(args.copy, "w") as handle:
         handle.write(head + body + text[end:])
-    print(f"eqcheck_netlist: {args.copy}: removed {len(args.remove_port)} ports, dropped {dropped} physical cells")
+    print(f"eqcheck_netlist: {args.copy}: removed {len(args.remove_port)} ports, dropped {dropped} physical cells, "
+          f"tied {len(args.tie_low)} nets low")
 
 
 if __name__ == "__main__":

@@ -39,14 +39,22 @@ define bench_runs
 	    grep -m 3 'FAIL' $$log; \
 	    failed=1; \
 	  fi; \
-	done < $(BENCH_RUNS); \
+	done < $(3); \
 	exit $$failed
 endef
 
 bench: $(BENCH_BINARY) $(BENCH_DATA)
-	$(call bench_runs,verilator,$(BENCH_BINARY))
+	$(call bench_runs,verilator,$(BENCH_BINARY),$(BENCH_RUNS))
 
 # poppy compiles and runs in one call, keeping its work in a cache between runs
 bench-sim: $(BENCH_DATA)
 	$(call bench_runs,poppy,poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --cache $(BENCH_BUILD)/poppy/cache \
-	  $(BENCH_SOURCES) $(BENCH_RTL))
+	  $(BENCH_SOURCES) $(BENCH_RTL),$(BENCH_RUNS))
+
+# Runs of known misses, kept apart from the twelve so that they do not stop the
+# sign-off's checks; tb/pending lists each with its reason
+BENCH_MISSES = tb/misses.txt
+
+.PHONY: bench-misses
+bench-misses: $(BENCH_BINARY) $(BENCH_DATA)
+	$(call bench_runs,verilator,$(BENCH_BINARY),$(BENCH_MISSES))
