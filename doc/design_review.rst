@@ -158,8 +158,33 @@ Architecture changes
      - A key load takes effect in each slice in one cycle, after the slice
        has drained.
      - +test=apb (key load), +test=ordering
+   * - A5
+     - Two writes to one line held behind the same older unsent read become
+       sendable together. If the younger leaves first, a later read finds
+       the older data under the younger counter and fails. Found by the
+       Murphi message model.
+     - serious
+     - Data writes leave the slice in slot order, as data reads do.
+     - +test=protocol_traces, +test=ordering, Murphi message model
+   * - A6
+     - A read of line L waits behind an older write while a younger write
+       overflows L's page. The sequencer rewrites L under the new major
+       before the read is sent, and the read then fails. Found by the Murphi
+       message model.
+     - serious
+     - The sequencer starts only when no older slot holds an unsent read.
+     - +test=protocol_traces, Murphi message model
+   * - A7
+     - The slice synthesizes to 52,285 cells with 14,753 registers, against
+       the plan's 28,000 and 5,000, because the line slots and sequencer
+       buffers hold 5,120 bits of line data.
+     - minor
+     - The slice outline grows to 126 x 252 um at 46% and the block to about
+       1,110 x 272 um. ``ROUND_STAGES`` stays at 1, nearest the estimate
+       (57,672 cells at 2).
+     - Runs S1 and S2
 
-A1 to A4 are not among the second review's cases.
+A1 to A7 are not among the second review's cases.
 
 Second review
 -------------
@@ -212,4 +237,5 @@ Second review
      - Open. Counter blocks carry no tag. A MAC of each counter block under
        a dedicated key, checked at every fetch, would detect changes but is
        not built, and replay of an old block would still go undetected.
-     - None yet
+     - ``+test=counter_tamper`` (outside the twelve runs, listed as a miss
+       in ``tb/pending``)

@@ -426,28 +426,26 @@ utilization, as OpenROAD counts it:
 
 * Data macros: 4 x 16.72 x 84.0 um = 5,617.9 um2.
 * Tag macros: 2 x 14.63 x 6.0 um = 175.6 um2.
-* Standard cells: about 4,100 um2, from an estimate of about 5,000 flops (to
-  be measured by the first synthesis).
-* Core: (4,100 + 5,794) / 0.46 = 21,510 um2, so a 1:2 rectangle of
-  104 x 208 um (21,632 um2, 45.7%).
-
-The eight line slots hold 4,096 bits of line data, which that estimate may
-not include in full. If the first synthesis gives a cell area A, the
-core is (A + 5,794) / 0.46. For example 4,800 um2 gives 23,030 um2, about
-107 x 215 um.
+* Standard cells: 8,800 um2 at the first synthesis (run S1), against the
+  plan's estimate of 4,100 um2 from about 5,000 flops. The slice holds 14,753
+  registers, 5,120 bits of them in the eight line slots and the sequencer's
+  two line buffers.
+* Core: (8,800 + 5,794) / 0.46 = 31,730 um2, so a 1:2 rectangle of
+  126.0 x 251.9 um (31,736 um2), which the floorplan computes from the
+  netlist.
 
 Two data macros stand flush with the west edge and two with the east edge,
-stacked in the middle of the height (168 of 208 um), pins facing the centre,
+stacked in the middle of the height (168 of 252 um), pins facing the centre,
 the west column mirrored. The two tag macros sit above the west column, beside
-the cache control. The centre column, 104 - 2 x 16.72 = 70.6 um less the
-macro halos, about 63 um, runs from the fabric interface at the north edge
+the cache control. The centre column, 126 - 2 x 16.72 = 92.6 um less the
+macro halos, about 85 um, runs from the fabric interface at the north edge
 through request control, cache control and the AES loop to the hash, line
 buffers and controller interface at the south edge. Leave free area near the
 slice control, because the later revisions add up to 300 cells a slice there.
 
 Controller pins (659) are on the south edge and fabric pins (549) on the
-north edge, on M5, in slice bit order. At the 48 nm M5 pitch the 104 um edge
-has 2,166 tracks, so the south edge uses about one track in three. The
+north edge, on M5, in slice bit order. At the 48 nm M5 pitch the 126 um edge
+has 2,624 tracks, so the south edge uses about one track in four. The
 ``reg_``, ``reenc_``, ``rst_n`` and scan pins sit at the west end of the north
 edge and ``clk`` at its centre. Signals route on M1 to M6.
 
@@ -462,9 +460,9 @@ edge on M2, M4 and M6, with its repeaters and pipeline flops. A 5 um strip
 along the south edge holds the controller port buffers. Fabric and controller
 block pins sit directly above and below their slice's pins.
 
-* Width: 30 + 8 x 104 + 7 x 10 = 932 um, about 935 um with the east margin.
-* Height: 15 + 208 + 5 = 228 um, about 234 um with the north and south
-  margins.
+* Width: 30 + 8 x 126 + 7 x 10 = 1,108 um, with the slice of run S2 (the
+  plan's 104 um slice gave 932 um).
+* Height: 15 + 252 + 5 = 272 um (the plan's 208 um slice gave 228 um).
 * Ports: 8 x (549 + 659) = 9,664 channel ports, 81 APB ports and 25 clock,
   reset and scan ports, 9,770 in all.
 
@@ -529,7 +527,8 @@ Sizes and margins
      - Provided
    * - Cycles a line at R = 1
      - 50
-     - 50, no margin (+test=workload)
+     - 50.0 (+test=workload, slices 49.98 to 50.04 by a fit over write
+       completions), no margin
    * - Hit lookup at the cipher input
      - 6 cycles
      - 5 cycles, macro write in 6
@@ -544,13 +543,13 @@ Sizes and margins
      - 642 ps less setup
    * - Slice utilization
      - 46%
-     - 45.7% (to be measured by the floorplan utilization script)
+     - 46.4% at the floorplan, 51.8% placed (run S2)
    * - Channel between slices
      - at most 12 um
      - 10 um
    * - Controller pins on the south edge
      - 659
-     - 2,166 M5 tracks
+     - 2,624 M5 tracks
    * - Port register skew
      - within 30 ps
      - to be measured (flat timing script)
@@ -559,10 +558,10 @@ Sizes and margins
      - 1% slice and 2% top, to be measured
    * - SLVT share of cells
      - at most 28%
-     - to be measured (first synthesis)
+     - 7.1% synthesized, 11.0% placed (runs S1, S2)
    * - Slice cells
      - about 28,000
-     - to be measured (first synthesis)
+     - 52,285 synthesized at R = 1, 57,672 at R = 2 (run S1)
    * - Top cells
      - about 12,000
-     - to be measured (first synthesis)
+     - 4,815 synthesized, 16,249 placed with 9,766 port buffers (run T1)
