@@ -54,9 +54,9 @@ to stages that the flow has not reached yet, and read "not run".
      - 1,866 um2 cells
      - First placement of the top
    * - E1
-     - 2e3fcc5
+     - 2e3fcc5, check of be86638
      - slice
-     - equivalence of the placed netlist
+     - equivalence of the placed netlist: EQUIVALENT
      - 
      - 
      - 

@@ -9,8 +9,8 @@ synth = "build/mee_top/synth/mee_top.v"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
