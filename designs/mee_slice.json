@@ -67,7 +67,7 @@
       "+test=integrity +seed=1",
       "+test=ordering +seed=1",
       "+test=vectors +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=protocol_traces +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -225,6 +225,12 @@ document follow:
   older tracker entry holds its address. Younger writes never hold it.
 * A write is not sent to the controller before an older, unsent read of its
   line. The controller keeps the order of requests to one address.
+* Data reads leave in slot order among themselves, and so do data writes, so
+  two writes to one line never pass each other, even when both were held
+  behind the same read.
+* The sequencer starts a re-encryption only when no older slot holds an
+  unsent read, so it never rewrites a line that an older read still waits
+  for.
 * Lookups are serialized, a miss stalls the lookups behind it, and a full
   tracker stalls the write's lookup and everything behind it.
 * A page under re-encryption is locked in the cache, and no new request
@@ -237,8 +243,17 @@ sequencer, limiter and controller, with two lines, two pages and one set, and
 one of the cache's lookup pipeline cycle by cycle. They check that no (key,
 counter, address) is used for two different writes, that every read is
 decrypted with the counter it was written with, response order and deadlock.
-Their results, and what they leave out, are to be recorded here when they
-have run.
+The last run of ``make model`` explored 3,904,988 states of the message model
+in 52 s and 11,776,555 states of the pipeline model in 146 s, with no error and
+every cover reached. The message model has three slots, two tracker entries,
+one cache way, two pages of two lines, minors 0 to 2 and five requests; it
+leaves out key loads, initialization during traffic, tampering and
+back-pressure, and models the limiter at a limit of 1 with one competitor. The
+pipeline model has one set of two ways and two data macros, and an abstract
+sequencer. The message model found the last two rules above, which the first
+version of the rules lacked; each of its counterexamples is replayed by the
+testbench run ``+test=protocol_traces``. The decisions that writing the models
+forced are listed in Sankuru-MEE models, "Rules decided for the models".
 
 Re-encryption
 ~~~~~~~~~~~~~

@@ -37,7 +37,12 @@ set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx
 set scan_sync_patterns {*sync*.stage[12]*}
 set scan_sync_first_patterns {*sync*.stage1*}
 set scan_delayed_enable {clk scan_en_delayed}
-set scan_key_patterns {u_slice_regs.*key* u_aes_pad.* u_line_hash.* *.u_line.*}
+# Registers that can hold key material or key-derived values shift on the
+# delayed enable, so that the first shift cycle clears them
+set scan_key_patterns {
+  u_slice_regs.*key* u_aes_pad.* u_line_hash.* *.u_line.*
+  *tag_mask* *check_mask* *result_mask* u_reenc_seq.snapshot* *.u_hash_feed.g_entry*.hash_input_*
+}
 set scan_clock_gate_masters {ICG*}
 set scan_inverter INVx2_ASAP7_75t_L
 set scan_delay_flop DFFHQNx1_ASAP7_75t_L
