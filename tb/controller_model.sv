@@ -27,6 +27,8 @@ module controller_model
   typedef struct packed {
     longint       due;
     logic         write;
+    logic         init_block;
+    logic [26:0]  addr;
     logic [511:0] data;
     logic [55:0]  tag;
   } reply_t;
@@ -37,6 +39,7 @@ module controller_model
   logic [255:0] first_data;
   logic         sending;
   logic         sending_second;
+  int           beat_pause;
   logic         req_held;
   logic [340:0] req_held_payload;
   int unsigned  random_state;
@@ -52,6 +55,26 @@ module controller_model
     return random_state;
   endfunction
 
+  // A read of a line or counter block must wait until every write of it is acknowledged. The sequencer's
+  // own reads of the page it re-encrypts are exempt, since only the controller's order protects them.
+  function automatic void check_read_order(input logic [26:0] addr);
+    bit [31:0] page;
+    bit        sequencer;
+    page = page_index(slice, addr[25:6]);
+    sequencer = 0;
+    if (!addr[26] && reenc_reads.exists(page)) begin
+      sequencer = 1;
+      reenc_reads[page]--;
+      if (reenc_reads[page] == 0) reenc_reads.delete(page);
+    end
+    foreach (replies[i]) begin
+      if (replies[i].write && replies[i].addr == addr && !sequencer) begin
+        fail($sformatf("slice %0d: controller read of %h while a write of it waits for its acknowledgement", slice, addr));
+        break;
+      end
+    end
+  endfunction
+
   initial begin
     req_ready = 0;
     rsp_valid = 0;
@@ -64,6 +87,7 @@ module controller_model
     first_data = '0;
     sending = 0;
     sending_second = 0;
+    beat_pause = 0;
     req_held = 0;
     req_held_payload = '0;
     reset_edges = 0;
@@ -75,6 +99,7 @@ module controller_model
   // Drop every transfer in flight on rst_n
   always @(negedge rst_n) begin
     replies.delete();
+    beat_pause = 0;
     req_ready <= 0;
     rsp_valid <= 0;
     first_beat_taken <= 0;
@@ -128,10 +153,12 @@ module controller_model
         automatic reply_t reply = '0;
         reply.due = cycle + ctl_latency[slice] + (ctl_jitter[slice] != 0 ? next_random() % ctl_jitter[slice] : 0);
         if (replies.size() != 0 && replies[$].due > reply.due) reply.due = replies[$].due;
+        reply.addr = req_addr;
         if (!req_write) begin
           automatic bit [31:0] location = memory_index(slice, req_addr);
           if (!req_last) fail($sformatf("slice %0d: controller read at %h with last = 0", slice, req_addr));
           if (first_beat_taken) fail($sformatf("slice %0d: controller read inside a write", slice));
+          check_read_order(req_addr);
           controller_request(slice, 0, req_addr, '0, '0);
           if (memory.exists(location)) begin
             reply.data = memory[location].data;
@@ -149,6 +176,7 @@ module controller_model
           first_beat_taken <= 0;
           controller_request(slice, 1, req_addr, {req_data, first_data}, req_tag);
           reply.write = 1;
+          reply.init_block = req_addr[26] && init_running[slice] && {req_data, first_data} == '0;
           replies.push_back(reply);
           if (!req_addr[26]) begin
             writes_in_flight++;
@@ -161,11 +189,17 @@ module controller_model
       if (rsp_valid && rsp_ready) begin
         if (replies[0].write || sending_second) begin
           if (replies[0].write && writes_in_flight > 0) writes_in_flight--;
+          if (replies[0].init_block) begin
+            init_acks[slice]++;
+            if (init_acks[slice] >= zeroed_pages[slice]) init_hold[slice] = 0;
+          end
           void'(replies.pop_front());
           next_sending = 0;
           next_second = 0;
         end else begin
           next_second = 1;
+          if (ctl_beat_gap_percent[slice] != 0 && (next_random() % 100) < ctl_beat_gap_percent[slice])
+            beat_pause = 1 + next_random() % 8;
         end
       end
       if (!next_sending && replies.size() != 0 && replies[0].due <= cycle + 1) begin
@@ -174,7 +208,10 @@ module controller_model
       end
       sending <= next_sending;
       sending_second <= next_second;
-      rsp_valid <= next_sending;
+
+      // Leave a gap before the second data beat now and then
+      rsp_valid <= next_sending && beat_pause == 0;
+      if (beat_pause != 0) beat_pause--;
       if (next_sending) begin
         rsp_write <= replies[0].write;
         rsp_last <= replies[0].write || next_second;

@@ -119,6 +119,8 @@ module fabric_agent
 
       // Take the request beat
       if (req_valid && req_ready) begin
+        if (init_hold[slice] && !second_beat)
+          fail($sformatf("slice %0d: fabric request at %h taken during the initialization command", slice, current.addr));
         if (!current.write) begin
           responses[slice].push_back(accept_read(slice, current.addr, current.slot));
           void'(requests[slice].pop_front());

@@ -84,6 +84,7 @@ package mee_model_pkg;
   int ctl_ready_percent [SLICES];
   int ctl_latency [SLICES];
   int ctl_jitter [SLICES];
+  int ctl_beat_gap_percent [SLICES];
 
   // Engine state as the interface defines it
   line_state_t lines [bit [31:0]];
@@ -98,10 +99,15 @@ package mee_model_pkg;
   bit         init_running [SLICES];
   int         reenc_limit;
 
+  // Fabric intake closed by the initialization command, until its last zero block is acknowledged
+  bit         init_hold [SLICES];
+  int         init_acks [SLICES];
+
   // Controller memories and expected traffic
   stored_t         memory [bit [31:0]];
   expected_write_t expected_writes [$];
   int              expected_reads [bit [31:0]];
+  int              reenc_reads [bit [31:0]];
   bit              nonces [string];
   bit              init_written [bit [31:0]];
 
@@ -168,6 +174,7 @@ package mee_model_pkg;
       ctl_ready_percent[s] = 100;
       ctl_latency[s] = 150;
       ctl_jitter[s] = 0;
+      ctl_beat_gap_percent[s] = 0;
       requests[s].delete();
       most_writes_in_flight[s] = 0;
     end
@@ -188,6 +195,8 @@ package mee_model_pkg;
       init_pages[s] = 0;
       zeroed_pages[s] = 0;
       init_running[s] = 0;
+      init_hold[s] = 0;
+      init_acks[s] = 0;
       fail_count[s] = 0;
       read_lines[s] = 0;
       write_lines[s] = 0;
@@ -201,6 +210,7 @@ package mee_model_pkg;
     reenc_most_active = 0;
     expected_writes.delete();
     expected_reads.delete();
+    reenc_reads.delete();
     pages.delete();
     init_written.delete();
     foreach (lines[index]) lines[index].broken = 1;
@@ -220,6 +230,7 @@ package mee_model_pkg;
     foreach (lines[index]) if (index[31:29] == 3'(slice)) lines[index].broken = 1;
     zeroed_pages[slice] = init_pages[slice];
     init_running[slice] = 1;
+    init_acks[slice] = 0;
   endfunction
 
   // Check the zero blocks once INIT_BUSY has fallen
@@ -237,6 +248,7 @@ package mee_model_pkg;
     end
     if (missing != 0) fail($sformatf("slice %0d: initialization left %0d of %0d counter blocks unwritten", slice, missing, zeroed_pages[slice]));
     init_running[slice] = 0;
+    init_hold[slice] = 0;
   endfunction
 
   // Counters of a page, fetched as the slice would fetch them
@@ -316,6 +328,7 @@ package mee_model_pkg;
         push_write(slice, addr, 1, major + 1, 7'd0, '0, key, 0, '0, write_sequence);
       end else begin
         expected_reads[line_index(slice, addr)]++;
+        reenc_reads[page_index(slice, page)]++;
         if (state.key_open) fail($sformatf("bench: slice %0d line %h is re-encrypted before its key is known", slice, addr));
         if (!state.broken && state.key == key) begin
           write_sequence++;

@@ -278,8 +278,16 @@ package mee_test_pkg;
       init_end(slice);
     endtask
 
-    task automatic run_init();
+    // Every slice has taken the command when its write completes, so no fabric request may enter from here
+    // until the slice's last zero counter block is acknowledged
+    task automatic start_init();
       apb_write(COMMAND, 32'h1);
+      repeat (2) @(posedge bus.clk);
+      for (int s = 0; s < SLICES; s++) init_hold[s] = init_running[s] && init_acks[s] < zeroed_pages[s];
+    endtask
+
+    task automatic run_init();
+      start_init();
       for (int s = 0; s < SLICES; s++) wait_slice_init(s);
     endtask
 
@@ -288,7 +296,7 @@ package mee_test_pkg;
       single_slot = slots == 1;
       apb_write(CTR_BASE, base);
       apb_write(INIT_PAGES, page_count);
-      apb_write(COMMAND, 32'h1);
+      start_init();
       wait_slice_init(0);
       wait_slice_init(SLICES - 1);
       for (int k = 0; k < slots; k++) load_key(k, fresh_key());
@@ -680,9 +688,11 @@ package mee_test_pkg;
       phase("start-up");
       start_up(64, 6'h31, 1);
 
-      // Line 7 counts up to minor 127, then a write to line 2 is in flight while the next write to line 7 overflows
+      // Line 7 counts up to minor 127, then a write to line 2 is in flight while the next write to line 7 overflows.
+      // Slice 0 sets the figure, so only the other controllers pause between read beats.
       phase("REENC_LIMIT 8, every slice overflows behind a write to the same page");
       apb_write(REENC_LIMIT, 8);
+      for (int s = 1; s < SLICES; s++) ctl_beat_gap_percent[s] = 50;
       for (int s = 0; s < SLICES; s++) begin
         seed_line(s, {20'h00100, 6'd7}, 0, random_line(), 64'd0, 7'd120);
         seed_line(s, {20'h00100, 6'd11}, 0, random_line(), 64'd0, 7'd33);
@@ -712,6 +722,7 @@ package mee_test_pkg;
 
       // The second grant comes under REENC_LIMIT 0, which acts as 1
       phase("REENC_LIMIT 1, then 0 while the first grant is held");
+      for (int s = 1; s < SLICES; s++) ctl_beat_gap_percent[s] = 0;
       apb_write(REENC_LIMIT, 1);
       reenc_most_active = 0;
       for (int s = 0; s < SLICES; s++) reenc_writes_seen[s] = 0;
@@ -750,6 +761,8 @@ package mee_test_pkg;
       phase("start-up");
       start_up(64, 6'h0a, 2);
       apb_write(REENC_LIMIT, 8);
+      ctl_beat_gap_percent[0] = 50;
+      ctl_beat_gap_percent[6] = 50;
 
       // Page 70 gets five lines besides line 0, which counts up to minor 127
       phase("partly written page");
@@ -766,6 +779,7 @@ package mee_test_pkg;
         push_write(s, {page, 6'd21});
         for (int i = 0; i < 7; i++) push_write(s, {page, 6'd0});
       end
+      push_write(0, {20'h00048, 6'd3});
       wait_idle("minor 127");
       for (int s = 0; s < SLICES; s += 6) begin
         corrupt_line(s, {page, 6'd20}, 0, 300 + s);
@@ -773,9 +787,18 @@ package mee_test_pkg;
         for (int i = 0; i < 3; i++) kept[s][i] = memory[memory_index(s, {1'b0, kept_addr[i]})];
       end
 
-      phase("overflow");
+      // Two rounds of write and read on another line hold slice 0's older read of line 0 unsent for about
+      // 800 cycles, long enough for a sequencer that did not wait to rewrite the line first
+      phase("overflow behind an unsent read of the page");
+      ctl_latency[0] = 400;
+      for (int i = 0; i < 2; i++) begin
+        push_write(0, {20'h00048, 6'd3});
+        push_read(0, {20'h00048, 6'd3});
+      end
+      push_read(0, {page, 6'd0});
       for (int s = 0; s < SLICES; s += 6) push_write(s, {page, 6'd0});
       wait_idle("overflow");
+      ctl_latency[0] = 150;
 
       phase("read back");
       for (int s = 0; s < SLICES; s += 6) begin
@@ -786,6 +809,7 @@ package mee_test_pkg;
         end
         push_read(s, {page, 6'd12}, 1);
       end
+      push_read(0, {20'h00048, 6'd3});
       wait_idle("read back");
       for (int s = 0; s < SLICES; s += 6) begin
         for (int i = 0; i < 3; i++) begin
@@ -1304,6 +1328,8 @@ package mee_test_pkg;
     // integrity: changed ciphertext and tag bits
 
     task automatic test_integrity();
+      logic [19:0] page;
+      logic [5:0]  offsets [5];
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
       start_up(64, 6'h37, 1);
@@ -1332,6 +1358,16 @@ package mee_test_pkg;
         end
       end
       wait_idle("rewrite");
+
+      // Every line of a page starts from its own minor, with each bit set on some lines and clear on others.
+      // Lines in all four quarters of the counter block are written, and every line is read back.
+      phase("minor counters of a whole page");
+      page = 20'h00073;
+      offsets = '{6'd5, 6'd18, 6'd30, 6'd50, 6'd30};
+      for (int i = 0; i < 64; i++) seed_line(0, {page, 6'(i)}, 0, random_line(), 64'd3, 7'((i * 41 + 7) % 120));
+      foreach (offsets[i]) push_write(0, {page, offsets[i]});
+      for (int i = 0; i < 64; i++) push_read(0, {page, 6'(i)});
+      wait_idle("minor counters");
       check_slice_registers("integrity", 8'h11);
     endtask
 
@@ -1365,8 +1401,13 @@ package mee_test_pkg;
       phase("start-up");
       start_up(32, 6'h0c, 2);
 
+      // The lowest and highest line addresses come first, so that every address bit is compared both ways
       phase("read after write and write after read");
       for (int s = 0; s < SLICES; s++) begin
+        push_write(s, {20'h00000, 6'd0});
+        push_write(s, {20'hfffff, 6'd63});
+        push_read(s, {20'h00000, 6'd0});
+        push_read(s, {20'hfffff, 6'd63});
         for (int i = 0; i < 2; i++) begin
           push_write(s, {20'd2, 6'(i)});
           push_read(s, {20'd2, 6'(i)});
@@ -1414,15 +1455,17 @@ package mee_test_pkg;
       end
       while (!all_sent()) @(posedge bus.clk);
       if (responses[0].size() == 0) fail("bench: no line in flight when the initialization command starts");
-      run_init();
-      wait_idle("lines in flight");
-      set_agents(100, 0, 100, 150, 0);
+
+      // Offer the next reads at once, so that they wait at the fabric port until the command has finished
+      start_init();
       for (int s = 0; s < SLICES; s++) begin
         push_read(s, {20'd7, 6'd0});
         push_read(s, {20'd40, 6'd1});
         push_read(s, {20'd2, 6'd1});
       end
+      for (int s = 0; s < SLICES; s++) wait_slice_init(s);
       wait_idle("reads without keys");
+      set_agents(100, 0, 100, 150, 0);
       single_slot = 1;
       load_key(0, fresh_key());
       for (int s = 0; s < SLICES; s++) begin
