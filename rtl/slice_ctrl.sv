@@ -409,6 +409,7 @@ module slice_ctrl (
     logic        mask_load;
     logic        mask_keep;
     logic        mask_clk;
+    logic        mask_nonzero;
     logic [55:0] tag_mask;
     logic        request_clk;
     logic        counter_clk;
@@ -537,7 +538,17 @@ module slice_ctrl (
     end
 
     assign slot_mask[s] = tag_mask;
-    assign mask_set[s] = |tag_mask;
+
+    // Register whether the folded mask is nonzero, so the 56-bit OR stays off the response select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mask_nonzero <= 1'b0;
+      end else if (mask_load) begin
+        mask_nonzero <= |((tag_mask & {56{mask_keep}}) ^ mask_bus);
+      end
+    end
+
+    assign mask_set[s] = mask_nonzero;
 
     // Line buffer updates
     always_comb begin
