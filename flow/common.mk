@@ -71,4 +71,4 @@ TOP_SYNTH_NETLIST = $(TOP_SYNTH)/mee_top.v
 # makefiles, so that make, and make -n, redo a stage after an edit and never
 # after a mere touch or checkout. A missing input stops make there.
 # Arguments: stamp file, input files, words such as tool versions.
-stamp_of = $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } > $(1).new && { cmp -s $(1).new $(1) || mv $(1).new $(1); }; status=$$?; rm -f $(1).new; exit $$status)$(if $(filter 0,$(.SHELLSTATUS)),$(1),$(error cannot write $(1): an input is missing))
+stamp_of = $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } > $(1).new.$$$$ && { cmp -s $(1).new.$$$$ $(1) || mv $(1).new.$$$$ $(1); }; status=$$?; rm -f $(1).new.$$$$; exit $$status)$(if $(filter 0,$(.SHELLSTATUS)),$(1),$(error cannot write $(1): an input is missing))

@@ -65,6 +65,18 @@ to stages that the flow has not reached yet, and read "not run".
      - 
      - Equivalence of the placed slice
 
+   * - S3
+     - 2e3fcf5
+     - slice
+     - detailed placement
+     - -12.7 placed, +49.0 detailed
+     - -185 placed, 0 detailed
+     - not run
+     - not run
+     - not run
+     - 10,631 um2 cells, 51.9%
+     - Key-derived registers on the delayed scan enable, and the tag-mask flag
+
 Records
 -------
 
@@ -75,3 +87,4 @@ Records
    s2_slice_placement
    t1_top_placement
    e1_slice_equivalence
+   s3_scan_enable_and_mask
