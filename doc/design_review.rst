@@ -5,12 +5,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets, and reported only faults that they could show with a failing
 case (R1 to R11). The plan was then corrected for every finding except R10.
-Changes to the architecture made since are listed as A1 to A4. A second
+Changes to the architecture made since are listed as A1 to A7. A second
 review of the same kind, worked on paper with nothing run, gave S1 to S5.
 
 The last column names the testbench run (``+test=...``) or the flow run that
-covers each row. No result of these runs is recorded yet, and the runs marked
-"not built yet" do not exist yet.
+covers each row. Every testbench run named here passes at commit 2e3fcf5,
+except the miss ``+test=counter_tamper``, which fails as listed. The runs
+marked "not built yet" do not exist yet.
 
 First review
 ------------
@@ -77,7 +78,7 @@ First review
      - Valid, dirty and LRU bits in flops, key tables cleared by ``rst_n``,
        a core reset loses the secure region, and both macros have the
        project's own models.
-     - +test=core_reset, four-state reset simulation (not built yet)
+     - +test=core_reset, four-state reset simulation (``make reset-sim``)
    * - R7
      - A core reset between the two beats of a write makes the controller
        take the next request's first beat as the write's second.
@@ -91,7 +92,7 @@ First review
      - serious
      - Key material is cleared in the first cycle of shift through a
        one-cycle delayed scan enable on its chains. Extended by S3.
-     - Scan shift simulation (not built yet)
+     - Scan shift simulation of the placed slice (``make scan-sim``)
    * - R9
      - Counted from the clock port, a ``u_slice7`` controller output spends
        about 395 ps of clock insertion and misses 590 ps by about 230 ps.
@@ -221,7 +222,10 @@ Second review
      - Fixed: shift entry also clears the cipher and hash state, the hash
        input buffer, every line buffer and mask, the snapshot, and every
        register-bus and APB stage that carries key words.
-     - Scan shift simulation of the final netlist (not built yet)
+     - Scan shift simulation of the placed slice (``make scan-sim``), whose
+       first run found the tag masks, the snapshot and the hash input buffer
+       on the plain scan enable; they now clear too. The top's chains are
+       not simulated yet.
    * - S4
      - Initializing the counters under a key that was already used repeats
        its pads.
