@@ -242,4 +242,4 @@ Second review
        a dedicated key, checked at every fetch, would detect changes but is
        not built, and replay of an old block would still go undetected.
      - ``+test=counter_tamper`` (outside the twelve runs, listed as a miss
-       in ``tb/pending``)
+       in ``signoff/pending``)
