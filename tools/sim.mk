@@ -52,7 +52,7 @@ bench-sim: $(BENCH_DATA)
 	  $(BENCH_SOURCES) $(BENCH_RTL),$(BENCH_RUNS))
 
 # Runs of known misses, kept apart from the twelve so that they do not stop the
-# sign-off's checks; tb/pending lists each with its reason
+# sign-off's checks; signoff/pending lists each with its reason
 BENCH_MISSES = tb/misses.txt
 
 .PHONY: bench-misses
