@@ -133,3 +133,99 @@ check-slice-floorplan: $(SLICE_BUILD)/place/mee_slice.odb
 	  $(SLICE_BUILD)/place/mee_slice.def
 	$(PYTHON) scripts/slvt_share.py --limit $(SLVT_MAX_PCT) $(SLICE_BUILD)/place/mee_slice.def
 	$(PYTHON) scripts/utilization.py --lef $(SLICE_LEFS) -- $(SLICE_BUILD)/place/mee_slice.def
+
+# Clock tree, routing, GDS and timing views of the slice
+# These stages time the slow and the fast corner together. The macros have a
+# typical view only, which serves both corners.
+FAST_LIBS ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
+PYTHON_EXE ?= python3
+GDS_CELLS ?= $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+ROUTE_TIME_LIMIT ?= 5400
+
+.PHONY: cts-slice route-slice gds-slice views-slice
+
+cts-slice: $(SLICE_BUILD)/cts/mee_slice.odb
+route-slice: $(SLICE_BUILD)/route/mee_slice.odb $(SLICE_BUILD)/route/routed.png
+gds-slice: $(SLICE_BUILD)/gds/mee_slice.gds
+views-slice: $(SLICE_BUILD)/views/mee_slice.lef $(SLICE_BUILD)/views/mee_slice_slow.lib \
+  $(SLICE_BUILD)/views/mee_slice_fast.lib
+
+SLICE_CORNER_ENV = $(SLICE_ENV) FAST_LIBS="$(FAST_LIBS)" ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+SLICE_CORNER_FIXED = $(SLICE_FIXED) $(LAYOUT_ROOT)/flow/slice/corners.tcl
+SLICE_CORNER_WORDS = $(SLICE_WORDS) $(FAST_LIBS) $(ROUTE_TIME_LIMIT)
+SLICE_CORNER_STAGES := cts:cts.tcl:dplace route:route.tcl:cts
+
+define slice_corner_stage
+$(SLICE_BUILD)/$(1)/inputs.sum: layout-force | $(SLICE_BUILD)/$(3)/mee_slice.odb
+	$$(call content_stamp,$$@,$(LAYOUT_ROOT)/flow/slice/$(2) $(SLICE_CORNER_FIXED) \
+	  $(SLICE_BUILD)/$(3)/mee_slice.odb,$(SLICE_CORNER_WORDS))
+
+$(SLICE_BUILD)/$(1)/mee_slice.odb: $(SLICE_BUILD)/$(1)/inputs.sum
+	$$(call run_stage,mee_slice,$(1),flow/slice/$(2),$(SLICE_CORNER_ENV) \
+	  INPUT_DB=$(abspath $(SLICE_BUILD)/$(3)/mee_slice.odb))
+endef
+
+$(foreach stage,$(SLICE_CORNER_STAGES),$(eval $(call slice_corner_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+$(SLICE_BUILD)/cts/mee_slice.def $(SLICE_BUILD)/route/mee_slice.def: %/mee_slice.def: %/mee_slice.odb
+
+# The routed picture shows the signal wires too
+$(SLICE_BUILD)/route/routed.png: $(SLICE_BUILD)/route/mee_slice.odb
+	cd $(LAYOUT_ROOT) && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(SLICE_BUILD)/route/mee_slice.def) \
+	  IMAGE=$(abspath $@) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  $(IMAGE_TOOL) -exit -no_splash flow/slice/routed_image.tcl > $(abspath $(SLICE_BUILD)/route)/image.log 2>&1 \
+	  || { tail -20 $(abspath $(SLICE_BUILD)/route)/image.log; exit 1; }
+
+# A global route that overflows leaves its congestion report and layout in
+# the route folder. This draws them.
+.PHONY: congestion-slice
+congestion-slice:
+	$(PYTHON) scripts/congestion_image.py --def $(SLICE_BUILD)/route/congestion.def \
+	  --report $(SLICE_BUILD)/route/congestion.rpt -o $(SLICE_BUILD)/route/congestion.png
+
+# Stream the routed layout with the kit's cells kept as instances
+$(SLICE_BUILD)/gds/inputs.sum: layout-force | $(SLICE_BUILD)/route/mee_slice.odb
+	$(call content_stamp,$@,$(LAYOUT_ROOT)/scripts/stream_gds.py $(SLICE_BUILD)/route/mee_slice.def \
+	  $(LAYER_TECH) $(GDS_CELLS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(SLICE_BUILD)/gds/mee_slice.gds: $(SLICE_BUILD)/gds/inputs.sum
+	@echo "layout: mee_slice gds"
+	@rm -f $@
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(SLICE_BUILD)/route/mee_slice.def --tech $(LAYER_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(GDS_CELLS) --log $(SLICE_BUILD)/stages.log \
+	  -o $@ > $(SLICE_BUILD)/gds/gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/gds/gds.log; rm -f $@; exit 1; }
+	@grep '^report:' $(SLICE_BUILD)/gds/gds.log || true
+
+# Timing views, one corner a session
+# A session with both corners loaded would give the fast view the slow
+# corner's clock-to-output. The views are written from a copy of the SDC
+# without set_driving_cell, whose cell would be counted into every arc.
+SLICE_VIEW_SDC = $(SLICE_BUILD)/views/mee_slice_views.sdc
+
+$(SLICE_VIEW_SDC): $(SLICE_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(SLICE_BUILD)/views/inputs.sum: layout-force | $(SLICE_BUILD)/route/mee_slice.odb
+	$(call content_stamp,$@,$(LAYOUT_ROOT)/flow/slice/views.tcl $(SLICE_CORNER_FIXED) \
+	  $(SLICE_BUILD)/route/mee_slice.odb,$(SLICE_CORNER_WORDS))
+
+define slice_view
+$(SLICE_BUILD)/views/mee_slice_$(1).lib: $(SLICE_BUILD)/views/inputs.sum $(SLICE_VIEW_SDC)
+	@test -n "$$(PNR)" || { echo "PNR is not set: include the router's make file"; exit 1; }
+	@echo "layout: mee_slice $(1) view"
+	@rm -f $$@
+	@cd $(LAYOUT_ROOT) && env OUT_DIR=$(abspath $(SLICE_BUILD)/views) DESIGN=mee_slice PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" $(SLICE_CORNER_ENV) SDC=$(abspath $(SLICE_VIEW_SDC)) \
+	  CORNER=$(1) INPUT_DB=$(abspath $(SLICE_BUILD)/route/mee_slice.odb) \
+	  $$(PNR) flow/slice/views.tcl > $(abspath $(SLICE_BUILD)/views)/$(1).log 2>&1 \
+	  || { tail -40 $(abspath $(SLICE_BUILD)/views)/$(1).log; rm -f $$@; exit 1; }
+	@grep '^report:' $(SLICE_BUILD)/views/$(1).log || true
+endef
+
+$(eval $(call slice_view,slow))
+$(eval $(call slice_view,fast))
+
+$(SLICE_BUILD)/views/mee_slice.lef: $(SLICE_BUILD)/views/mee_slice_slow.lib

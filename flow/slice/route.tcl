@@ -1,0 +1,204 @@
+# Slice routing and fill
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/slice/settings.tcl
+foreach part {load checks report place scan} {
+  source $flow_dir/common/$part.tcl
+}
+source $flow_dir/slice/corners.tcl
+
+set ::clock_tree_built 1
+open_corner_stage
+set_wire_rc -clock -layer M5
+set route_started [clock seconds]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Put the SRAM pins on the M4 tracks
+# The floorplan stacks the macros flush and off the M4 track grid, where the
+# router finds no way into their pins, and a pin next to the macro below is
+# too near its obstruction. Each macro moves up onto the next track, and a
+# stacked one by whole supply pin periods more, so that the grid's vias still
+# land on its supply pins. Each stack is then centred on where it stood.
+set supply_period [expr {round(0.768 * $dbu)}]
+set stack_gap [expr {round(0.048 * $dbu)}]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set columns {}
+foreach macro [macro_instances] {
+  dict lappend columns [lindex [$macro getLocation] 0] $macro
+}
+dict for {column stack} $columns {
+  set below_top ""
+  set moves {}
+  foreach macro [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $stack] {
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set box [$iterm getBBox]
+        break
+      }
+    }
+    set move [expr {($m4_origin - ([$box yMin] + [$box yMax]) / 2) % $m4_pitch}]
+    set bottom [[$macro getBBox] yMin]
+    while {$below_top ne "" && $bottom + $move < $below_top + $stack_gap} {
+      incr move $supply_period
+    }
+    set below_top [expr {[[$macro getBBox] yMax] + $move}]
+    lappend moves $macro $move
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $moves]] / double([dict size $moves])}]
+  set centring [expr {round($mean / $supply_period) * $supply_period}]
+  foreach {macro move} $moves {
+    set move [expr {$move - $centring}]
+    lassign [$macro getLocation] x y
+    set status [$macro getPlacementStatus]
+    $macro setPlacementStatus PLACED
+    $macro setLocation $x [expr {$y + $move}]
+    $macro setPlacementStatus $status
+    puts [format "SRAM: %s moved %+.3f um" [$macro getName] [expr {$move / double($dbu)}]]
+  }
+}
+
+# Drop the grid's vias that no longer land on a supply pin of their own net
+# Where two stacked macros moved apart, vias of the lower macro's top pins
+# now fall on the upper macro's pins of the other net.
+set dropped 0
+foreach macro [macro_instances] {
+  set box [$macro getBBox]
+  lassign [$macro getLocation] origin_x origin_y
+  foreach net_name {VDD VSS} {
+    set spans {}
+    foreach mpin [[[$macro getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend spans [expr {$origin_y + [$shape yMin]}] [expr {$origin_y + [$shape yMax]}]
+      }
+    }
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach via [$wire getWires] {
+        if {![$via isVia] || [$via xMin] < [$box xMin] || [$via xMax] > [$box xMax] ||
+            [$via yMax] < [$box yMin] - $stack_gap || [$via yMin] > [$box yMax] + $stack_gap} {
+          continue
+        }
+        set via_master [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
+        if {[[$via_master getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        set lands 0
+        foreach {low high} $spans {
+          if {[$via yMin] >= $low && [$via yMax] <= $high} {
+            set lands 1
+            break
+          }
+        }
+        if {!$lands} {
+          odb::dbSBox_destroy $via
+          incr dropped
+        }
+      }
+    }
+  }
+}
+puts "SRAM: $dropped grid vias off their supply pins dropped"
+check_grid {VDD VSS}
+detailed_placement
+check_placement -verbose
+
+# Route globally and stop on overflow
+# The congestion report and the layout go to the stage folder, so that the
+# crowded places can be drawn and read before anything is changed.
+set congestion_report [stage_file congestion.rpt]
+file delete $congestion_report
+if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
+  write_def [stage_file congestion.def]
+  puts "global route: $message"
+  if {[file exists $congestion_report]} {
+    puts "global route: crowded places in $congestion_report"
+  }
+  fail_stage "global routing ends with overflow"
+}
+
+# Repair setup and hold on the global routes
+estimate_parasitics -global_routing
+puts "global route, before repair: [corner_slacks]"
+set hold_margin 5
+set_opt_config -area_per_period 10
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Route the repaired design again
+if {[catch {global_route -congestion_report_file $congestion_report} message]} {
+  write_def [stage_file congestion.def]
+  puts "global route: $message"
+  fail_stage "global routing after repair ends with overflow"
+}
+estimate_parasitics -global_routing
+set global_figures [corner_slacks]
+puts "global route, after repair: $global_figures"
+write_db [stage_file mee_slice_global.odb]
+
+# Route in detail only a design that nearly meets timing
+# A miss of over 2% of the period at global route is mended there first, since
+# detailed routing takes the better part of the stage.
+set setup_floor -18
+set hold_floor -5
+if {[dict get $global_figures wns_ps] < $setup_floor || [dict get $global_figures hold_wns_ps] < $hold_floor} {
+  fail_stage "timing at global route is too far off to route in detail: $global_figures"
+}
+
+# Check antennas on the global routes
+# The kit's technology LEF has no antenna rules, so this is expected to find
+# nothing. A finding is repaired with metal bridges, as there is no diode cell.
+set antenna_global [check_antennas]
+if {$antenna_global > 0} {
+  repair_antennas -jumper_only
+}
+
+# Route in detail on M2 to M6, with pin access on M1
+set route_time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 5400}]
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -droute_time_limit $route_time_limit \
+  -output_drc [stage_file route_drc.rpt]
+set antenna_count [check_antennas -report_file [stage_file antenna.rpt]]
+
+# Fill the rows
+# Plain fillers alone, because decap cells placed over routed wires can break
+# their spacing.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# Count what the router's checker finds on the filled layout
+detailed_route -check_only -output_drc [stage_file final_drc.rpt]
+set drc_count 0
+if {[file exists [stage_file final_drc.rpt]]} {
+  set channel [open [stage_file final_drc.rpt]]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "router: $drc_count violations left, $antenna_count antenna violations"
+set route_minutes [format %.1f [expr {([clock seconds] - $route_started) / 60.0}]]
+
+# Save before extraction, which drops the router's patches
+save_stage -def -verilog
+
+# Time the routed wires at both corners
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set figures [concat [corner_slacks] [list global_wns_ps [dict get $global_figures wns_ps] \
+  global_hold_wns_ps [dict get $global_figures hold_wns_ps] overflow 0 drc $drc_count antennas $antenna_count] \
+  [report_port_register_arrival] clock_slew_ps [clock_pin_slew] route_minutes $route_minutes]
+foreach scene {slow fast} {
+  sta::redirect_file_begin [stage_file clock_$scene.rpt]
+  report_clock_latency -scenes $scene
+  report_clock_skew -setup -scenes $scene
+  report_clock_skew -hold -scenes $scene
+  sta::redirect_file_end
+}
+check_macros
+report_corner_stage route $figures
