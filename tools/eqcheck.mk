@@ -10,8 +10,8 @@ SLICE_EQ = build/mee_slice/eqcheck
 # stitching, and until then the synthesized netlist stands in.
 SLICE_LAST_NETLIST ?= $(SLICE_SYNTH_NETLIST)
 
-.PHONY: eqcheck-slice
-eqcheck-slice: $(SLICE_EQ)/equivalent
+.PHONY: equivalence-slice
+equivalence-slice: $(SLICE_EQ)/equivalent
 
 # Job
 # The key-material flops shift on the delayed scan enable, a register that
