@@ -70,5 +70,5 @@ check-function:
 	signoff run signoff/mee_top.toml --only $(SIGNOFF_CHECKS)
 	python3 model/test_mee_model.py
 
-check-layout: place-slice check-slice-floorplan eqcheck-slice synth-top
+check-layout: place-slice check-slice-floorplan equivalence-slice synth-top
 	$(MAKE) early-slice early-top
