@@ -3,8 +3,8 @@ Runs
 
 Each run that decided something has a record in this folder. Figures are at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty,
-with ideal clocks before the clock tree. Hold, overflow and DRC count belong
-to stages that the flow has not reached yet, and read "not run".
+with ideal clocks before the clock tree and propagated clocks after it. Hold
+is at FF. A figure of a stage that a run did not reach reads "not run".
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,17 @@ to stages that the flow has not reached yet, and read "not run".
      - not run
      - 10,631 um2 cells, 51.9%
      - Key-derived registers on the delayed scan enable, and the tag-mask flag
+   * - R1
+     - RTL 2e3fcf5, stages aec2a16
+     - slice
+     - detailed route, GDS, views
+     - +9.3
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0 router violations
+     - 72,851 cells, 55.0%
+     - First clock tree and route of the slice
 
 Records
 -------
@@ -88,3 +99,4 @@ Records
    t1_top_placement
    e1_slice_equivalence
    s3_scan_enable_and_mask
+   r1_slice_route
