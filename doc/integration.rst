@@ -159,10 +159,12 @@ does not clear the top's key table, which could then load an old key again.
 Open items
 ----------
 
-The block has not been signed off. No synthesis, placement or sign-off run is
-recorded yet, and every figure that the specification marks "to be measured"
-is still open. The flat timing script, the scan shift simulation and the
-four-state reset simulation are not built.
+The block has not been signed off. Both levels have been synthesized and
+placed, and the slice has been routed once, but no whole sign-off run has been
+made at either level, and the figures that the specification still marks "to
+be measured" are open. The flat timing script is not built, and the scan shift
+simulation covers the slice's chains but not the top's. The runs so far are
+listed in the run table (Runs).
 
 Counter blocks carry no tag, so a counter block changed in memory is not
 detected (case S5 of the design review). The two later revisions, the

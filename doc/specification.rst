@@ -528,7 +528,8 @@ before anything shifts, these registers are cleared:
 
 Their chains take a ``scan_en`` delayed by one cycle in a non-scan flop, so
 they are cleared before they shift. The scan shift simulation of the final
-netlist shows them at zero after a key load (not built yet).
+netlist shows them at zero after a key load; it passes on the placed slice,
+and the top's chains are not simulated yet.
 
 Sizes and margins
 -----------------
