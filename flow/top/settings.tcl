@@ -40,7 +40,7 @@ set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx
 set scan_sync_patterns {*sync*.stage[12]* *reset*.stage[12]*}
 set scan_sync_first_patterns {*sync*.stage1* *reset*.stage1*}
 set scan_delayed_enable {clk scan_en_delayed pclk scan_en_delayed_pclk}
-set scan_key_patterns {u_regs.*key* u_loader.* u_bridge.*key*}
+set scan_key_patterns {u_regs.*key* u_regs.*wdata* u_loader.* u_bridge.*key* u_bridge.*wdata*}
 set scan_clock_gate_masters {ICG*}
 set scan_inverter INVx2_ASAP7_75t_L
 set scan_delay_flop DFFHQNx1_ASAP7_75t_L
