@@ -87,6 +87,17 @@ is at FF. A figure of a stage that a run did not reach reads "not run".
      - 0 router violations
      - 72,851 cells, 55.0%
      - First clock tree and route of the slice
+   * - T2
+     - 80ab24f
+     - top
+     - placement
+     - -68.5
+     - -137.0
+     - not run
+     - not run
+     - not run
+     - 1,866 um2 cells
+     - Top placement with the slice of run S3
 
 Records
 -------
@@ -100,3 +111,4 @@ Records
    e1_slice_equivalence
    s3_scan_enable_and_mask
    r1_slice_route
+   t2_top_placement
