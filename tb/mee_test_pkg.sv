@@ -1433,8 +1433,9 @@ package mee_test_pkg;
       end
       wait_idle("two writes");
 
-      // Acknowledgements take longer than sixteen writes need to enter, so the tracker fills
-      phase("full write tracker");
+      // Slow acknowledgements hold every slot's write, but eight slots hold at most eight of the sixteen
+      // tracker entries, so the tracker never fills here
+      phase("writes behind slow acknowledgements");
       set_agents(100, 0, 100, 900, 0);
       for (int s = 0; s < SLICES; s += 3) begin
         for (int i = 0; i < 17; i++) push_write(s, {20'(4 + i % 3), 6'(i % 12)});
