@@ -11,6 +11,10 @@ from layout_files import Def, Lef, LayoutError, fail
 
 ORIENT_MIRRORED_Y = "FN"
 ROW_HEIGHT = 0.27
+
+# The floorplan moves each SRAM onto the M4 tracks, which opens a gap of up
+# to one supply pin period within a stack and shifts it by up to two.
+SUPPLY_PERIOD = 0.768
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -129,10 +133,12 @@ class Checker:
             if len(column) != 2:
                 continue
             boxes = sorted(self.box(name) for name in column)
-            self.expect(abs(boxes[0][3] - boxes[1][1]) < 1e-3, "data macros of a column are stacked")
+            gap = boxes[1][1] - boxes[0][3]
+            self.expect(0 <= gap <= SUPPLY_PERIOD + 1e-3, f"data macros of a column are stacked, {gap:.3f} um apart")
             middle = (boxes[0][1] + boxes[1][3]) / 2
             centre = (self.layout.die[1] + self.layout.die[3]) / 2
-            self.expect(abs(middle - centre) <= ROW_HEIGHT, f"stack centred at {middle:.2f} um, core at {centre:.2f}")
+            self.expect(abs(middle - centre) <= 2 * SUPPLY_PERIOD,
+                        f"stack centred at {middle:.2f} um, core at {centre:.2f}")
         stack_top = max((self.box(name)[3] for name in west), default=0)
         for name in tags:
             box = self.box(name)

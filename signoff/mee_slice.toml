@@ -1,8 +1,13 @@
 include = "signoff/mee_slice.limits.toml"
 design = "designs/mee_slice.json"
 
+# Give the clock and timing checks time for 72,000 cells at three corners
+patience = 3
+
 [files]
 synth = "build/mee_slice/synth/mee_slice.v"
+odb = "build/mee_slice/route/mee_slice.odb"
+gds = "build/mee_slice/gds/mee_slice.gds"
 
 # Port budgets of the plan, counted from the mean clock arrival at the
 # slice registers

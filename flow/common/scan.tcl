@@ -94,7 +94,13 @@ proc inversions_to {iterm target} {
   return -1
 }
 
+# Names of added cells keep clear of brackets and of net names. Extraction
+# writes both kinds into one name map, where an unescaped bracket or a shared
+# name leaves the net without parasitics in sign-off's timing.
 proc add_cell {master_name name} {
+  if {[regexp {(^|[^\\])\[} $name] || [[ord::get_db_block] findNet $name] ne "NULL"} {
+    fail_stage "added cell name $name has a bracket or is a net's name"
+  }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     fail_stage "library cell $master_name is missing"
@@ -129,7 +135,7 @@ proc find_flop {base} {
 # Build the delaying flop where synthesis removed it for having no reader
 # in the RTL. Its data input is inverted, so QN gives the true enable.
 proc add_delay_flop {base clock_port enable_net flop_master inverter} {
-  set flop [add_cell $flop_master $base]
+  set flop [add_cell $flop_master ${base}_reg]
   set cell [add_cell $inverter ${base}_d_inv]
   set inverted [add_net ${base}_d]
   [$cell findITerm A] connect $enable_net
@@ -333,7 +339,7 @@ proc buffered_input {port buffer} {
   if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} {
     set port_buffer $first
   } else {
-    set port_buffer [add_cell $buffer ${port}_buffer]
+    set port_buffer [add_cell $buffer [string map {[ _ ] {}} $port]_buffer]
     set net [add_net [string map {[ _ ] {}} ${port}_buffered]]
     foreach load $loads {
       $load disconnect
@@ -365,7 +371,7 @@ proc stitch_chain {in_port cells out_port buffer} {
     }
   }
   free_output_port $out_port
-  set out_buffer [add_cell $buffer ${out_port}_buffer]
+  set out_buffer [add_cell $buffer [string map {[ _ ] {}} $out_port]_buffer]
   set port_net [add_net [string map {[ _ ] {}} $out_port]]
   [$out_buffer findITerm A] connect $net
   [$out_buffer findITerm Y] connect $port_net
@@ -439,7 +445,7 @@ proc buffer_tree {net fanout buffer} {
       dict lappend bins "$column,$row" [list $iterm $x $y]
     }
     dict for {bin members} $bins {
-      set cell [add_cell $buffer [plain_name [$net getName]]_tree_${level}_[incr added]]
+      set cell [add_cell $buffer [plain_name [$net getName]]_tree_buffer_${level}_[incr added]]
       set branch [add_net [plain_name [$net getName]]_tree_${level}_$added]
       set sum_x 0
       set sum_y 0

@@ -107,6 +107,52 @@ foreach {name x y orientation} $placements {
   place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orientation -exact
 }
 
+# Put the SRAM pins on the M4 tracks
+# Stacked flush, the macros sit off the M4 track grid, where the router finds
+# no way into their pins, and a pin next to the macro below is too near its
+# obstruction. Each macro moves up onto the next track, and a stacked one by
+# whole supply pin periods more. Each stack is then centred on where it stood.
+set supply_period [expr {round(0.768 * $dbu)}]
+set stack_gap [expr {round(0.048 * $dbu)}]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set columns {}
+foreach macro [macro_instances] {
+  dict lappend columns [lindex [$macro getLocation] 0] $macro
+}
+dict for {column stack} $columns {
+  set below_top ""
+  set moves {}
+  foreach macro [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $stack] {
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set box [$iterm getBBox]
+        break
+      }
+    }
+    set move [expr {($m4_origin - ([$box yMin] + [$box yMax]) / 2) % $m4_pitch}]
+    set bottom [[$macro getBBox] yMin]
+    while {$below_top ne "" && $bottom + $move < $below_top + $stack_gap} {
+      incr move $supply_period
+    }
+    set below_top [expr {[[$macro getBBox] yMax] + $move}]
+    lappend moves $macro $move
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $moves]] / double([dict size $moves])}]
+  set centring [expr {round($mean / $supply_period) * $supply_period}]
+  foreach {macro move} $moves {
+    set move [expr {$move - $centring}]
+    lassign [$macro getLocation] x y
+    set status [$macro getPlacementStatus]
+    $macro setPlacementStatus PLACED
+    $macro setLocation $x [expr {$y + $move}]
+    $macro setPlacementStatus $status
+    puts [format "SRAM: %s moved %+.3f um" [$macro getName] [expr {$move / double($dbu)}]]
+  }
+}
+
 # Keep cells out of the macro halos
 foreach {name x y orientation} $placements {
   set box [[$block findInst $name] getBBox]

@@ -54,7 +54,7 @@ def move_scan_input(text, chains, chain, index):
 
 # Drive the delayed scan enable net from the port, so that every key cell takes scan_en
 def plain_key_enable(text):
-    span = instance_span(text, "scan_en_delayed")
+    span = instance_span(text, "scan_en_delayed_reg")
     net, start, end = pin_net(text, span, "QN")
     if net != "scan_en_delayed":
         fail(f"scan_en_delayed drives {net}")
@@ -66,14 +66,49 @@ def plain_key_enable(text):
     return text[:tail] + " assign scan_en_delayed = scan_en;\n" + text[tail:]
 
 
+def driver_of(text, net):
+    """Instance name, master and output pin that drive a net."""
+    escaped = "\\" + net + " " if re.search(r"[^\w\[\]]", net) else net
+    pattern = r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(((?:(?!\);).)*?\.(Y|QN|Q)\(\s*" + re.escape(escaped.strip()) + r"\s*\))"
+    match = re.search(pattern, text, re.M | re.S)
+    if not match:
+        fail(f"no driver of net {net}")
+    return match.group(2).lstrip("\\"), match.group(1), match.group(4)
+
+
+# Drive the enable of one key cell from the port at the root of its buffer
+# tree, so that every cell on that enable takes scan_en
+def plain_enable_of(text, cell):
+    net, _, _ = pin_net(text, instance_span(text, cell), "SE")
+    net = net.lstrip("\\").strip()
+    for _ in range(64):
+        name, master, pin = driver_of(text, net)
+        if not master.startswith("BUF"):
+            break
+        net, _, _ = pin_net(text, instance_span(text, name), "A")
+        net = net.lstrip("\\").strip()
+    if net in ("scan_en", "scan_en_buffered") or master.startswith("BUF"):
+        fail(f"{cell} takes no delayed enable")
+    span = instance_span(text, name)
+    old, start, end = pin_net(text, span, pin)
+    text = text[:start] + "scan_en_delayed_open" + text[end:]
+    first_wire = text.index("\n wire ") + 1
+    text = text[:first_wire] + " wire scan_en_delayed_open;\n" + text[first_wire:]
+    tail = text.rindex("endmodule")
+    target = "\\" + net + " " if re.search(r"[^\w\[\]]", net) else net
+    print(f"break_netlist: {old} ({name} {pin}) now driven by scan_en, the enable of {cell}")
+    return text[:tail] + f" assign {target} = scan_en;\n" + text[tail:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["move-scan-input", "plain-key-enable"])
+    parser.add_argument("fault", choices=["move-scan-input", "plain-key-enable", "plain-enable-of"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chains", help="chain list, for move-scan-input")
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--index", type=int, default=900)
+    parser.add_argument("--cell", help="key cell, for plain-enable-of")
     args = parser.parse_args()
 
     with open(args.netlist) as netlist:
@@ -82,6 +117,10 @@ def main():
         if not args.chains:
             fail("move-scan-input needs --chains")
         text = move_scan_input(text, args.chains, args.chain, args.index)
+    elif args.fault == "plain-enable-of":
+        if not args.cell:
+            fail("plain-enable-of needs --cell")
+        text = plain_enable_of(text, args.cell)
     else:
         text = plain_key_enable(text)
     with open(args.output, "w") as output:
