@@ -143,7 +143,7 @@ module reset_tb;
         $asserton(0, dut);
       end
     join_none
-    $display("reset_tb: both resets asserted from an unknown state");
+    $display("reset_tb: both resets asserted");
 
     // Release each after its minimum length
     fork

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Faulty copies of the slice netlist for the scan testbench's own test."""
+"""Faulty copies of a netlist for the scan and reset testbenches' own tests."""
 
 import argparse
 import re
@@ -52,20 +52,6 @@ def move_scan_input(text, chains, chain, index):
     return text[:start] + source + text[end:]
 
 
-# Drive the delayed scan enable net from the port, so that every key cell takes scan_en
-def plain_key_enable(text):
-    span = instance_span(text, "scan_en_delayed_reg")
-    net, start, end = pin_net(text, span, "QN")
-    if net != "scan_en_delayed":
-        fail(f"scan_en_delayed drives {net}")
-    text = text[:start] + "scan_en_delayed_open" + text[end:]
-    first_wire = text.index("\n wire ") + 1
-    text = text[:first_wire] + " wire scan_en_delayed_open;\n" + text[first_wire:]
-    tail = text.rindex("endmodule")
-    print("break_netlist: scan_en_delayed net now driven by scan_en")
-    return text[:tail] + " assign scan_en_delayed = scan_en;\n" + text[tail:]
-
-
 def driver_of(text, net):
     """Instance name, master and output pin that drive a net."""
     escaped = "\\" + net + " " if re.search(r"[^\w\[\]]", net) else net
@@ -76,19 +62,34 @@ def driver_of(text, net):
     return match.group(2).lstrip("\\"), match.group(1), match.group(4)
 
 
-# Drive the enable of one key cell from the port at the root of its buffer
-# tree, so that every cell on that enable takes scan_en
-def plain_enable_of(text, cell):
+def first_cell(path, pattern):
+    with open(path) as lines:
+        for line in lines:
+            fields = line.split()
+            if len(fields) == 3 and fields[0].isdigit():
+                name = fields[2].replace("\\", "")
+                if re.search(pattern, name):
+                    return name
+    fail(f"{path}: no cell matches {pattern}")
+
+
+# Drive the delayed enable of one key cell from the port, at the flop that
+# delays it, so that every cell on that enable takes scan_en. Buffers and
+# inverters between the flop and the cell are walked through and counted.
+def plain_enable_of(text, chains, pattern):
+    cell = first_cell(chains, pattern)
     net, _, _ = pin_net(text, instance_span(text, cell), "SE")
     net = net.lstrip("\\").strip()
+    inversions = 0
     for _ in range(64):
         name, master, pin = driver_of(text, net)
-        if not master.startswith("BUF"):
+        if not (master.startswith("BUF") or master.startswith("INV")):
             break
+        inversions += master.startswith("INV")
         net, _, _ = pin_net(text, instance_span(text, name), "A")
         net = net.lstrip("\\").strip()
-    if net in ("scan_en", "scan_en_buffered") or master.startswith("BUF"):
-        fail(f"{cell} takes no delayed enable")
+    if not master.startswith("DFF"):
+        fail(f"the enable of {cell} comes from {master} {name}, not from a flop")
     span = instance_span(text, name)
     old, start, end = pin_net(text, span, pin)
     text = text[:start] + "scan_en_delayed_open" + text[end:]
@@ -96,19 +97,33 @@ def plain_enable_of(text, cell):
     text = text[:first_wire] + " wire scan_en_delayed_open;\n" + text[first_wire:]
     tail = text.rindex("endmodule")
     target = "\\" + net + " " if re.search(r"[^\w\[\]]", net) else net
-    print(f"break_netlist: {old} ({name} {pin}) now driven by scan_en, the enable of {cell}")
-    return text[:tail] + f" assign {target} = scan_en;\n" + text[tail:]
+    source = "~scan_en" if inversions % 2 else "scan_en"
+    print(f"break_netlist: {old} ({name} {pin}) now driven by {source}, {inversions} inversions before the enable of {cell}")
+    return text[:tail] + f" assign {target} = {source};\n" + text[tail:]
+
+
+# Leave every load of a net undriven, so that it reads X
+def float_net(text, net):
+    open_net = re.sub(r"\W", "_", net) + "_open"
+    pattern = re.compile(r"(\.\w+\(\s*)" + re.escape(net) + r"(\s*\))")
+    text, count = pattern.subn(r"\g<1>" + open_net + r"\g<2>", text)
+    if count == 0:
+        fail(f"no pin takes net {net}")
+    first_wire = text.index("\n wire ") + 1
+    print(f"break_netlist: {count} loads of {net} left undriven")
+    return text[:first_wire] + f" wire {open_net};\n" + text[first_wire:]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["move-scan-input", "plain-key-enable", "plain-enable-of"])
+    parser.add_argument("fault", choices=["move-scan-input", "plain-enable-of", "float-net"])
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--chains", help="chain list, for move-scan-input")
+    parser.add_argument("--chains", help="chain list, for move-scan-input and plain-enable-of")
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--index", type=int, default=900)
-    parser.add_argument("--cell", help="key cell, for plain-enable-of")
+    parser.add_argument("--cell", help="expression for the key cell, for plain-enable-of")
+    parser.add_argument("--net", help="net, for float-net")
     args = parser.parse_args()
 
     with open(args.netlist) as netlist:
@@ -118,11 +133,13 @@ def main():
             fail("move-scan-input needs --chains")
         text = move_scan_input(text, args.chains, args.chain, args.index)
     elif args.fault == "plain-enable-of":
-        if not args.cell:
-            fail("plain-enable-of needs --cell")
-        text = plain_enable_of(text, args.cell)
+        if not args.cell or not args.chains:
+            fail("plain-enable-of needs --cell and --chains")
+        text = plain_enable_of(text, args.chains, args.cell)
     else:
-        text = plain_key_enable(text)
+        if not args.net:
+            fail("float-net needs --net")
+        text = float_net(text, args.net)
     with open(args.output, "w") as output:
         output.write(text)
 

@@ -37,7 +37,7 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_chains(path):
+def read_chains(path, expected=range(CHAINS)):
     chains = {}
     current = None
     with open(path) as lines:
@@ -59,8 +59,8 @@ def read_chains(path):
                 chains[chain]["cells"].append(plain(name))
             else:
                 fail(f"{path}:{number}: cannot read: {line}")
-    if sorted(chains) != list(range(CHAINS)):
-        fail(f"{path}: expected chains 0 to {CHAINS - 1}, found {sorted(chains)}")
+    if sorted(chains) != list(expected):
+        fail(f"{path}: expected chains {list(expected)}, found {sorted(chains)}")
     for chain, record in chains.items():
         if len(record["cells"]) != record["length"]:
             fail(f"{path}: chain {chain} lists {len(record['cells'])} cells for length {record['length']}")
@@ -68,8 +68,11 @@ def read_chains(path):
 
 
 def read_scan_cells(path):
-    with open(path) as netlist:
-        text = netlist.read()
+    try:
+        with open(path) as netlist:
+            text = netlist.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
     cells = [plain(name) for _, name in SCAN_CELL.findall(text)]
     if not cells:
         fail(f"{path}: no scan cells found")
