@@ -58,3 +58,32 @@ BENCH_MISSES = tb/misses.txt
 .PHONY: bench-misses
 bench-misses: $(BENCH_BINARY) $(BENCH_DATA)
 	$(call bench_runs,verilator,$(BENCH_BINARY),$(BENCH_MISSES))
+
+# Top scan shift on the netlists, with the cells' functions alone
+# Arguments: top netlist, slice netlist.
+top_scan_sim_run = $(CHECK_SIM) -nospecify --cache $(TOP_SCAN_SIM_BUILD)/cache --top top_scan_shift_tb \
+  $(TOP_SCAN_SIM_BENCH) $(1) $(2) $(CELL_MODEL_FILES) $(SCAN_SIM_MACROS) +map=$(TOP_SCAN_SIM_MAP)
+
+# Netlist start states: four-state X, or every sequential cell drawn at random
+top_reset_start.unknown =
+top_reset_start.random_1 = -initreg random:1
+top_reset_start.random_2 = -initreg random:2
+
+# Arguments: top netlist, slice netlist, start state.
+top_reset_sim_run = $(CHECK_SIM) -nospecify $(RESET_SIM_CACHE) --top reset_tb $(top_reset_start.$(3)) \
+  $(RESET_SIM_BENCH) $(1) $(2) $(CELL_MODEL_FILES) $(SCAN_SIM_MACROS)
+
+# Assertion check
+# The simulator writes no cover counts (its verilate step warns PVCOVER and
+# leaves the points out of the file), so Verilator builds the bench for this
+# check, with assertions and covers enabled.
+ASSERT_CHECK_JOBS = 3
+
+# Arguments: build folder, RTL files.
+assert_bench_build = verilator --binary --timing --assert --coverage-user -Wno-fatal -j $(ASSERT_CHECK_JOBS) \
+  --top-module $(BENCH_TOP) -Mdir $(1) $(BENCH_SOURCES) $(2)
+
+# A failed assertion is counted and the run goes on, so that every failure
+# and cover reaches the log and the coverage file.
+# Arguments: build folder, plusargs, coverage file.
+assert_bench_run = $(1)/V$(BENCH_TOP) $(2) $(BENCH_PERIOD) +verilator+error+limit+1000000 +verilator+coverage+file+$(3)
