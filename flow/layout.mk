@@ -22,8 +22,8 @@ SLICE_SYNTH_NETLIST ?= build/mee_slice/synth/mee_slice.v
 SLICE_SDC ?= constraints/mee_slice.sdc
 TOP_SYNTH_NETLIST ?= build/mee_top/synth/mee_top.v
 TOP_SDC ?= constraints/mee_top.sdc
-SLICE_ABSTRACT ?= build/mee_slice/place/mee_slice.lef
-SLICE_TIMING ?= build/mee_slice/place/mee_slice.lib
+SLICE_ABSTRACT ?= build/mee_slice/views/mee_slice.lef
+SLICE_TIMING ?= build/mee_slice/views/mee_slice_slow.lib
 
 SLICE_BUILD := build/mee_slice
 TOP_BUILD := build/mee_top
@@ -138,6 +138,7 @@ check-slice-floorplan: $(SLICE_BUILD)/place/mee_slice.odb
 # These stages time the slow and the fast corner together. The macros have a
 # typical view only, which serves both corners.
 FAST_LIBS ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS ?= $(subst _SS_,_TT_,$(SLOW_LIBS))
 PYTHON_EXE ?= python3
 GDS_CELLS ?= $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYER_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -149,9 +150,10 @@ cts-slice: $(SLICE_BUILD)/cts/mee_slice.odb
 route-slice: $(SLICE_BUILD)/route/mee_slice.odb $(SLICE_BUILD)/route/routed.png
 gds-slice: $(SLICE_BUILD)/gds/mee_slice.gds
 views-slice: $(SLICE_BUILD)/views/mee_slice.lef $(SLICE_BUILD)/views/mee_slice_slow.lib \
-  $(SLICE_BUILD)/views/mee_slice_fast.lib
+  $(SLICE_BUILD)/views/mee_slice_typical.lib $(SLICE_BUILD)/views/mee_slice_fast.lib
 
 SLICE_CORNER_ENV = $(SLICE_ENV) FAST_LIBS="$(FAST_LIBS)" ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+SLICE_VIEW_ENV = $(SLICE_CORNER_ENV) TYPICAL_LIBS="$(TYPICAL_LIBS)"
 SLICE_CORNER_FIXED = $(SLICE_FIXED) $(LAYOUT_ROOT)/flow/slice/corners.tcl
 SLICE_CORNER_WORDS = $(SLICE_WORDS) $(FAST_LIBS) $(ROUTE_TIME_LIMIT)
 SLICE_CORNER_STAGES := cts:cts.tcl:dplace route:route.tcl:cts
@@ -218,7 +220,7 @@ $(SLICE_BUILD)/views/mee_slice_$(1).lib: $(SLICE_BUILD)/views/inputs.sum $(SLICE
 	@echo "layout: mee_slice $(1) view"
 	@rm -f $$@
 	@cd $(LAYOUT_ROOT) && env OUT_DIR=$(abspath $(SLICE_BUILD)/views) DESIGN=mee_slice PLATFORM_DIR=$(PLATFORM_DIR) \
-	  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" $(SLICE_CORNER_ENV) SDC=$(abspath $(SLICE_VIEW_SDC)) \
+	  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" $(SLICE_VIEW_ENV) SDC=$(abspath $(SLICE_VIEW_SDC)) \
 	  CORNER=$(1) INPUT_DB=$(abspath $(SLICE_BUILD)/route/mee_slice.odb) \
 	  $$(PNR) flow/slice/views.tcl > $(abspath $(SLICE_BUILD)/views)/$(1).log 2>&1 \
 	  || { tail -40 $(abspath $(SLICE_BUILD)/views)/$(1).log; rm -f $$@; exit 1; }
@@ -226,6 +228,7 @@ $(SLICE_BUILD)/views/mee_slice_$(1).lib: $(SLICE_BUILD)/views/inputs.sum $(SLICE
 endef
 
 $(eval $(call slice_view,slow))
+$(eval $(call slice_view,typical))
 $(eval $(call slice_view,fast))
 
 $(SLICE_BUILD)/views/mee_slice.lef: $(SLICE_BUILD)/views/mee_slice_slow.lib

@@ -6,7 +6,7 @@ patience = 3
 
 [files]
 synth = "build/mee_slice/synth/mee_slice.v"
-odb = "build/mee_slice/route/mee_slice.odb"
+def = "build/mee_slice/route/mee_slice.def"
 gds = "build/mee_slice/gds/mee_slice.gds"
 
 # Port budgets of the plan, counted from the mean clock arrival at the
@@ -59,8 +59,23 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["ctl_rsp_write", "ctl_rsp_last"]
+reason = "the controller returns responses in request order, so the slice counts each response's beats itself and reads these two only in its protocol assertions"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[coverage.exclude]]
+module = "ctr_cache"
+text = ["default: begin"]
+reason = "the state register holds one of the fourteen state codes from reset on, and no input leads to the two unused codes"
+
+[[coverage.exclude]]
+module = "ctr_cache"
+text = ["end else if (!tracker_full) begin"]
+reason = "a dirty victim is chosen only outside a re-encryption, where the tracker holds at most the seven other slots' data writes, because the controller answers in request order"

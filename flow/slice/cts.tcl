@@ -145,6 +145,15 @@ detailed_placement
 # Take the tree with the SRAM branches as the tree that repair may tune
 clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
 
+# Repair slew on the scan enable nets
+# Cloning the clock gates hangs a large enable buffer of each clone on the
+# scan enable tree, and with scan_en held by case analysis repair skips those
+# nets, while sign-off still limits their slew.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+puts "scan enable: [sta::max_slew_violation_count] slew violations left after repair"
+
 # Time the built tree
 # Port delays now count from the registers' mean clock arrival, so the
 # constraints are read again with the tree in place.

@@ -109,5 +109,10 @@ foreach scene {slow fast} {
   report_clock_skew -hold -scenes $scene
   sta::redirect_file_end
 }
+# Count slew violations with scan_en free, as sign-off's electrical check does
+unset_case_analysis [get_ports scan_en]
+set slew_violations [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+lappend figures slew_violations $slew_violations
 check_macros
 report_corner_stage route $figures

@@ -6,10 +6,10 @@ foreach part {load checks report} {
   source $flow_dir/common/$part.tcl
 }
 
-require_env {CORNER INPUT_DB SDC TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS}
+require_env {CORNER INPUT_DB SDC TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS}
 set corner $::env(CORNER)
-if {$corner ni {slow fast}} {
-  fail_stage "CORNER is $corner, not slow or fast"
+if {$corner ni {slow typical fast}} {
+  fail_stage "CORNER is $corner, not slow, typical or fast"
 }
 
 # Load this corner's libraries alone
