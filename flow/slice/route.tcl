@@ -14,6 +14,14 @@ set route_started [clock seconds]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Block M6 along the north and south pin edges
+set band [expr {round($pin_edge_band * $dbu)}]
+set core [$block getDieArea]
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach {y0 y1} [list [$core yMin] [expr {[$core yMin] + $band}] [expr {[$core yMax] - $band}] [$core yMax]] {
+  odb::dbObstruction_create $block $m6 [$core xMin] $y0 [$core xMax] $y1
+}
+
 # Route globally and stop on overflow
 # The congestion report and the layout go to the stage folder, so that the
 # crowded places can be drawn and read before anything is changed.
