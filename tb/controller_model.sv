@@ -178,9 +178,14 @@ module controller_model
           reply.write = 1;
           reply.init_block = req_addr[26] && init_running[slice] && {req_data, first_data} == '0;
           replies.push_back(reply);
-          if (!req_addr[26]) begin
+
+          // Every write but the initialization's zero blocks holds one of the sixteen tracker entries
+          if (!reply.init_block) begin
             writes_in_flight++;
             if (writes_in_flight > most_writes_in_flight[slice]) most_writes_in_flight[slice] = writes_in_flight;
+            if (writes_in_flight > 16)
+              fail($sformatf("slice %0d: %0d writes wait for acknowledgement, more than the write tracker holds", slice,
+                             writes_in_flight));
           end
         end
       end
@@ -188,7 +193,7 @@ module controller_model
       // Send replies in request order
       if (rsp_valid && rsp_ready) begin
         if (replies[0].write || sending_second) begin
-          if (replies[0].write && writes_in_flight > 0) writes_in_flight--;
+          if (replies[0].write && !replies[0].init_block && writes_in_flight > 0) writes_in_flight--;
           if (replies[0].init_block) begin
             init_acks[slice]++;
             if (init_acks[slice] >= zeroed_pages[slice]) init_hold[slice] = 0;

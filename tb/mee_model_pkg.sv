@@ -120,6 +120,12 @@ package mee_model_pkg;
   bit reenc_active [SLICES];
   int reenc_most_active;
   int most_writes_in_flight [SLICES];
+  int counter_fetches [SLICES];
+
+  // A re-encryption that must wait for an older read of another page to be sent
+  bit          older_read_armed [SLICES];
+  logic [25:0] older_read_addr [SLICES];
+  logic [19:0] older_read_page [SLICES];
 
   // Data writes seen at the controllers, kept for the known-answer replay
   typedef struct packed {
@@ -177,6 +183,7 @@ package mee_model_pkg;
       ctl_beat_gap_percent[s] = 0;
       requests[s].delete();
       most_writes_in_flight[s] = 0;
+      counter_fetches[s] = 0;
     end
     core_reset();
   endfunction
@@ -204,6 +211,7 @@ package mee_model_pkg;
       reenc_pending[s] = 0;
       reenc_active[s] = 0;
       reenc_writes_seen[s] = 0;
+      older_read_armed[s] = 0;
     end
     for (int k = 0; k < 4; k++) top_key[k] = '0;
     reenc_limit = 1;
@@ -490,6 +498,18 @@ package mee_model_pkg;
     bit [31:0] location;
     location = memory_index(slice, addr);
     if (write) memory[location] = {data, tag};
+    if (addr[26] && !write) counter_fetches[slice]++;
+
+    // Until the older read is sent, no line of the page under re-encryption may reach the controller
+    if (older_read_armed[slice] && !addr[26]) begin
+      if (!write && addr[25:0] == older_read_addr[slice]) older_read_armed[slice] = 0;
+      else if (addr[25:6] == older_read_page[slice]) begin
+        fail($sformatf("slice %0d: re-encryption of page %h reached the controller before the older read of %h",
+                       slice, older_read_page[slice], older_read_addr[slice]));
+        older_read_armed[slice] = 0;
+      end
+    end
+
     if (addr[26]) begin
       if (addr[25:20] != ctr_base[slice])
         fail($sformatf("slice %0d: counter access at %h outside CTR_BASE %h", slice, addr, ctr_base[slice]));

@@ -27,6 +27,7 @@ package mee_test_pkg;
   localparam int REENC_PAGES      = 'h2c;
 
   localparam int VECTOR_COUNT = 32;
+  localparam int SLOTS = 8;
 
   // Clock settings and monitors shared with the bench top
   realtime period_ns;
@@ -382,6 +383,11 @@ package mee_test_pkg;
       return 1;
     endfunction
 
+    // Requests take the eight line slots in turn from reset, so at idle the completed requests give the next
+    function automatic int next_slot(input int slice);
+      return (read_lines[slice] + write_lines[slice]) % SLOTS;
+    endfunction
+
     task automatic wait_idle(input string what, input int limit = 40000);
       longint start;
       start = cycle;
@@ -590,6 +596,7 @@ package mee_test_pkg;
     // miss: counter-cache misses with dirty victims
 
     task automatic test_miss();
+      int     fetches_before [SLICES];
       longint start;
       real    hit_rate;
       real    miss_rate;
@@ -598,6 +605,23 @@ package mee_test_pkg;
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
       start_up(64, 6'h05, 1);
+
+      // Pages A, B, C, A, D, E and A of one set, each read once. A pseudo-LRU set never evicts its two most
+      // recently used pages, so E does not take A's way and only the five first reads fetch a counter block.
+      // Slice s uses set 4 + 8s.
+      phase("replacement keeps the two most recently used pages of a set");
+      for (int s = 0; s < SLICES; s++) begin
+        int order [7];
+        order = '{0, 1, 2, 0, 3, 4, 0};
+        fetches_before[s] = counter_fetches[s];
+        foreach (order[i]) push_read(s, {20'(4 + 8 * s + 64 * (order[i] + 1)), 6'(i)});
+      end
+      wait_idle("replacement");
+      for (int s = 0; s < SLICES; s++) begin
+        if (counter_fetches[s] - fetches_before[s] != 5)
+          fail($sformatf("slice %0d: seven reads of five pages in set %0d fetched %0d counter blocks, not 5", s, 4 + 8 * s,
+                         counter_fetches[s] - fetches_before[s]));
+      end
 
       phase("hit stream");
       for (int s = 0; s < SLICES; s++) push_write(s, {20'h00015, 6'd0});
@@ -1397,6 +1421,9 @@ package mee_test_pkg;
     // ordering: requests that meet on one line, page or resource
 
     task automatic test_ordering();
+      logic [19:0] overflow_page;
+      logic [19:0] held_page;
+      int          pages_before [SLICES];
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
       start_up(32, 6'h0c, 2);
@@ -1441,10 +1468,61 @@ package mee_test_pkg;
         for (int i = 0; i < 17; i++) push_write(s, {20'(4 + i % 3), 6'(i % 12)});
       end
       wait_idle("tracker");
-      $display("[tb] slice 0 had at most %0d data writes waiting for acknowledgement", most_writes_in_flight[0]);
+      $display("[tb] slice 0 had at most %0d writes waiting for acknowledgement", most_writes_in_flight[0]);
       set_agents(100, 0, 100, 150, 0);
       for (int s = 0; s < SLICES; s += 3) for (int i = 0; i < 4; i++) push_read(s, {20'(4 + i % 3), 6'(i)});
       wait_idle("tracker read back");
+
+      // Slice s holds a read in its slot s behind a slow write of the same line while another page overflows,
+      // with zero reads of unwritten lines as fillers in front. The sequencer must not start before that read
+      // is sent. Its writes then take all sixteen tracker entries.
+      phase("overflow behind an unsent read, with the write tracker full");
+      overflow_page = fresh_page();
+      held_page = fresh_page();
+      apb_write(REENC_LIMIT, 8);
+      for (int s = 0; s < SLICES; s++) begin
+        seed_line(s, {overflow_page, 6'd0}, page_slot(overflow_page), random_line(), 64'd0, 7'd127);
+        written[s].push_back({overflow_page, 6'd0});
+        push_read(s, {overflow_page, 6'd0});
+        push_write(s, {held_page, 6'd9});
+      end
+      wait_idle("pages cached");
+      set_agents(100, 0, 100, 300, 0);
+      for (int s = 0; s < SLICES; s++) begin
+        int fillers;
+        pages_before[s] = reenc_pages[s];
+        fillers = (s + SLOTS - 1 - next_slot(s)) % SLOTS;
+        for (int i = 0; i < fillers; i++) push_read(s, {held_page, 6'(20 + i)});
+        push_write(s, {held_page, 6'd9});
+        push_read(s, {held_page, 6'd9});
+        push_write(s, {overflow_page, 6'd0});
+        older_read_addr[s] = {held_page, 6'd9};
+        older_read_page[s] = overflow_page;
+        older_read_armed[s] = 1;
+      end
+
+      // Acknowledge the re-encryption writes after 1000 cycles until sixteen wait at once, or the page is done
+      for (int s = 0; s < SLICES; s++) while (older_read_armed[s]) @(posedge bus.clk);
+      set_agents(100, 0, 100, 1000, 0);
+      for (int s = 0; s < SLICES; s++) begin
+        while (most_writes_in_flight[s] < 16 && (reenc_pages[s] == pages_before[s] || reenc_pending[s] != 0))
+          @(posedge bus.clk);
+      end
+      set_agents(100, 0, 100, 150, 0);
+      wait_idle("overflow behind an unsent read");
+      for (int s = 0; s < SLICES; s++) begin
+        if (most_writes_in_flight[s] < 16)
+          fail($sformatf("bench: slice %0d had at most %0d writes waiting, so its write tracker never filled", s,
+                         most_writes_in_flight[s]));
+      end
+      $display("[tb] the re-encryption held %0d writes waiting for acknowledgement on slice 0", most_writes_in_flight[0]);
+      for (int s = 0; s < SLICES; s++) begin
+        push_read(s, {overflow_page, 6'd0});
+        push_read(s, {overflow_page, 6'd63});
+        push_read(s, {held_page, 6'd9});
+      end
+      wait_idle("overflow read back");
+      apb_write(REENC_LIMIT, 1);
 
       phase("initialization with lines in flight");
       set_agents(100, 0, 100, 350, 0);
