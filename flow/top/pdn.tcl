@@ -16,6 +16,32 @@ proc strap_options {strap} {
   return $options
 }
 
+# Put each slice's pins on the M5 tracks
+# The slice pitch (width and channel) is no whole number of tracks, so all
+# but the first slice would stand with their pins between tracks, where the
+# router finds no way in. Each moves by less than half a track.
+set block [ord::get_db_block]
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+foreach slice [macro_instances] {
+  foreach iterm [$slice getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      break
+    }
+  }
+  set offset [expr {(([$box xMin] + [$box xMax]) / 2 - $m5_origin) % $m5_pitch}]
+  set move [expr {$offset > $m5_pitch / 2 ? $m5_pitch - $offset : -$offset}]
+  lassign [$slice getLocation] x y
+  set status [$slice getPlacementStatus]
+  $slice setPlacementStatus PLACED
+  $slice setLocation [expr {$x + $move}] $y
+  $slice setPlacementStatus $status
+  puts [format "slice: %s moved %+.3f um onto the M5 tracks" [$slice getName] \
+    [expr {$move / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Connect supply pins, the slices' too
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

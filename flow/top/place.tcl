@@ -14,14 +14,16 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -timing_driven -density $place_density
 
-# Run chains 0 to 7 through the slices in order, west to east
+# Run chains 0 to 7 through the slices east to west
+# Both chain ends are at the west edge. The far slice takes the input side,
+# which carries no clock-to-output, and the return leaves from u_slice0.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $slice_master} {
     lappend slices [$inst getName]
   }
 }
-set slices [lsort -dictionary $slices]
+set slices [lreverse [lsort -dictionary $slices]]
 
 proc connect_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
@@ -80,6 +82,24 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup
+
+# Put back the port buffers that repair took out
+# Repair may fold a port buffer into the gate behind it, which leaves the
+# port on more than one pin.
+set restored 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {clk pclk}} {
+    continue
+  }
+  set loads [net_loads [port_net $name]]
+  if {[llength $loads] > 1 || ([llength $loads] == 1
+      && ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    buffered_input $name $port_buffer
+    incr restored
+  }
+}
+puts "port buffers: $restored restored after repair"
 global_connect
 detailed_placement
 check_placement -verbose

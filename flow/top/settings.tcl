@@ -56,3 +56,20 @@ set place_density 0.60
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_span 120.0
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_limit 40
+set hold_buffer_percent 60
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_slew 60
+set clock_max_skew 30
+set slice_pin_spread_limit 10
+
+# Bumps
+set bump_layer M9
+set bump_size 16.0
+set bump_pitch 50.0

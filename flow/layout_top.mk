@@ -1,0 +1,105 @@
+# Top clock tree, routing and GDS
+
+SLICE_FAST_TIMING ?= $(SLICE_BUILD)/views/mee_slice_fast.lib
+SLICE_GDS ?= $(SLICE_BUILD)/gds/mee_slice.gds
+
+.PHONY: cts-top route-top gds-top power-sources-top gds-top-selftest
+
+cts-top: $(TOP_BUILD)/cts/mee_top.odb
+route-top: $(TOP_BUILD)/route/mee_top.odb $(TOP_BUILD)/route/routed.png
+gds-top: $(TOP_BUILD)/gds/mee_top.gds
+power-sources-top: $(TOP_BUILD)/route/power_sources.toml
+
+# Both corners, each with its own view of the slice
+TOP_CORNER_ENV = MACRO_LEFS="$(MACRO_LEFS) $(abspath $(SLICE_ABSTRACT))" \
+  SLOW_LIBS="$(SLOW_LIBS) $(abspath $(SLICE_TIMING))" \
+  FAST_LIBS="$(FAST_LIBS) $(abspath $(SLICE_FAST_TIMING))" \
+  SLICE_SLOW_VIEW=$(abspath $(SLICE_TIMING)) SLICE_FAST_VIEW=$(abspath $(SLICE_FAST_TIMING)) \
+  SDC=$(abspath $(TOP_SDC)) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+TOP_CORNER_FIXED = $(TOP_FIXED) $(SLICE_FAST_TIMING) $(LAYOUT_ROOT)/flow/slice/corners.tcl \
+  $(LAYOUT_ROOT)/flow/top/clock.tcl $(LAYOUT_ROOT)/flow/top/ports.tcl
+TOP_CORNER_WORDS = $(TOP_WORDS) $(FAST_LIBS) $(ROUTE_TIME_LIMIT)
+TOP_CORNER_STAGES := cts:cts.tcl:place route:route.tcl:cts
+
+define top_corner_stage
+$(TOP_BUILD)/$(1)/inputs.sum: layout-force | $(TOP_BUILD)/$(3)/mee_top.odb $(SLICE_FAST_TIMING)
+	$$(call content_stamp,$$@,$(LAYOUT_ROOT)/flow/top/$(2) $(TOP_CORNER_FIXED) \
+	  $(TOP_BUILD)/$(3)/mee_top.odb,$(TOP_CORNER_WORDS))
+
+$(TOP_BUILD)/$(1)/mee_top.odb: $(TOP_BUILD)/$(1)/inputs.sum
+	$$(call run_stage,mee_top,$(1),flow/top/$(2),$(TOP_CORNER_ENV) \
+	  INPUT_DB=$(abspath $(TOP_BUILD)/$(3)/mee_top.odb))
+endef
+
+$(foreach stage,$(TOP_CORNER_STAGES),$(eval $(call top_corner_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+$(TOP_BUILD)/cts/mee_top.def $(TOP_BUILD)/route/mee_top.def: %/mee_top.def: %/mee_top.odb
+
+$(TOP_BUILD)/route/routed.png: $(TOP_BUILD)/route/mee_top.odb
+	cd $(LAYOUT_ROOT) && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_BUILD)/route/mee_top.def) \
+	  IMAGE=$(abspath $@) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(SLICE_ABSTRACT))" \
+	  $(IMAGE_TOOL) -exit -no_splash flow/slice/routed_image.tcl > $(abspath $(TOP_BUILD)/route)/image.log 2>&1 \
+	  || { tail -20 $(abspath $(TOP_BUILD)/route)/image.log; exit 1; }
+
+.PHONY: congestion-top
+congestion-top:
+	$(PYTHON) scripts/congestion_image.py --def $(TOP_BUILD)/route/congestion.def \
+	  --report $(TOP_BUILD)/route/congestion.rpt -o $(TOP_BUILD)/route/congestion.png
+
+# Feed points of the supply under the bumps, for sign-off's IR check
+$(TOP_BUILD)/route/power_sources.toml: $(TOP_BUILD)/route/mee_top.odb $(LAYOUT_ROOT)/flow/top/power_sources.tcl
+	@test -n "$(PNR)" || { echo "PNR is not set: include the router's make file"; exit 1; }
+	@rm -f $@
+	cd $(LAYOUT_ROOT) && env OUT_DIR=$(abspath $(dir $@)) INPUT_DB=$(abspath $<) $(TOP_CORNER_ENV) \
+	  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+	  $(PNR) flow/top/power_sources.tcl > $(abspath $(dir $@))/power_sources.log 2>&1 \
+	  || { tail -20 $(abspath $(dir $@))/power_sources.log; rm -f $@; exit 1; }
+	@grep '^report:' $(dir $@)power_sources.log
+
+# Stream the routed top and merge the slice's own layout under its eight instances
+# The top is streamed without the slice's abstract, so that its cell stays
+# empty for the merge.
+TOP_GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(TOP_BUILD)/gds/inputs.sum: layout-force | $(TOP_BUILD)/route/mee_top.odb $(SLICE_GDS)
+	$(call content_stamp,$@,$(LAYOUT_ROOT)/scripts/stream_gds.py $(LAYOUT_ROOT)/scripts/merge_gds.py \
+	  $(TOP_BUILD)/route/mee_top.def $(LAYER_TECH) $(GDS_CELLS) $(SLICE_GDS),$(TOP_GDS_LEFS))
+
+$(TOP_BUILD)/gds/mee_top.gds: $(TOP_BUILD)/gds/inputs.sum
+	@echo "layout: mee_top gds"
+	@rm -f $@ $(TOP_BUILD)/gds/mee_top_unmerged.gds
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_BUILD)/route/mee_top.def --tech $(LAYER_TECH) \
+	  --lef $(TOP_GDS_LEFS) --gds $(GDS_CELLS) -o $(TOP_BUILD)/gds/mee_top_unmerged.gds \
+	  > $(TOP_BUILD)/gds/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/merge_gds.py --top $(TOP_BUILD)/gds/mee_top_unmerged.gds --block $(SLICE_GDS) \
+	  --block-name mee_slice --block-count 8 --log $(TOP_BUILD)/stages.log -o $@ \
+	  >> $(TOP_BUILD)/gds/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds/gds.log; rm -f $@; exit 1; }
+	@grep '^report:\|^check:' $(TOP_BUILD)/gds/gds.log
+
+# Show that the merged-layout check refuses a top whose slice is empty or one short
+gds-top-selftest: $(TOP_BUILD)/gds/mee_top.gds
+	@rm -rf $(TOP_BUILD)/gds/selftest
+	@mkdir -p $(TOP_BUILD)/gds/selftest
+	$(PYTHON_EXE) scripts/merge_gds.py --make-bad $(TOP_BUILD)/gds/mee_top.gds --block-name mee_slice \
+	  -o $(TOP_BUILD)/gds/selftest/bad.gds > $(TOP_BUILD)/gds/selftest/make_bad.log 2>&1
+	@test $$(ls $(TOP_BUILD)/gds/selftest/bad*.gds | wc -l) -eq 2 || { echo "gds-top-selftest: no bad layouts"; exit 1; }
+	@for bad in $(TOP_BUILD)/gds/selftest/bad*.gds; do \
+	  if $(PYTHON_EXE) scripts/merge_gds.py --check $$bad --block-name mee_slice --block-count 8 \
+	      > $$bad.log 2>&1; then \
+	    echo "gds-top-selftest: the check passed $$bad"; exit 1; \
+	  else \
+	    echo "gds-top-selftest: refused $$bad: $$(grep '^check:' $$bad.log | tail -1)"; \
+	  fi; \
+	done
+
+# Show that the feed point script stops on a layout without the grid
+.PHONY: power-sources-top-selftest
+power-sources-top-selftest: $(TOP_BUILD)/floorplan/mee_top.odb
+	@mkdir -p $(TOP_BUILD)/route/selftest
+	@if cd $(LAYOUT_ROOT) && env OUT_DIR=$(abspath $(TOP_BUILD)/route/selftest) INPUT_DB=$(abspath $<) \
+	    $(TOP_CORNER_ENV) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+	    $(PNR) flow/top/power_sources.tcl > $(abspath $(TOP_BUILD)/route/selftest)/power_sources.log 2>&1; then \
+	  echo "power-sources-top-selftest: feed points were found on a layout without the grid"; exit 1; \
+	else \
+	  echo "power-sources-top-selftest: refused $<: $$(grep '^ERROR' $(TOP_BUILD)/route/selftest/power_sources.log)"; \
+	fi
