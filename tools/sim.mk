@@ -19,7 +19,8 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL)
 	  || { grep -A4 '%Error' $(BENCH_BUILD)/verilator.log; exit 1; }
 
 # Run every line of the run list and fail if any run does
-# A run passes when its last line is BENCH PASS and no line reports a failure.
+# A run passes when it exits with 0, its last line is BENCH PASS and no line
+# reports a failure.
 # Verilator's own closing report, whose lines begin with a dash, is left out.
 define bench_runs
 	mkdir -p $(BENCH_BUILD)/logs/$(1)
@@ -29,10 +30,10 @@ define bench_runs
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(BENCH_BUILD)/logs/$(1)/$$name.log; \
 	  start=$$(date +%s%N); \
-	  $(2) $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	  $(2) $$args $(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  centiseconds=$$(( ($$(date +%s%N) - start) / 10000000 )); \
 	  seconds=$$(printf '%d.%02d' $$((centiseconds / 100)) $$((centiseconds % 100))); \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then \
 	    printf 'PASS  %-28s %6s s\n' "$$name" "$$seconds"; \
 	  else \
 	    printf 'FAIL  %-28s %6s s  %s\n' "$$name" "$$seconds" "$$log"; \
