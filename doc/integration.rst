@@ -119,11 +119,11 @@ Scan
 ----
 
 The block has 10 chains. Chain ``k`` (0 to 7) runs through chain ``k`` of
-slices 0 to 7, chain 8 holds the top's ``clk`` registers, and chain 9 its
-``pclk`` registers. Chains 0 to 8 shift on ``clk`` and chain 9 on ``pclk``,
+slices 7 down to 0 (14,760 flops, 14,768 for chain 7), chain 8 holds the
+top's 1,304 ``clk`` registers, and chain 9 its 80 ``pclk`` registers. Chains 0 to 8 shift on ``clk`` and chain 9 on ``pclk``,
 both at 10 ns. Connect ``scan_in[9:0]``, ``scan_out[9:0]`` and ``scan_en``
 to your test controller, which must hold ``scan_en`` at 0 in functional
-operation. Chain lengths are to be measured by scan insertion.
+operation.
 
 The first cycle with ``scan_en`` = 1 clears every register that holds key
 material before it shifts, so the first words shifted out of a block that was

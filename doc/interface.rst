@@ -599,8 +599,8 @@ Scan and test
        are held inactive.
    * - ``scan_in``
      - 10
-     - Chain ``k`` (0 to 7) runs through chain ``k`` of slices 0 to 7 in
-       order. Chain 8 holds the top's ``clk`` registers and chain 9 its
+     - Chain ``k`` (0 to 7) runs through chain ``k`` of slices 7 down to
+       0. Chain 8 holds the top's ``clk`` registers and chain 9 its
        ``pclk`` registers.
    * - ``scan_out``
      - 10

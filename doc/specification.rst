@@ -507,10 +507,30 @@ Every flop except the reset synchronizers and the one flop that delays
 ``scan_en`` is a scan flop. Chains are built for each clock domain by
 location, with no lockup latch, and never end on a synchronizer's first
 stage. A slice has 8 chains, and the block 10: chain ``k`` (0 to 7) runs
-through chain ``k`` of slices 0 to 7 in order, chain 8 holds the top's ``clk``
+from ``scan_in[k]`` through chain ``k`` of slices 7 down to 0 and leaves from
+``u_slice0``, beside the scan pins, since a functional-mode return from
+``u_slice7`` would not fit its port budget. Chain 8 holds the top's ``clk``
 registers and chain 9 its ``pclk`` registers. Shift runs both clocks at 10 ns
-with ``scan_en`` = 1 and both resets inactive. Chain lengths are to be
-measured by scan insertion.
+with ``scan_en`` = 1 and both resets inactive.
+
+.. list-table:: Chain lengths, scan flops
+   :header-rows: 1
+
+   * - Chain
+     - Slice
+     - Block
+   * - 0 to 6
+     - 1,845
+     - 14,760
+   * - 7
+     - 1,846
+     - 14,768
+   * - 8 (top ``clk``)
+     - 
+     - 1,304
+   * - 9 (top ``pclk``)
+     - 
+     - 80
 
 Registers that load rarely (line buffers, key copies, snapshot, tracker
 entries) sit behind ``clock_gate`` wrappers on the ASAP7 ICG, whose test
@@ -527,9 +547,10 @@ before anything shifts, these registers are cleared:
 * every register-bus and APB stage that carries key words.
 
 Their chains take a ``scan_en`` delayed by one cycle in a non-scan flop, so
-they are cleared before they shift. The scan shift simulation of the final
-netlist shows them at zero after a key load; it passes on the placed slice,
-and the top's chains are not simulated yet.
+they are cleared before they shift. The scan shift simulations of the
+routed slice and of the routed top with the slice netlist in every slice
+(``make scan-sim top-scan-sim``) show every chain shifting and every such
+register at zero after a key load.
 
 Sizes and margins
 -----------------

@@ -124,23 +124,6 @@ module mee_top (
 
   assign top_reset_n = top_reset_pipe;
 
-  // Delay scan enable for the key registers.
-  // These two flops have no load in this description. The layout flow
-  // connects them to the scan enable pins of the registers that clear on
-  // scan_en, so that those capture their cleared value in the first shift cycle.
-  (* keep = "true" *)
-  logic scan_en_delayed;
-  (* keep = "true" *)
-  logic scan_en_delayed_pclk;
-
-  always_ff @(posedge clk) begin : clk_scan_delay
-    scan_en_delayed <= scan_en;
-  end
-
-  always_ff @(posedge pclk) begin : pclk_scan_delay
-    scan_en_delayed_pclk <= scan_en;
-  end
-
   // APB bridge
   apb_bridge u_bridge (
     .pclk         (pclk),
@@ -221,7 +204,7 @@ module mee_top (
     .grant_count (grant_count)
   );
 
-  // Scan chains through the slices
+  // Scan chains through the slices, u_slice7 first
   assign scan_chain[0] = scan_in[7:0];
   assign scan_out[7:0] = scan_chain[8];
   assign scan_out[9:8] = 2'b00;
@@ -266,8 +249,8 @@ module mee_top (
     .reenc_req     (reenc_req[0]),
     .reenc_gnt     (reenc_gnt[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_chain[0]),
-    .scan_out      (scan_chain[1])
+    .scan_in       (scan_chain[7]),
+    .scan_out      (scan_chain[8])
   );
 
   mee_slice u_slice1 (
@@ -309,8 +292,8 @@ module mee_top (
     .reenc_req     (reenc_req[1]),
     .reenc_gnt     (reenc_gnt[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_chain[1]),
-    .scan_out      (scan_chain[2])
+    .scan_in       (scan_chain[6]),
+    .scan_out      (scan_chain[7])
   );
 
   mee_slice u_slice2 (
@@ -352,8 +335,8 @@ module mee_top (
     .reenc_req     (reenc_req[2]),
     .reenc_gnt     (reenc_gnt[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_chain[2]),
-    .scan_out      (scan_chain[3])
+    .scan_in       (scan_chain[5]),
+    .scan_out      (scan_chain[6])
   );
 
   mee_slice u_slice3 (
@@ -395,8 +378,8 @@ module mee_top (
     .reenc_req     (reenc_req[3]),
     .reenc_gnt     (reenc_gnt[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_chain[3]),
-    .scan_out      (scan_chain[4])
+    .scan_in       (scan_chain[4]),
+    .scan_out      (scan_chain[5])
   );
 
   mee_slice u_slice4 (
@@ -438,8 +421,8 @@ module mee_top (
     .reenc_req     (reenc_req[4]),
     .reenc_gnt     (reenc_gnt[4]),
     .scan_en       (scan_en),
-    .scan_in       (scan_chain[4]),
-    .scan_out      (scan_chain[5])
+    .scan_in       (scan_chain[3]),
+    .scan_out      (scan_chain[4])
   );
 
   mee_slice u_slice5 (
@@ -481,8 +464,8 @@ module mee_top (
     .reenc_req     (reenc_req[5]),
     .reenc_gnt     (reenc_gnt[5]),
     .scan_en       (scan_en),
-    .scan_in       (scan_chain[5]),
-    .scan_out      (scan_chain[6])
+    .scan_in       (scan_chain[2]),
+    .scan_out      (scan_chain[3])
   );
 
   mee_slice u_slice6 (
@@ -524,8 +507,8 @@ module mee_top (
     .reenc_req     (reenc_req[6]),
     .reenc_gnt     (reenc_gnt[6]),
     .scan_en       (scan_en),
-    .scan_in       (scan_chain[6]),
-    .scan_out      (scan_chain[7])
+    .scan_in       (scan_chain[1]),
+    .scan_out      (scan_chain[2])
   );
 
   mee_slice u_slice7 (
@@ -567,8 +550,8 @@ module mee_top (
     .reenc_req     (reenc_req[7]),
     .reenc_gnt     (reenc_gnt[7]),
     .scan_en       (scan_en),
-    .scan_in       (scan_chain[7]),
-    .scan_out      (scan_chain[8])
+    .scan_in       (scan_chain[0]),
+    .scan_out      (scan_chain[1])
   );
 
 endmodule

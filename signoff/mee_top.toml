@@ -1,6 +1,9 @@
 include = "signoff/mee_top.limits.toml"
 design = "designs/mee_top.json"
 
+# Give the timing and layout checks time for eight slices at three corners
+patience = 3
+
 [files]
 synth = "build/mee_top/synth/mee_top.v"
 def = "build/mee_top/route/mee_top.def"
@@ -691,6 +694,11 @@ sources.VSS = [
   ["M9", 1056.000, 250.000],
   ["M9", 1056.000, 256.000],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned APB addresses, so the two low address bits select nothing"
 
 [[inserted]]
 hold = { scan_en = 0 }

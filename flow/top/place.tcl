@@ -30,8 +30,15 @@ proc connect_pin {inst pin net} {
   if {$iterm eq "NULL"} {
     fail_stage "[$inst getName] has no pin $pin"
   }
+  set old_net [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
+
+  # Drop the synthesized chain net that this leaves empty, or repair would
+  # buffer it with no driver
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
 }
 
 for {set chain 0} {$chain < $scan_slice_chains} {incr chain} {
