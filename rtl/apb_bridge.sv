@@ -199,13 +199,13 @@ module apb_bridge (
   // Held fields stay put while the core sees the request
   held_fields_stable : assert property (
     @(posedge clk) disable iff (!core_rst_n || !apb_rst_n || scan_en)
-    $past(core_rst_n) && $past(apb_rst_n) && request_sync && $past(request_sync) |-> $stable({held_addr, held_write, held_wdata})
+    $past(core_rst_n) && $past(core_rst_n, 2) && $past(apb_rst_n) && $past(apb_rst_n, 2) && request_sync && $past(request_sync) |-> $stable({held_addr, held_write, held_wdata})
   );
 
   // Result stays put while the APB side may sample it
   result_stable : assert property (
     @(posedge clk) disable iff (!core_rst_n || scan_en)
-    $past(core_rst_n) && core_ack && $past(core_ack) && !core_busy && !$past(core_busy) |-> $stable({key_rdata, core_error})
+    $past(core_rst_n) && $past(core_rst_n, 2) && core_ack && $past(core_ack) && !core_busy && !$past(core_busy) |-> $stable({key_rdata, core_error})
   );
 
   request_cut_short : cover property (

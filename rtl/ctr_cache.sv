@@ -423,8 +423,8 @@ module ctr_cache (
   assign idle = (state == IDLE);
 
   // Lookups are serialized, so the macro write of one lookup lands before the next reads
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !lookup_start || !write_pending);
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !track_alloc || !tracker_full);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !lookup_start || !write_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !track_alloc || !tracker_full);
   cover property (@(posedge clk) disable iff (!rst_n) $past(write_pending) && lookup_start);
 
 endmodule

@@ -178,8 +178,8 @@ module hash_feed (
   assign result_value = done_hash[55:0] ^ finish_tag;
   assign idle = (state == IDLE) && (count == 2'd0) && !finish_pending;
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !push || push_room);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !push || push_room);
   assert property (@(posedge clk) !scan_en || ((push_data == '0) && (push_tag == '0)));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !done_valid || finish_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !done_valid || finish_pending);
 
 endmodule

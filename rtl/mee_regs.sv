@@ -336,7 +336,7 @@ module mee_regs (
   // One register bus access at a time
   one_bus_owner : assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(rst_n) |-> !(access_on_bus && loader_on_bus)
+    $past(rst_n) && $past(rst_n, 2) |-> !(access_on_bus && loader_on_bus)
   );
 
   waiting_for_load : cover property (

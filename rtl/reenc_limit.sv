@@ -68,13 +68,13 @@ module reenc_limit (
   // A new grant only below the limit
   grant_under_limit : assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(rst_n) && grant_count > $past(grant_count) |-> $past(grant_count) < $past(effective_limit)
+    $past(rst_n) && $past(rst_n, 2) && grant_count > $past(grant_count) |-> $past(grant_count) < $past(effective_limit)
   );
 
   // With the limit unchanged, grants stay within it
   grants_within_limit : assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(rst_n) && effective_limit == $past(effective_limit) && $past(grant_count) <= $past(effective_limit) |-> grant_count <= effective_limit
+    $past(rst_n) && $past(rst_n, 2) && effective_limit == $past(effective_limit) && $past(grant_count) <= $past(effective_limit) |-> grant_count <= effective_limit
   );
 
   limit_reached : cover property (

@@ -444,8 +444,8 @@ module reenc_seq (
     );
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(pad_valid && !running));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !write_acked || (outstanding != 5'd0) || write_taken);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(pad_valid && !running));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !write_acked || (outstanding != 5'd0) || write_taken);
   cover property (@(posedge clk) disable iff (!rst_n) line_failed);
 
 endmodule

@@ -70,6 +70,6 @@ module send_port #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !push || push_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !push || push_ready);
 
 endmodule

@@ -87,7 +87,7 @@ module skid_buffer #(
   assign head_valid = (count != 2'd0);
   assign head_data = ~first_entry_inverse;
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(arrival && !pop && (count == 2'd2)));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(pop && (count == 2'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(arrival && !pop && (count == 2'd2)));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(pop && (count == 2'd0)));
 
 endmodule

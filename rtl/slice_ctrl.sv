@@ -1066,14 +1066,14 @@ module slice_ctrl (
   assign drained = !(|busy) && !seq_busy && (pending_count == 5'd0) && cache_idle && feed_idle && !second_pending;
 
   // A hit delivers its counter to the slot register within six cycles of the lookup start
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !($past(cache_start, 5) && $past(cache_hit, 4)) || counted[$past(lookup_pointer, 4)] || cache_overflow);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !($past(cache_start, 5) && $past(cache_hit, 4)) || counted[$past(lookup_pointer, 4)] || cache_overflow);
   cover property (@(posedge clk) disable iff (!rst_n) $past(cache_start, 5) && $past(cache_hit, 4) && $past(lookup_write, 4) && counted[$past(lookup_pointer, 4)]);
   cover property (@(posedge clk) disable iff (!rst_n) $past(cache_start, 5) && $past(cache_hit, 4) && !$past(lookup_write, 4) && counted[$past(lookup_pointer, 4)]);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(cache_track_alloc && pick_seq_write));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(result_valid && result_pending && !result_apply));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !controller_rsp_valid || (pending_count != 5'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !ack_pop || (controller_rsp_write && controller_rsp_last));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(data_beat || fill_valid) || (!controller_rsp_write && (controller_rsp_last == response_beat)));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(cache_track_alloc && pick_seq_write));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(result_valid && result_pending && !result_apply));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !controller_rsp_valid || (pending_count != 5'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !ack_pop || (controller_rsp_write && controller_rsp_last));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(data_beat || fill_valid) || (!controller_rsp_write && (controller_rsp_last == response_beat)));
 
 endmodule

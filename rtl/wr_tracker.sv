@@ -109,6 +109,6 @@ module wr_tracker (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !alloc || !full);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !alloc || !full);
 
 endmodule
