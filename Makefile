@@ -9,6 +9,7 @@ include flow/layout_top.mk
 include flow/checks.mk
 include tools/tools.mk
 include model/model.mk
+include flow/signoff.mk
 
 .PHONY: all
 all: synth-slice synth-top

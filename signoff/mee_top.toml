@@ -700,6 +700,38 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words at word-aligned APB addresses, so the two low address bits select nothing"
 
+# Clock-domain crossings of the APB bridge and the two reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.held_request", "u_bridge.core_ack"]
+reason = "four-phase request and acknowledge between pclk and clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_addr", "u_bridge.held_write", "u_bridge.held_wdata"]
+to = ["u_bridge.core_addr", "u_bridge.core_write", "u_bridge.core_wdata"]
+reason = "held on pclk from before the request rises until the acknowledge returns, and taken on clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.key_rdata", "u_bridge.core_error"]
+to = ["u_bridge.key_prdata", "u_bridge.pslverr_q"]
+reason = "held on clk while the acknowledge stands, and taken on pclk only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset asserts at once and is released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes = ["func"]
+reason = "the APB reset asserts at once and is released through two pclk flops"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,200 @@
+# Full sign-off of both levels
+
+SIGNOFF_OUT = build/signoff
+OWN_CHECKS = build/own_checks
+PYTHON ?= python3
+SLVT_MAX_PCT ?= 28
+
+# Final files of each level, as the sign-off command leaves them
+SIGNOFF_SLICE = $(SIGNOFF_OUT)/mee_slice
+SIGNOFF_TOP = $(SIGNOFF_OUT)/mee_top
+FINAL_SLICE_NETLIST ?= $(SIGNOFF_SLICE)/layout/final.v
+FINAL_SLICE_DEF ?= $(SIGNOFF_SLICE)/layout/final.def
+FINAL_SLICE_PARASITICS ?= $(SIGNOFF_SLICE)/parasitics
+FINAL_TOP_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
+FINAL_TOP_DEF ?= $(SIGNOFF_TOP)/layout/final.def
+FINAL_TOP_PARASITICS ?= $(SIGNOFF_TOP)/parasitics
+FINAL_SLICE_ABSTRACT ?= build/mee_slice/views/mee_slice.lef
+
+# Flat timing
+# One corner a session. The slow corner is SS and the fast one FF, with the
+# SRAMs' typical views in both. With all eight slices' parasitics a session
+# reached 24 GB and took about an hour before its clock section, 26 minutes of
+# it in reading the SDC, whose mean arrival times every register. The runs
+# therefore go one at a time.
+FAST_LIBS ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
+FLAT_LIBS.SS = $(SLOW_LIBS)
+FLAT_LIBS.FF = $(FAST_LIBS)
+FLAT_SDC.func = $(TOP_SDC)
+FLAT_SDC.shift = $(TOP_SHIFT_SDC)
+FLAT_CORNERS = SS FF
+FLAT_MODES = func shift
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+FLAT_THREADS = 2
+PORT_OFFSET_LIMIT_PS = 30
+SLICE_CLOCK_SPREAD_PS = 10
+
+# Arguments: mode, corner, output folder, top netlist, top SPEF (may be empty), slice SPEF (may be empty)
+define flat_run
+mkdir -p $(3) && rm -f $(3)/summary.txt && env FLAT_TOP=mee_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+  FLAT_LIBS="$(FLAT_LIBS.$(2))" FLAT_NETLISTS="$(4) $(FINAL_SLICE_NETLIST)" \
+  FLAT_SPEF="$(5)" FLAT_BLOCK_CELL=mee_slice FLAT_BLOCK_SPEF="$(6)" FLAT_SDC=$(FLAT_SDC.$(1)) \
+  FLAT_MACROS="$(MACROS)" FLAT_CLOCKS="clk pclk" FLAT_QUIET_PORTS="clk pclk scan_en" \
+  FLAT_OFFSET_LIMIT=$(PORT_OFFSET_LIMIT_PS) FLAT_SPREAD_LIMIT=$(SLICE_CLOCK_SPREAD_PS) \
+  sta -no_init -exit -threads $(FLAT_THREADS) flow/flat_timing.tcl > $(3)/sta.log 2>&1
+endef
+
+# A level's SPEF for the run MODE-CORNER, or none where its folder is left empty
+spef_of = $(if $(1),$(1)/$(word 2,$(subst -, ,$(2))).spef)
+
+# A run passes only with its summary's last line FLAT PASS
+define flat_verdict
+echo "flat timing $(1) $(2): log in $(3)/sta.log"; \
+status=0; $(call flat_run,$(1),$(2),$(3),$(4),$(5),$(6)) || status=$$?; \
+grep '^flat: [^0-9]' $(3)/sta.log; \
+if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(3)/summary.txt 2>/dev/null | cut -d' ' -f1-2)" != "FLAT PASS" ]; then \
+  [ -f $(3)/summary.txt ] || tail -n 5 $(3)/sta.log; echo "FAIL  flat timing $(1) $(2) (exit $$status)"; exit 1; \
+fi; \
+echo "PASS  flat timing $(1) $(2)"
+endef
+
+.PHONY: flat-timing $(FLAT_RUNS:%=flat-%) flat-timing-selftest
+
+flat-timing: $(FLAT_RUNS:%=flat-%)
+
+$(FLAT_RUNS:%=flat-%): flat-%:
+	@$(call flat_verdict,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(OWN_CHECKS)/flat/$*,$(FINAL_TOP_NETLIST),$(call spef_of,$(FINAL_TOP_PARASITICS),$*),$(call spef_of,$(FINAL_SLICE_PARASITICS),$*))
+
+# Show that flat timing fails when one slice's clock arrives late, and when a file is missing
+# The runs read no parasitics, to be quick, so only the named miss is looked for.
+FLAT_SELFTEST = $(OWN_CHECKS)/flat_selftest
+FLAT_SELFTEST_NETLIST ?= $(FINAL_TOP_NETLIST)
+
+flat-timing-selftest:
+	mkdir -p $(FLAT_SELFTEST)
+	$(PYTHON) scripts/delay_clock_pin.py --instance u_slice3 --buffers 4 $(FLAT_SELFTEST_NETLIST) $(FLAT_SELFTEST)/late_clock.v
+	@if $(call flat_run,func,SS,$(FLAT_SELFTEST)/late_clock,$(FLAT_SELFTEST)/late_clock.v,,); then \
+	  echo "FAIL  a late slice clock passed"; exit 1; fi
+	@for line in 'block clock pins spread' 'clk port registers lie more than'; do \
+	  grep -q "^miss: .*$$line" $(FLAT_SELFTEST)/late_clock/summary.txt \
+	    || { echo "FAIL  a late slice clock failed without '$$line'"; exit 1; }; \
+	  echo "caught  $$(grep "^miss: .*$$line" $(FLAT_SELFTEST)/late_clock/summary.txt)"; \
+	done
+	@if $(call flat_run,func,SS,$(FLAT_SELFTEST)/missing,$(FLAT_SELFTEST)/no_such_netlist.v,,); then \
+	  echo "FAIL  a missing netlist passed"; exit 1; fi
+	@grep -q '^flat: cannot read' $(FLAT_SELFTEST)/missing/sta.log \
+	  || { echo "FAIL  a missing netlist failed without saying so"; exit 1; }
+	@echo "caught  $$(grep '^flat: cannot read' $(FLAT_SELFTEST)/missing/sta.log)"
+
+# Floorplan figures of the top
+TOP_SLICE_COUNT = 8
+TOP_CHANNEL_UM = 10
+TOP_CHANNEL_MAX_UM = 12
+TOP_WEST_UM = 30
+TOP_NORTH_UM = 15
+TOP_SOUTH_UM = 5
+M5_PITCH_UM = 0.048
+TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(FINAL_SLICE_ABSTRACT)
+
+# Arguments: top DEF
+check_channels = $(PYTHON) scripts/check_channels.py --count $(TOP_SLICE_COUNT) --channel $(TOP_CHANNEL_UM) \
+  --channel-max $(TOP_CHANNEL_MAX_UM) --west $(TOP_WEST_UM) --north $(TOP_NORTH_UM) --south $(TOP_SOUTH_UM) \
+  --lef $(FINAL_SLICE_ABSTRACT) -- $(1)
+# Arguments: top DEF
+check_top_pins = $(PYTHON) scripts/check_pin_sides.py --level top --pitch $(M5_PITCH_UM) --lef $(FINAL_SLICE_ABSTRACT) -- $(1)
+# Arguments: slice DEF
+check_slice_pins = $(PYTHON) scripts/check_pin_sides.py --level slice --settings flow/slice/settings.tcl $(1)
+
+.PHONY: channels-top pin-sides-top pin-sides-slice cell-mix-slice cell-mix-top
+
+channels-top:
+	$(call check_channels,$(FINAL_TOP_DEF))
+
+pin-sides-top:
+	$(call check_top_pins,$(FINAL_TOP_DEF))
+
+pin-sides-slice:
+	$(call check_slice_pins,$(FINAL_SLICE_DEF))
+
+# SLVT share and utilization of each level's final layout
+cell-mix-slice:
+	$(PYTHON) scripts/slvt_share.py --limit $(SLVT_MAX_PCT) $(FINAL_SLICE_DEF)
+	$(PYTHON) scripts/utilization.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) -- $(FINAL_SLICE_DEF)
+
+cell-mix-top:
+	$(PYTHON) scripts/slvt_share.py --limit $(SLVT_MAX_PCT) $(FINAL_TOP_DEF)
+	$(PYTHON) scripts/utilization.py --lef $(TOP_LEFS) -- $(FINAL_TOP_DEF)
+
+# Self-tests on moved copies of the final layouts
+# A faulty input passes its test only when the check fails with the expected line.
+# Arguments: command, log, expected line.
+define must_fail
+$(1) > $(2) 2>&1; status=$$?; \
+if [ $$status -eq 0 ]; then echo "FAIL  $(2): the faulty input passed"; exit 1; fi; \
+if ! grep -q -- '$(3)' $(2); then echo "FAIL  $(2): failed without '$(3)'"; tail -n 5 $(2); exit 1; fi; \
+echo "caught  $(2): $$(grep -m 1 -- '$(3)' $(2))"
+endef
+
+LAYOUT_SELFTEST = $(OWN_CHECKS)/layout_selftest
+SELFTEST_TOP_DEF ?= $(FINAL_TOP_DEF)
+SELFTEST_SLICE_DEF ?= $(FINAL_SLICE_DEF)
+
+.PHONY: channels-selftest pin-sides-selftest own-checks-selftest
+
+channels-selftest:
+	mkdir -p $(LAYOUT_SELFTEST)
+	$(PYTHON) scripts/mutate_def.py --instance u_slice7 --dx 5 $(SELFTEST_TOP_DEF) $(LAYOUT_SELFTEST)/wide_channel.def
+	$(PYTHON) scripts/mutate_def.py --instance u_slice0 --dy 6 $(SELFTEST_TOP_DEF) $(LAYOUT_SELFTEST)/raised_slice.def
+	head -c 100000 $(SELFTEST_TOP_DEF) > $(LAYOUT_SELFTEST)/cut_top.def
+	@$(call must_fail,$(call check_channels,$(LAYOUT_SELFTEST)/wide_channel.def),$(LAYOUT_SELFTEST)/wide_channel.log,FAIL u_slice6 to u_slice7)
+	@$(call must_fail,$(call check_channels,$(LAYOUT_SELFTEST)/raised_slice.def),$(LAYOUT_SELFTEST)/raised_slice.log,FAIL slices on one line)
+	@$(call must_fail,$(call check_channels,$(LAYOUT_SELFTEST)/cut_top.def),$(LAYOUT_SELFTEST)/cut_top.log,has no COMPONENTS section)
+
+pin-sides-selftest:
+	mkdir -p $(LAYOUT_SELFTEST)
+	$(PYTHON) scripts/mutate_def.py --pin 'ctl_req_data[5]' --dx 1 $(SELFTEST_TOP_DEF) $(LAYOUT_SELFTEST)/shifted_port.def
+	$(PYTHON) scripts/mutate_def.py --pin 'apb_psel' --dx 60 $(SELFTEST_TOP_DEF) $(LAYOUT_SELFTEST)/east_apb.def
+	$(PYTHON) scripts/mutate_def.py --pin 'fab_req_valid' --dy -251.44 $(SELFTEST_SLICE_DEF) $(LAYOUT_SELFTEST)/south_fab.def
+	head -c 100000 $(SELFTEST_TOP_DEF) > $(LAYOUT_SELFTEST)/cut_top.def
+	@$(call must_fail,$(call check_top_pins,$(LAYOUT_SELFTEST)/shifted_port.def),$(LAYOUT_SELFTEST)/shifted_port.log,FAIL every ctl_ port within)
+	@$(call must_fail,$(call check_top_pins,$(LAYOUT_SELFTEST)/east_apb.def),$(LAYOUT_SELFTEST)/east_apb.log,FAIL .*ports on an edge west of)
+	@$(call must_fail,$(call check_slice_pins,$(LAYOUT_SELFTEST)/south_fab.def),$(LAYOUT_SELFTEST)/south_fab.log,FAIL .*fab_ pins on the north edge)
+	@$(call must_fail,$(call check_top_pins,$(LAYOUT_SELFTEST)/cut_top.def),$(LAYOUT_SELFTEST)/cut_top.log,has no COMPONENTS section)
+
+own-checks-selftest: channels-selftest pin-sides-selftest flat-timing-selftest
+
+# Sign-off runs
+# SIGNOFF_RUN_FLAGS=--record renews runs/signoff.csv from this run.
+# A run passes only with the verdict SIGNOFF PASS. OPEN and PARTIAL exit 0
+# but leave the level unsigned, so they count as failed here.
+.PHONY: signoff-run-mee_slice signoff-run-mee_top
+signoff-run-mee_slice signoff-run-mee_top: signoff-run-%:
+	@mkdir -p $(OWN_CHECKS)
+	@status=0; signoff run signoff/$*.toml $(SIGNOFF_RUN_FLAGS) > $(OWN_CHECKS)/signoff_$*.log 2>&1 || status=$$?; \
+	verdict=$$(grep '^SIGNOFF ' $(OWN_CHECKS)/signoff_$*.log | tail -n 1); \
+	echo "$${verdict:-no verdict} (exit $$status)"; \
+	[ $$status -eq 0 ] && [ "$${verdict#SIGNOFF PASS}" != "$$verdict" ]
+
+# Every part runs even after a failure, and the summary names each
+OWN_PARTS = $(FLAT_RUNS:%=flat-%) channels-top pin-sides-top pin-sides-slice \
+  scan-sim top-scan-sim reset-sim assert-check check-slice-floorplan cell-mix-slice cell-mix-top
+SIGNOFF_PARTS = signoff-run-mee_slice signoff-run-mee_top $(OWN_PARTS)
+
+# Arguments: parts, summary file
+define run_parts
+mkdir -p $(OWN_CHECKS); : > $(2); failed=0; \
+for part in $(1); do \
+  echo "== $$part"; \
+  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; failed=1; fi; \
+  echo "$$result  $$part" >> $(2); \
+done; \
+echo "== summary"; cat $(2); exit $$failed
+endef
+
+.PHONY: signoff signoff-own
+
+signoff: synth-slice synth-top gds-slice views-slice route-top gds-top
+	@$(call run_parts,$(SIGNOFF_PARTS),$(OWN_CHECKS)/signoff_summary.txt)
+
+signoff-own:
+	@$(call run_parts,$(OWN_PARTS),$(OWN_CHECKS)/own_summary.txt)
