@@ -59,10 +59,11 @@ early-top: $(TOP_EARLY_INPUT)
 	signoff run signoff/mee_top.toml --early $<
 
 # Landing checks
-# The testbench with mutants on each level, the slice flow through placement
-# with its floorplan and scan checks, equivalence of the placed slice with the
-# RTL, the early sign-off of each level and the reference model's self-test.
-SIGNOFF_CHECKS = lock,design,bench,mutants
+# The testbench with coverage and mutants on each level, the assertion check,
+# the slice flow through placement with its floorplan and scan checks,
+# equivalence of the placed slice with the RTL, the early sign-off of each
+# level and the reference model's self-test.
+SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: check check-function check-layout
 check: check-function check-layout
@@ -71,6 +72,7 @@ check-function:
 	signoff run signoff/mee_slice.toml --only $(SIGNOFF_CHECKS)
 	signoff run signoff/mee_top.toml --only $(SIGNOFF_CHECKS)
 	python3 model/test_mee_model.py
+	$(MAKE) assert-check
 
 check-layout: place-slice check-slice-floorplan equivalence-slice synth-top
 	$(MAKE) early-slice early-top
