@@ -100,7 +100,8 @@ First review
      - Port delays count from the mean clock arrival at the port registers,
        with every port register within 30 ps of it, a balanced trunk and the
        top's registers delayed to match.
-     - Flat timing script (not built yet), slow-corner port paths
+     - Flat timing script (``make flat-timing``, not yet completed with
+       parasitics), slow-corner port paths
    * - R10
      - One buffer a port is about 9,650 cells and 60 to 80 ps of the
        tightest paths.
@@ -108,7 +109,8 @@ First review
      - Not taken. Sign-off requires a buffer at each switching port. The top
        estimate of 12,000 cells holds them, and the buffer delay stays in the
        budget table.
-     - First synthesis (top cell count), flat timing script (not built yet)
+     - First synthesis (top cell count), flat timing script (``make
+       flat-timing``)
    * - R11
      - The plan's registers are about 4,900 flops, so the cells need about
        4,100 um2, not 3,600.

@@ -1,7 +1,7 @@
 Sankuru-MEE integration notes
 =============================
 
-Sankuru-MEE is delivered as one hard block, ``mee_top``, about 935 x 234 um in
+Sankuru-MEE is delivered as one hard block, ``mee_top``, 1,110 x 278 um in
 ASAP7, containing eight hardened copies of ``mee_slice``. It sits between the
 accelerator fabric and the eight LPDDR5X channel controllers and serves one
 channel a slice. The ports and registers are in the interface document
@@ -159,12 +159,14 @@ does not clear the top's key table, which could then load an old key again.
 Open items
 ----------
 
-The block has not been signed off. Both levels have been synthesized and
-placed, and the slice has been routed once, but no whole sign-off run has been
-made at either level, and the figures that the specification still marks "to
-be measured" are open. The flat timing script is not built, and the scan shift
-simulation covers the slice's chains but not the top's. The runs so far are
-listed in the run table (Runs).
+The block has not been signed off. Both levels have been routed to GDS and
+through one whole sign-off run each. The slice meets setup and hold at every
+corner but misses the static drop limit on VDD. The top misses setup and
+hold on its port paths into the slices and has routing markers at the
+slices' pin edges. The flat timing script exists but has not completed with
+both levels' parasitics. The scan shift simulations cover every chain of
+both levels. The open items and their figures are listed in the project's
+pending list, and the runs in the run table (Runs).
 
 Counter blocks carry no tag, so a counter block changed in memory is not
 detected (case S5 of the design review). The two later revisions, the

@@ -375,7 +375,8 @@ Port delays count from the mean clock arrival at the port registers of their
 domain, not from the clock port, so clock insertion is not part of any port
 budget. What the budget must then hold is each port register's skew from that
 mean. Every port register, in the top and in all eight slices, must lie within
-30 ps of it. The flat timing script measures this (not built yet).
+30 ps of it. The flat timing script measures this (``make flat-timing``), but
+has not yet completed with both levels' parasitics.
 
 Every ``ctl_`` and ``fab_`` input of a slice is registered within a few
 microns of its pin, and every output comes from a flop. Receiving channels

@@ -6,6 +6,10 @@ the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty,
 with ideal clocks before the clock tree and propagated clocks after it. Hold
 is at FF. A figure of a stage that a run did not reach reads "not run".
 
+
+RTL freeze stands at commit 87d870f. Runs after it use that RTL, and any
+later RTL change names the report, review case or failing test behind it.
+
 .. list-table::
    :header-rows: 1
 
@@ -98,6 +102,72 @@ is at FF. A figure of a stage that a run did not reach reads "not run".
      - not run
      - 1,866 um2 cells
      - Top placement with the slice of run S3
+   * - R2
+     - bc1b4d6
+     - slice
+     - whole sign-off run: FAIL (electrical, ir, gatesim, structure, record)
+     - +1.4 (sign-off +10.2)
+     - 0
+     - +5.3 (sign-off +4.9)
+     - 0
+     - 0 router violations, DRC pass
+     - 71,145 cells, 54.5%
+     - First whole sign-off run of the slice
+   * - R3
+     - d0e0445
+     - slice
+     - detailed route, GDS, views
+     - +3.9
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations
+     - 72,052 cells, 54.8%
+     - Slice scan enable slew, pin edges and grid
+   * - X1
+     - not committed
+     - slice and top
+     - detailed route, rejected
+     - +8.0 slice
+     - 0
+     - +4.5 slice
+     - 0
+     - 115 slice, 1,194 top
+     - 
+     - Slice scan enable slew, pin edges and grid
+   * - R4
+     - 12dd01c
+     - slice
+     - detailed route, partial sign-off: ir fails (VDD 1.36%)
+     - +10.8 (sign-off +9.7)
+     - 0
+     - +4.6 (sign-off +4.7)
+     - 0
+     - 0 router violations
+     - 71,870 cells, 54.9%
+     - Slice scan enable slew, pin edges and grid
+   * - T3
+     - e6e8864, RTL 2526bdf
+     - top
+     - whole sign-off run: FAIL (slack, routing, drc, lvs, equiv, structure, crossings, gatesim, levels, record)
+     - -36.2 (sign-off -29.2)
+     - -39,012
+     - -9.6 (sign-off -21.1)
+     - 0
+     - 652 router violations
+     - 41,883 cells, 83.4%
+     - First clock tree, route and sign-off of the top
+   * - T4
+     - e9f32c2
+     - top
+     - detailed route, GDS
+     - -98.5
+     - -237,188
+     - -14.6
+     - 0
+     - 647 router violations
+     - 43,719 cells, 83.4%
+     - First clock tree, route and sign-off of the top
 
 Records
 -------
@@ -112,3 +182,6 @@ Records
    s3_scan_enable_and_mask
    r1_slice_route
    t2_top_placement
+   r2_slice_signoff
+   r3_slice_grid
+   t3_top_route
