@@ -28,9 +28,9 @@ set tap_reach 30
 set grid_pin_layer M6
 set rail_width 0.018
 set rail_pitch 0.54
-# M5 straps at half the M6 pitch shorten the rail runs of the densest rows,
+# M5 straps at a quarter of the M6 pitch shorten the rail runs of the densest rows,
 # where the first whole sign-off run read 2.2% of static drop
-set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+set strap_m5 {width 0.12 spacing 0.072 pitch 1.35 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.593}
 # Keep M6 clear along the pin edges, so that the top can reach the M5 pins
 # with a via of its own
