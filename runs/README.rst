@@ -168,6 +168,17 @@ later RTL change names the report, review case or failing test behind it.
      - 647 router violations
      - 43,719 cells, 83.4%
      - First clock tree, route and sign-off of the top
+   * - T5
+     - 56e2c39
+     - top
+     - detailed route, GDS, partial sign-off
+     - -44.1
+     - -48,868
+     - -18.2
+     - 0
+     - 727 router violations
+     - 39,905 cells, 83.3%
+     - First clock tree, route and sign-off of the top
 
 Records
 -------

@@ -39,6 +39,12 @@ with partial sign-off runs.
      - +10.8 / +4.6
      - 0
      - 71,870, 54.9%
+   * - R5
+     - 56e2c39
+     - M5 straps every 1.35 um
+     - +1.7 / +5.2
+     - 0
+     - 71,398, 54.7%
 
 R3 left no slew violation with ``scan_en`` free (the route stage now counts
 them). X1 blocked M4 as well as M6 along the pin edges, which the slice's own
@@ -54,4 +60,5 @@ A partial sign-off run on R4 (structure, electrical, slack, power, ir) gave:
   request flops in the top row (``u_fab_if.u_request.pin_data_q[160]``). It
   was 2.19% in R2, with straps every 5.4 um.
 
-The next run puts the M5 straps every 1.35 um.
+R5 puts the M5 straps every 1.35 um, and its drop is judged by the second
+whole sign-off run of the slice.

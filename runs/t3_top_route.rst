@@ -35,7 +35,11 @@ RTL of commit e9f32c2, whose chains run from ``u_slice7`` back to ``u_slice0``.
      - -98.5 / -237,188
      - -14.6
 
-Both routed with no overflow and left 652 (T3) and 647 (T4) router
+Run T5 routed the top again at the frozen RTL (commit 56e2c39) with the
+slice of run R5: -44.1 ps setup (TNS -48,868 ps) and -18.2 ps hold after
+routing, 727 router violations, no overflow, 39,905 cells at 83.3%.
+
+T3 and T4 routed with no overflow and left 652 (T3) and 647 (T4) router
 violations. The slice clk pins arrive at 428 ps at SS, within 21 to 22 ps of
 each other after routing (5 ps after the tree), and the top's register mean
 lies within 11 ps of the slices' at both corners. The top has 41,883 cells
