@@ -702,6 +702,12 @@ reason = "registers are 32-bit words at word-aligned APB addresses, so the two l
 
 # Clock-domain crossings of the APB bridge and the two reset inputs
 [[crossing]]
+scheme = "other"
+from = ["u_bridge.held_request", "u_bridge.core_ack"]
+modes = ["shift"]
+reason = "while shifting, the scan muxes of the synchronizer flops carry the chains, and no handshake runs"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.held_request", "u_bridge.core_ack"]
 reason = "four-phase request and acknowledge between pclk and clk, each through two flops"

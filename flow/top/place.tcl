@@ -58,6 +58,36 @@ for {set chain 0} {$chain < $scan_slice_chains} {incr chain} {
   place_at_port $buffer scan_out\[$chain\]
 }
 
+# Remove buffers that the restitch left without a driver
+# Timing-driven placement may already have buffered the synthesized chain
+# nets between slices, and those buffers now hang from nets that nothing
+# drives.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [lindex [signal_inputs $inst] 0]
+    set net [$input getNet]
+    if {$net eq "NULL" || [net_driver $net] ne "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    foreach dangling [list $net $output] {
+      if {$dangling ne "NULL" && [llength [$dangling getITerms]] == 0 && [llength [$dangling getBTerms]] == 0} {
+        odb::dbNet_destroy $dangling
+      }
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "scan: $removed undriven buffers removed"
+
 # Stitch the top's own chains, one for each clock domain
 set cells [scan_cells_by_domain]
 set chains {}
