@@ -179,6 +179,17 @@ later RTL change names the report, review case or failing test behind it.
      - 727 router violations
      - 39,905 cells, 83.3%
      - First clock tree, route and sign-off of the top
+   * - T6
+     - a9074a9
+     - top
+     - detailed route, GDS, partial sign-off: structure, crossings pass
+     - -49.9
+     - -59,282
+     - -19.1
+     - 0
+     - 724 router violations
+     - 42,737 cells, 83.4%
+     - First clock tree, route and sign-off of the top
 
 Records
 -------

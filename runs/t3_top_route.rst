@@ -39,6 +39,14 @@ Run T5 routed the top again at the frozen RTL (commit 56e2c39) with the
 slice of run R5: -44.1 ps setup (TNS -48,868 ps) and -18.2 ps hold after
 routing, 727 router violations, no overflow, 39,905 cells at 83.3%.
 
+A partial sign-off run on T5 passed equivalence. Its structure check still
+found the 56 undriven pins: timing-driven placement had already buffered the
+synthesized chain nets between the slices, and the restitch left those
+buffers without a driver. The place stage now removes them, and run T6
+(-49.9 ps setup, -19.1 ps hold, 724 router violations, 42,737 cells) passed
+structure and crossings, the latter once the bridge's synchronizers were
+listed for shift mode too, where their scan muxes carry the chains.
+
 T3 and T4 routed with no overflow and left 652 (T3) and 647 (T4) router
 violations. The slice clk pins arrive at 428 ps at SS, within 21 to 22 ps of
 each other after routing (5 ps after the tree), and the top's register mean
