@@ -6,7 +6,6 @@ the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty,
 with ideal clocks before the clock tree and propagated clocks after it. Hold
 is at FF. A figure of a stage that a run did not reach reads "not run".
 
-
 RTL freeze stands at commit 87d870f. Runs after it use that RTL, and any
 later RTL change names the report, review case or failing test behind it.
 
