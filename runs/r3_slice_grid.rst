@@ -60,5 +60,7 @@ A partial sign-off run on R4 (structure, electrical, slack, power, ir) gave:
   request flops in the top row (``u_fab_if.u_request.pin_data_q[160]``). It
   was 2.19% in R2, with straps every 5.4 um.
 
-R5 puts the M5 straps every 1.35 um, and its drop is judged by the second
-whole sign-off run of the slice.
+R5 puts the M5 straps every 1.35 um. Its drop has not been judged: the
+second whole sign-off run of the slice was cut off after its first 11
+checks (all passed), and a partial run of power and ir stopped at the
+45-minute limit it was given, during the power check's workload.
