@@ -34,8 +34,7 @@ proc connect_pin {inst pin net} {
   $iterm disconnect
   $iterm connect $net
 
-  # Drop the synthesized chain net that this leaves empty, or repair would
-  # buffer it with no driver
+  # Drop the synthesized chain net that this leaves empty
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
