@@ -176,22 +176,61 @@ foreach name $macros {
 }
 
 # Count drivers that the parasitics left unannotated
+# A driver whose net has no other pin (an unused adder output) needs none.
 stamp "checking annotation"
 set annotation_file [file join $out_dir annotation.rpt]
-report_parasitic_annotation > $annotation_file
+report_parasitic_annotation -report_unannotated > $annotation_file
 set handle [open $annotation_file]
-set annotation [read $handle]
+set lines [split [read $handle] "\n"]
 close $handle
-set unannotated 0
-foreach {all count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-  incr unannotated $count
+set kind ""
+set counts {}
+set listed {full {} partial {}}
+foreach line $lines {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+    set kind [expr {$partial eq "" ? "full" : "partial"}]
+    dict set counts $kind $count
+  } elseif {$kind ne "" && [string trim $line] ne ""} {
+    dict lappend listed $kind [string trim $line]
+  }
 }
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+if {[dict size $counts] != 2} {
   miss "cannot read the annotation report"
 }
-figure unannotated_drivers $unannotated
-if {$unannotated > 0} {
-  miss "$unannotated drivers have no parasitics"
+set unloaded 0
+set loaded {}
+foreach name [dict get $listed full] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+    set own 1
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+    set own 0
+  } else {
+    miss "annotation report names $name, which is neither pin nor port"
+    continue
+  }
+  set others [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] - $own : 0}]
+  if {$others > 0} {
+    lappend loaded $name
+  } else {
+    incr unloaded
+  }
+}
+foreach kind {full partial} {
+  if {[llength [dict get $listed $kind]] != [dict get $counts $kind]} {
+    miss "annotation report lists [llength [dict get $listed $kind]] $kind drivers for a count of [dict get $counts $kind]"
+  }
+}
+figure unannotated_drivers [llength $loaded]
+figure partially_annotated_drivers [llength [dict get $listed partial]]
+figure unloaded_drivers $unloaded
+if {[llength $loaded]} {
+  miss "[llength $loaded] drivers with loads have no parasitics, first [lindex $loaded 0]"
+}
+if {[llength [dict get $listed partial]]} {
+  miss "[llength [dict get $listed partial]] drivers have parasitics for only part of their net, first [lindex [dict get $listed partial] 0]"
 }
 
 # Worst paths over the whole block

@@ -34,11 +34,21 @@ FLAT_JOBS = 4
 PORT_OFFSET_LIMIT_PS = 30
 SLICE_CLOCK_SPREAD_PS = 10
 
+# The timer keeps one parasitic network a net, so a net that crosses a slice
+# pin would get only its top part. Each such net is completed with the
+# slice's part before reading.
+# Arguments: output folder, top SPEF, slice SPEF
+flat_stitch = $(if $(and $(2),$(3)),$(PYTHON) scripts/stitch_spef.py --top $(2) --block $(3) --block-cell mee_slice \
+  --out-top $(1)/top.spef --out-block $(1)/slice.spef > $(1)/stitch.log 2>&1 &&)
+flat_spef = $(if $(and $(2),$(3)),$(1)/$(4).spef,$(if $(filter top,$(4)),$(2),$(3)))
+
 # Arguments: mode, corner, output folder, top netlist, top SPEF (may be empty), slice SPEF (may be empty)
 define flat_run
-mkdir -p $(3) && rm -f $(3)/summary.txt && env FLAT_TOP=mee_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+mkdir -p $(3) && rm -f $(3)/summary.txt $(3)/top.spef $(3)/slice.spef && $(call flat_stitch,$(3),$(5),$(6)) \
+  env FLAT_TOP=mee_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
   FLAT_LIBS="$(FLAT_LIBS.$(2))" FLAT_NETLISTS="$(4) $(FINAL_SLICE_NETLIST)" \
-  FLAT_SPEF="$(5)" FLAT_BLOCK_CELL=mee_slice FLAT_BLOCK_SPEF="$(6)" FLAT_SDC=$(FLAT_SDC.$(1)) \
+  FLAT_SPEF="$(call flat_spef,$(3),$(5),$(6),top)" FLAT_BLOCK_CELL=mee_slice \
+  FLAT_BLOCK_SPEF="$(call flat_spef,$(3),$(5),$(6),slice)" FLAT_SDC=$(FLAT_SDC.$(1)) \
   FLAT_MACROS="$(MACROS)" FLAT_CLOCKS="clk pclk" FLAT_QUIET_PORTS="clk pclk scan_en" \
   FLAT_OFFSET_LIMIT=$(PORT_OFFSET_LIMIT_PS) FLAT_SPREAD_LIMIT=$(SLICE_CLOCK_SPREAD_PS) \
   sta -no_init -exit -threads $(FLAT_THREADS) flow/flat_timing.tcl > $(3)/sta.log 2>&1
@@ -53,7 +63,7 @@ echo "flat timing $(1) $(2): log in $(3)/sta.log"; \
 status=0; $(call flat_run,$(1),$(2),$(3),$(4),$(5),$(6)) || status=$$?; \
 grep '^flat: [^0-9]' $(3)/sta.log; \
 if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(3)/summary.txt 2>/dev/null | cut -d' ' -f1-2)" != "FLAT PASS" ]; then \
-  [ -f $(3)/summary.txt ] || tail -n 5 $(3)/sta.log; echo "FAIL  flat timing $(1) $(2) (exit $$status)"; exit 1; \
+  [ -f $(3)/summary.txt ] || tail -n 5 $(3)/stitch.log $(3)/sta.log 2>/dev/null; echo "FAIL  flat timing $(1) $(2) (exit $$status)"; exit 1; \
 fi; \
 echo "PASS  flat timing $(1) $(2)"
 endef
@@ -67,8 +77,9 @@ flat-timing:
 $(FLAT_RUNS:%=flat-%): flat-%:
 	@$(call flat_verdict,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(OWN_CHECKS)/flat/$*,$(FINAL_TOP_NETLIST),$(call spef_of,$(FINAL_TOP_PARASITICS),$*),$(call spef_of,$(FINAL_SLICE_PARASITICS),$*))
 
-# Show that flat timing fails when one slice's clock arrives late, and when a file is missing
-# The runs read no parasitics, to be quick, so only the named miss is looked for.
+# Show that flat timing fails when one slice's clock arrives late, when a file is missing
+# and when a parasitics file is cut short
+# The first two runs read no parasitics, to be quick, so only the named miss is looked for.
 FLAT_SELFTEST = $(OWN_CHECKS)/flat_selftest
 FLAT_SELFTEST_NETLIST ?= $(FINAL_TOP_NETLIST)
 
@@ -87,6 +98,12 @@ flat-timing-selftest:
 	@grep -q '^flat: cannot read' $(FLAT_SELFTEST)/missing/sta.log \
 	  || { echo "FAIL  a missing netlist failed without saying so"; exit 1; }
 	@echo "caught  $$(grep '^flat: cannot read' $(FLAT_SELFTEST)/missing/sta.log)"
+	head -c 2000000 $(FINAL_SLICE_PARASITICS)/SS.spef > $(FLAT_SELFTEST)/cut_slice.spef
+	@if $(call flat_run,func,SS,$(FLAT_SELFTEST)/cut_spef,$(FLAT_SELFTEST_NETLIST),$(FINAL_TOP_PARASITICS)/SS.spef,$(FLAT_SELFTEST)/cut_slice.spef); then \
+	  echo "FAIL  a cut parasitics file passed"; exit 1; fi
+	@grep -q '^FAIL: .*cut_slice.spef' $(FLAT_SELFTEST)/cut_spef/stitch.log \
+	  || { echo "FAIL  a cut parasitics file failed without saying so"; exit 1; }
+	@echo "caught  $$(grep '^FAIL:' $(FLAT_SELFTEST)/cut_spef/stitch.log)"
 
 # Floorplan figures of the top
 TOP_SLICE_COUNT = 8
