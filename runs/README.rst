@@ -245,6 +245,17 @@ later RTL change names the report, review case or failing test behind it.
      - 0 router violations
      - 30,602 cells, 83.0%
      - Top clock entry, slice abstract and ECO stage
+   * - T10
+     - 05c2d3f
+     - top
+     - ECO stage and GDS, sign-off routing check alone
+     - -3.6 flow
+     - -44.5 flow
+     - -5.3 flow
+     - 0
+     - 0 router violations, routing check passed
+     - 31,840 cells, 83.1%
+     - Slice pins in the abstract
 
 Records
 -------
@@ -265,3 +276,4 @@ Records
    t7_top_clock_entry
    r6_slice_edge_rows
    w1_make_signoff
+   t10_top_abstract_pins
