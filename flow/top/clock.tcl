@@ -121,6 +121,19 @@ proc report_clock_alignment {label} {
   return $words
 }
 
+# Take a clock buffer out, moving its loads to its input net
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [net_loads $output] {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $input
+}
+
 # Bring every slice clock pin to the latest one at both corners
 # Each trunk leaf drives one slice pin, so a weaker leaf, or a delay buffer
 # ahead of it, delays that pin alone. Each pin takes the choice that leaves it
@@ -172,14 +185,7 @@ proc balance_slice_pins {leaf_masters delay_master delay_limit} {
       lassign $best cost master count
       $leaf swapMaster [$db findMaster $master]
       foreach inst [lrange $added $count end] {
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach load [net_loads $output] {
-          $load disconnect
-          $load connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        remove_clock_buffer $inst
       }
       set changed [concat $changed [list $leaf] [lrange $added 0 [expr {$count - 1}]]]
       puts [format "clock balance: round %d, %s within %.1f ps of the latest pin, leaf %s, %d delay buffers" \
@@ -233,15 +239,7 @@ proc align_top_registers {candidates limit offset_limit} {
         set best_score $score
         set best $master
       }
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm Y] getNet]
-      foreach load [net_loads $output] {
-        $load disconnect
-        $load connect $input
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      set net $input
+      set net [remove_clock_buffer $inst]
     }
     if {$best eq ""} {
       break

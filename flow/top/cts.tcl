@@ -146,14 +146,7 @@ for {set count 1} {$count <= $clock_delay_limit} {incr count} {
   set offset [expr {max(abs([dict get $alignment slow offset]), abs([dict get $alignment fast offset]))}]
   if {$offset >= $worst_offset} {
     # Take the last buffer out again
-    set input_net [[$inst findITerm A] getNet]
-    foreach load [net_loads $tree_net] {
-      $load disconnect
-      $load connect $input_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $tree_net
-    set tree_net $input_net
+    set tree_net [remove_clock_buffer $inst]
     break
   }
   set worst_offset $offset
