@@ -66,6 +66,7 @@ module fabric_agent
 
   // Drop the transfer in flight, as the partner shares rst_n
   always @(negedge rst_n) begin
+    second_beat_held[slice] = 0;
     req_valid <= 0;
     req_last <= 0;
     rsp_ready <= 0;
@@ -95,6 +96,7 @@ module fabric_agent
     end
     if (scan_mode) begin
       // Ignore the ports while the scan chains shift
+      second_beat_held[slice] = 0;
       req_valid <= 0;
       rsp_ready <= 0;
       second_beat <= 0;
@@ -107,6 +109,7 @@ module fabric_agent
       if (reset_edges >= 4 && req_ready) fail($sformatf("slice %0d: fab_req_ready is 1 in reset", slice));
       if (reset_edges >= 4 && rsp_valid) fail($sformatf("slice %0d: fab_rsp_valid is 1 in reset", slice));
       requests[slice].delete();
+      second_beat_held[slice] = 0;
       req_valid <= 0;
       rsp_ready <= 0;
       second_beat <= 0;
@@ -127,6 +130,10 @@ module fabric_agent
           next_valid = 0;
         end else if (!second_beat) begin
           next_second = 1;
+          if (hold_second_beat[slice]) begin
+            next_valid = 0;
+            second_beat_held[slice] = 1;
+          end
         end else begin
           responses[slice].push_back(accept_write(slice, current.addr, current.slot, current.data));
           void'(requests[slice].pop_front());
@@ -135,8 +142,14 @@ module fabric_agent
         end
       end
 
+      // Show a held second beat once the test lets it go
+      if (second_beat_held[slice] && !hold_second_beat[slice]) begin
+        next_valid = 1;
+        second_beat_held[slice] = 0;
+      end
+
       // Show the next beat
-      if (!next_valid && requests[slice].size() != 0 && !chance(req_gap_percent[slice])) begin
+      if (!next_valid && !second_beat_held[slice] && requests[slice].size() != 0 && !chance(req_gap_percent[slice])) begin
         current = requests[slice][0];
         next_valid = 1;
         next_second = 0;

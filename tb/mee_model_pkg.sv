@@ -86,6 +86,10 @@ package mee_model_pkg;
   int ctl_jitter [SLICES];
   int ctl_beat_gap_percent [SLICES];
 
+  // The second beat of the next write waits while the test holds it
+  bit hold_second_beat [SLICES];
+  bit second_beat_held [SLICES];
+
   // Engine state as the interface defines it
   line_state_t lines [bit [31:0]];
   logic [511:0] pages [bit [31:0]];
@@ -181,6 +185,8 @@ package mee_model_pkg;
       ctl_latency[s] = 150;
       ctl_jitter[s] = 0;
       ctl_beat_gap_percent[s] = 0;
+      hold_second_beat[s] = 0;
+      second_beat_held[s] = 0;
       requests[s].delete();
       most_writes_in_flight[s] = 0;
       counter_fetches[s] = 0;

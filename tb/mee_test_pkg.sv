@@ -241,13 +241,16 @@ package mee_test_pkg;
 
     // With probe set, a slice window read is made while LOAD_BUSY is 1
     task automatic load_key(input int slot, input key_value_t key, input bit probe = 0);
+      for (int w = 0; w < 6; w++) apb_write(key_address(slot, w), key_word(key, w));
+      apb_write(COMMAND, 32'h2 | (slot << 4));
+      finish_key_load(slot, probe);
+    endtask
+
+    // Poll LOAD_BUSY, since top reads are answered while the load runs
+    task automatic finish_key_load(input int slot, input bit probe = 0);
       logic [31:0] status;
       logic [31:0] value;
       int polls;
-      for (int w = 0; w < 6; w++) apb_write(key_address(slot, w), key_word(key, w));
-      apb_write(COMMAND, 32'h2 | (slot << 4));
-
-      // Poll LOAD_BUSY, since top reads are answered while the load runs
       polls = 0;
       do begin
         apb_read(STATUS, status);
@@ -661,6 +664,27 @@ package mee_test_pkg;
       set_agents(100, 0, 100, 150, 0);
       for (int s = 0; s < SLICES; s++) for (int i = 0; i < written[s].size(); i += 5) push_read(s, written[s][i]);
       wait_idle("read back");
+
+      // Two new pages in every set, then the same reads again. A set's two most recently used pages stay
+      // cached, so the second round fetches no counter block.
+      phase("two new pages in every set, read twice");
+      set_agents(100, 0, 100, 20, 0);
+      for (int round = 0; round < 2; round++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          fetches_before[s] = counter_fetches[s];
+          for (int set_index = 0; set_index < 64; set_index++) begin
+            push_read(s, {20'h08000 + 20'(set_index), 6'(s)});
+            push_read(s, {20'h08040 + 20'(set_index), 6'(s)});
+          end
+        end
+        wait_idle("two pages in every set");
+        for (int s = 0; s < SLICES; s++) begin
+          if (counter_fetches[s] - fetches_before[s] != (round == 0 ? 128 : 0))
+            fail($sformatf("slice %0d: round %0d of reads of two pages in every set fetched %0d counter blocks, not %0d",
+                           s, round, counter_fetches[s] - fetches_before[s], round == 0 ? 128 : 0));
+        end
+      end
+      set_agents(100, 0, 100, 150, 0);
       check_slice_registers("miss", 8'h11);
     endtask
 
@@ -781,6 +805,9 @@ package mee_test_pkg;
       stored_t kept [SLICES][3];
       logic [25:0] kept_addr [3];
       logic [19:0] page;
+      int          fillers;
+      int          reenc_before;
+      longint      start;
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
       start_up(64, 6'h0a, 2);
@@ -811,16 +838,33 @@ package mee_test_pkg;
         for (int i = 0; i < 3; i++) kept[s][i] = memory[memory_index(s, {1'b0, kept_addr[i]})];
       end
 
+      // Zero reads of another page move slice 0 on, so that its older read of line 0 below takes slot 7
+      fillers = (SLOTS + 3 - next_slot(0)) % SLOTS;
+      for (int i = 0; i < fillers; i++) push_read(0, {20'h00049, 6'(i)});
+      wait_idle("fillers");
+
       // Two rounds of write and read on another line hold slice 0's older read of line 0 unsent for about
-      // 800 cycles, long enough for a sequencer that did not wait to rewrite the line first
+      // 800 cycles, long enough for a sequencer that did not wait to rewrite the line first. Slice 0's fabric
+      // takes no response until the page's first re-encryption write, since the sequencer waits for the read
+      // to be sent and not for its response.
       phase("overflow behind an unsent read of the page");
       ctl_latency[0] = 400;
+      rsp_ready_percent[0] = 0;
+      reenc_before = reenc_writes_seen[0];
       for (int i = 0; i < 2; i++) begin
         push_write(0, {20'h00048, 6'd3});
         push_read(0, {20'h00048, 6'd3});
       end
       push_read(0, {page, 6'd0});
       for (int s = 0; s < SLICES; s += 6) push_write(s, {page, 6'd0});
+      start = cycle;
+      while (reenc_writes_seen[0] == reenc_before && cycle - start < 4000) @(posedge bus.clk);
+      if (reenc_writes_seen[0] == reenc_before)
+        fail("slice 0: no re-encryption write in 4000 cycles while the fabric holds its responses");
+      else
+        $display("[tb] slice 0: first re-encryption write %0d cycles after the overflow, with responses held",
+                 cycle - start);
+      rsp_ready_percent[0] = 100;
       wait_idle("overflow");
       ctl_latency[0] = 150;
 
@@ -1194,6 +1238,9 @@ package mee_test_pkg;
       logic [3:0] limits [3];
       logic [5:0] bases [2];
       key_value_t refused;
+      key_value_t spare;
+      logic [19:0] page;
+      int writes_before [SLICES];
       int busy_reads;
       set_agents(100, 0, 100, 120, 0);
 
@@ -1299,6 +1346,37 @@ package mee_test_pkg;
       push_write(4, {20'd9, 6'd0}, 2);
       push_read(4, {20'd9, 6'd0}, 2);
       wait_idle("slot 2");
+
+      // Every slice has taken the first beat of a write when the load of slot 3 starts. The write is in flight,
+      // so the slice must take its second beat while it holds new requests, and finish it before the slot changes.
+      phase("key load between the two beats of a write");
+      page = fresh_page();
+      spare = fresh_key();
+      for (int s = 0; s < SLICES; s++) begin
+        hold_second_beat[s] = 1;
+        push_write(s, {page, 6'(s)}, 0);
+      end
+      for (int s = 0; s < SLICES; s++) while (!second_beat_held[s]) @(posedge bus.clk);
+      for (int w = 0; w < 6; w++) apb_write(key_address(3, w), key_word(spare, w));
+      apb_write(COMMAND, 32'h2 | (3 << 4));
+      for (int i = 0; i < 2; i++) begin
+        apb_read(STATUS, value);
+        if (!value[0]) fail("STATUS.LOAD_BUSY reads 0 while every slice still waits for the second beat of a write");
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        writes_before[s] = write_lines[s];
+        hold_second_beat[s] = 0;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        longint start;
+        start = cycle;
+        while (write_lines[s] == writes_before[s] && cycle - start < 3000) @(posedge bus.clk);
+        if (write_lines[s] == writes_before[s])
+          fail($sformatf("slice %0d: the write whose second beat came during a key load does not complete", s));
+      end
+      finish_key_load(3);
+      for (int s = 0; s < SLICES; s++) push_read(s, {page, 6'(s)}, 0);
+      wait_idle("write around a key load");
 
       // Slice 5 zeroes its own counter region and page count
       phase("initialization command, then new keys");
