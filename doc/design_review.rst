@@ -101,8 +101,8 @@ First review
        with every port register within 30 ps of it, a balanced trunk that
        enters at the middle of the north edge (run T7), and the top's
        registers delayed to match.
-     - Flat timing script (``make flat-timing``, not yet completed with
-       parasitics), slow-corner port paths
+     - Flat timing script (``make flat-timing``, both levels' parasitics
+       stitched at the slice pins), slow-corner port paths
    * - R10
      - One buffer a port is about 9,650 cells and 60 to 80 ps of the
        tightest paths.

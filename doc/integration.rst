@@ -161,14 +161,12 @@ does not clear the top's key table, which could then load an old key again.
 Open items
 ----------
 
-The block has not been signed off. Both levels have been routed to GDS and
-through one whole sign-off run each. The slice meets setup and hold at every
-corner but misses the static drop limit on VDD. The top misses setup and
-hold on its port paths into the slices and has routing markers at the
-slices' pin edges. The flat timing script exists but has not completed with
-both levels' parasitics. The scan shift simulations cover every chain of
-both levels. The open items and their figures are listed in the project's
-pending list, and the runs in the run table (Runs).
+The slice is signed off. The block is not: in the last whole run (W3) the
+top misses setup and hold on its controller port paths into the slices by a
+few picoseconds, and misses its static drop limit in the outermost rows
+under the north edge's pins. The flat timing script and the scan shift simulations
+cover both levels. The open items and their figures are listed in the
+project's pending list, and the runs in the run table (Runs).
 
 Counter blocks carry no tag, so a counter block changed in memory is not
 detected (case S5 of the design review). The two later revisions, the

@@ -2,15 +2,31 @@ name,figure,value
 mee_slice,bench_cycles_per_line,50
 mee_slice,bench_miss_cycles,108
 mee_slice,bench_reenc_stall_cycles,5486
-mee_slice,cell_area_um2,11395.6
-mee_slice,core_area_um2,31661.3
+mee_slice,cell_area_um2,11412.4
+mee_slice,core_area_um2,31525.5
 mee_slice,die_area_um2,31661.3
 mee_slice,excepted_endpoints,0
 mee_slice,exceptions,3
-mee_slice,hold_slack_ns,0.004998
+mee_slice,hold_slack_ns,0.002422
 mee_slice,period_ns,0.909
-mee_slice,power_mw,45.9381
-mee_slice,setup_slack_ns,0.005833
+mee_slice,power_mw,44.6036
+mee_slice,setup_slack_ns,0.013722
 mee_slice,synth_cells,52385
-mee_slice,timed_endpoints,71394
-mee_slice,wire_length_um,705442
+mee_slice,timed_endpoints,71245
+mee_slice,wire_length_um,704624
+mee_top,bench_cycles_per_line,50
+mee_top,bench_miss_cycles,108
+mee_top,bench_reenc_stall_cycles,5486
+mee_top,cell_area_um2,2643.11
+mee_top,core_area_um2,308278
+mee_top,die_area_um2,308278
+mee_top,excepted_endpoints,192
+mee_top,exceptions,13
+mee_top,hold_slack_ns,-0.001499
+mee_top,max_delays_ns,0.909
+mee_top,period_ns,0.909
+mee_top,power_mw,360.196
+mee_top,setup_slack_ns,-0.003679
+mee_top,synth_cells,4818
+mee_top,timed_endpoints,26966
+mee_top,wire_length_um,329931
