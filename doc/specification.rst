@@ -380,8 +380,8 @@ hold share on a port path. This is why the clock enters in the middle of the
 block. What the budget must then hold is each port register's skew from that
 mean. Every port register, in the top and in all eight slices, must lie within
 30 ps of it. The flat timing script measures this (``make flat-timing``).
-In run W1 it found the top's own port registers up to 50 ps after the mean
-at SS, which is still open.
+In run W3 every port register lies within 21.3 ps of it at SS and 12.6 ps
+at FF.
 
 Every ``ctl_`` and ``fab_`` input of a slice is registered within a few
 microns of its pin, and every output comes from a flop. Receiving channels
@@ -595,7 +595,7 @@ Sizes and margins
      - 2,624 M5 tracks
    * - Port register skew
      - within 30 ps
-     - to be measured (flat timing script)
+     - +21.3 ps at SS, +12.6 ps at FF (run W3, flat timing)
    * - Static IR drop
      - 3%
      - 1% slice and 2% top, to be measured

@@ -256,6 +256,18 @@ later RTL change names the report, review case or failing test behind it.
      - 0 router violations, routing check passed
      - 31,840 cells, 83.1%
      - Slice pins in the abstract
+   * - W3
+     - 05c2d3f
+     - both
+     - make signoff from a clean checkout, one invocation: both whole
+       sign-off runs and the own checks
+     - slice +13.7, top -3.7 (sign-off)
+     - top -80 (sign-off)
+     - slice +2.4, top -1.5
+     - 0
+     - 0 router violations; routing check passed at both levels
+     - slice 71,417 cells, 54.9%; top 31,840 cells, 83.1%
+     - Whole sign-off from a clean checkout, second pass
 
 Records
 -------
@@ -277,3 +289,4 @@ Records
    r6_slice_edge_rows
    w1_make_signoff
    t10_top_abstract_pins
+   w3_make_signoff
