@@ -241,9 +241,14 @@ package mee_test_pkg;
 
     // With probe set, a slice window read is made while LOAD_BUSY is 1
     task automatic load_key(input int slot, input key_value_t key, input bit probe = 0);
+      start_key_load(slot, key);
+      finish_key_load(slot, probe);
+    endtask
+
+    // Write the key words and the load command
+    task automatic start_key_load(input int slot, input key_value_t key);
       for (int w = 0; w < 6; w++) apb_write(key_address(slot, w), key_word(key, w));
       apb_write(COMMAND, 32'h2 | (slot << 4));
-      finish_key_load(slot, probe);
     endtask
 
     // Poll LOAD_BUSY, since top reads are answered while the load runs
@@ -1357,8 +1362,7 @@ package mee_test_pkg;
         push_write(s, {page, 6'(s)}, 0);
       end
       for (int s = 0; s < SLICES; s++) while (!second_beat_held[s]) @(posedge bus.clk);
-      for (int w = 0; w < 6; w++) apb_write(key_address(3, w), key_word(spare, w));
-      apb_write(COMMAND, 32'h2 | (3 << 4));
+      start_key_load(3, spare);
       for (int i = 0; i < 2; i++) begin
         apb_read(STATUS, value);
         if (!value[0]) fail("STATUS.LOAD_BUSY reads 0 while every slice still waits for the second beat of a write");
