@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 50
+
+# Outline at RTL freeze: 126.0 x 251.9 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31740

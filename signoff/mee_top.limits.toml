@@ -62,3 +62,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 50
+
+# Outline at RTL freeze: eight 126 um slices, 10 um channels, 30 um west region, about 1,111 x 278 um
+[[goal]]
+figure = "die_area_um2"
+max = 309000

@@ -1,10 +1,13 @@
 # Slice layout settings
 
 # Floorplan
-# An empty core size sizes the outline from the netlist at the starting utilization.
+# The outline is frozen at the RTL freeze's size (run W3: 125.820 x 251.640 um at
+# 46.0% starting utilization), so a later RTL change raises the starting
+# utilization by what it adds; the floorplan log reports that figure. An empty
+# core size would size the outline from the netlist at core_utilization.
 set core_utilization 0.46
 set core_aspect 2.0
-set core_size {}
+set core_size {125.820 251.640}
 set site asap7sc7p5t
 set macro_halo 2.0
 set data_macro fakeram_256x128
