@@ -135,6 +135,42 @@ A counter block holds one page's counters in 512 bits: the major in bits
 [63:0] and minor ``i`` in bits ``[64 + 7i +: 7]``. A line whose counter is
 (major 0, minor 0) has never been written.
 
+A counter block is stored with a 56-bit tag under the counter key, key slot 4.
+With ``H`` the counter key's hash key, the hash absorbs ten words as above:
+
+.. list-table:: Counter-block hash words
+   :header-rows: 1
+
+   * - Step
+     - Word
+   * - 0 to 7
+     - ``block[64j +: 64]``, ``j`` = 0 to 7
+   * - 8
+     - ``{28'b0, slice[2:0], 7'b0, CTR_BASE[5:0], page[19:0]}``
+   * - 9
+     - zero
+
+The tag is bits [55:0] of the AES-128 encryption of the following input under
+the counter key:
+
+.. list-table:: Cipher input of a counter-block tag
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:72]
+     - hash bits [55:0]
+   * - [71:57]
+     - zero
+   * - [56:31]
+     - ``{CTR_BASE[5:0], page[19:0]}``
+   * - [30:28]
+     - slice number
+   * - [27:25]
+     - 5
+   * - [24:0]
+     - zero
+
 Fabric port
 -----------
 
@@ -210,7 +246,7 @@ beat is taken.
    * - ``fab_rsp_error``
      - 1
      - out
-     - Integrity failure, on both beats of a read
+     - Integrity failure, on both beats of a read, or a refused write
 
 A read request is one beat with ``fab_req_last`` = 1. A write request is two
 beats, ``fab_req_last`` = 0 then 1, with ``fab_req_write``, ``fab_req_addr``
@@ -225,7 +261,9 @@ acknowledged the line. Responses leave in the order of the requests.
 A read of a line that has never been written returns zeros with
 ``fab_rsp_error`` = 0 and makes no controller access. A read whose tag does
 not match returns zeros with ``fab_rsp_error`` = 1 on both beats and counts in
-``SLICE_STATUS.FAIL_COUNT``.
+``SLICE_STATUS.FAIL_COUNT``. A write is refused, and its completion carries
+``fab_rsp_error`` = 1, only when its page's counter block fails its check (see
+counter-block failures).
 
 All lines of a page must use one key slot. A line written under another slot
 than the one that a later read names fails that read.
@@ -321,10 +359,10 @@ The slice sends four kinds of request:
    * - Counter block read
      - ``{1'b1, CTR_BASE[5:0], page[19:0]}``
      - 1
-     - 2 beats of data, tag ignored
+     - 2 beats of data, tag on the last
    * - Counter block write
      - ``{1'b1, CTR_BASE[5:0], page[19:0]}``
-     - 2, tag zero
+     - 2, tag on the last
      - 1 beat, ``ctl_rsp_write`` = 1
 
 The controller must return every response in the order of the requests, and
@@ -333,8 +371,7 @@ The slice asserts ``ctl_rsp_ready`` whenever its two-entry input buffer has
 room, which is every cycle unless the controller answers faster than the slice
 can forward.
 
-Counter blocks carry no tag. A counter block that is changed in memory is not
-detected by its fetch.
+The controller stores a counter block's tag as it does a line's.
 
 APB port and top registers
 --------------------------
@@ -364,8 +401,8 @@ into the core domain and back through synchronizers.
      - WO
      - 0
      - Bit 0 ``INIT``: start the initialization command. Bit 1 ``LOAD``:
-       load key slot ``SLOT`` into every slice. Bits [5:4] ``SLOT``. Reads as
-       0.
+       load key slot ``SLOT`` into every slice. Bits [6:4] ``SLOT``, 0 to 4.
+       A load of a higher slot number is ignored. Reads as 0.
    * - 0x008
      - ``STATUS``
      - RO
@@ -395,9 +432,10 @@ into the core domain and back through synchronizers.
      - ``KEY[k][w]``
      - WO
      - 0
-     - Key table, slot ``k`` (0 to 3), word ``w`` (0 to 5). Words 0 to 3
+     - Key table, slot ``k`` (0 to 4), word ``w`` (0 to 5). Words 0 to 3
        hold AES key bytes 4w to 4w+3, byte 4w in bits [31:24]. Word 4 holds
-       ``H[63:32]`` and word 5 ``H[31:0]``. Reads as 0.
+       ``H[63:32]`` and word 5 ``H[31:0]``. Slots 0 to 3 are the data key
+       slots that requests name, and slot 4 is the counter key. Reads as 0.
    * - 0x400 + 0x100*s + 4*r
      - slice ``s``
      - per register
@@ -437,7 +475,7 @@ Word address ``r`` in the slice window:
      - ``SLOT_KEY[k][w]``
      - WO
      - 0
-     - Slice copy of key slot ``k``, word ``w`` as in ``KEY``. The slot takes
+     - Slice copy of key slot ``k`` (0 to 4), word ``w`` as in ``KEY``. The slot takes
        effect as a whole when word 5 is written, as described under key
        loading. Reads as 0.
    * - 0x20
@@ -509,11 +547,17 @@ Initialization command
 Writing ``COMMAND`` with ``INIT`` = 1 clears the top's key table and sends
 ``SLICE_COMMAND.INIT`` to every slice. Each slice then stops taking fabric
 requests (``fab_req_ready`` = 0), lets every line in flight and any
-re-encryption finish, clears its four key slots, invalidates its counter
-cache without writing back dirty blocks, and writes zero counter blocks to
-pages 0 to ``INIT_PAGES`` - 1 of its counter region. ``SLICE_STATUS.INIT_BUSY``
-is 1 from the command until the last of these writes is acknowledged. Fabric
-requests are then taken again.
+re-encryption finish, clears its four data key slots, invalidates its counter
+cache without writing back dirty blocks, and writes zero counter blocks, each
+with its tag, to pages 0 to ``INIT_PAGES`` - 1 of its counter region. A page
+takes about 35 cycles, because each tag takes a hash and a cipher step.
+``SLICE_STATUS.INIT_BUSY`` is 1 from the command until the last of these
+writes is acknowledged. Fabric requests are then taken again.
+
+The command keeps the counter key (slot 4), in the top and in every slice,
+because it tags the zero blocks under it. Load the counter key before the
+command. Blocks written under a counter key that is later replaced fail their
+check, so replace the counter key only ahead of a new initialization command.
 
 Every key that you load after the initialization command must be new. Because
 the command clears the keys and every counter, a key that was used before
@@ -535,6 +579,34 @@ it counts in ``FAIL_COUNT``. The waiting write then takes minor 1.
 While a slice re-encrypts, it takes no new request into its lookup, so every
 access behind the triggering write waits until the page is done. Requests
 ahead of it complete normally.
+
+Counter-block failures
+----------------------
+
+A counter block is checked against its tag each time the slice fetches it,
+before any of its counters is used. A block that fails is not kept in the
+counter cache. The request that missed, and every later request to that page,
+ends as follows until the block in memory is good again:
+
+* A read returns zeros with ``fab_rsp_error`` = 1 on both beats and makes no
+  data access to the controller.
+* A write is not encrypted and not sent. Its completion has
+  ``fab_rsp_write`` = 1 and ``fab_rsp_error`` = 1, and the line in memory is
+  unchanged.
+* ``FAIL_COUNT`` counts each failed fetch once. Each request that misses on
+  the page fetches the block again, and so counts again.
+
+The slice cannot tell an attack from a corrupted memory, and it holds no
+copy from which to repair the block, so the page's data cannot be trusted.
+To recover, you stop using the secure region, run the initialization command
+with ``INIT_PAGES`` covering the page, load new data keys and write the data
+again. The initialization command rewrites the page's counter block with a
+valid tag. A counter key that was replaced since the block was written makes
+every such block fail, in the same way.
+
+The check does not detect the replay of an older counter block of the same
+page with its own valid tag. Such a replay rolls the page's counters back, so
+later writes can repeat pads, and earlier lines can read back without error.
 
 A change of ``REENC_LIMIT`` applies to the next grant. Grants already held
 stay held until their re-encryptions finish, even when the new limit is below
@@ -569,9 +641,17 @@ Ordering of requests that meet
    * - A counter miss behind its own victim's write-back
      - The fetch of a counter block waits until every write-back of that
        block in flight has been acknowledged, so it returns the written-back
-       counters.
+       counters with their tag and passes its check. The write-back's tag is
+       computed before the write-back is sent.
    * - A key reload while the slot is in use
      - See key loading: each line uses the old key or the new key in full.
+   * - A counter-key reload
+     - Blocks held in the counter cache are written back later with tags
+       under the new counter key. Blocks in memory that carry tags under the
+       old key fail their next fetch (see counter-block failures).
+   * - A counter block that fails its check
+     - See counter-block failures. Requests to other pages, ahead of and
+       behind the failing one, complete normally and in order.
    * - ``REENC_LIMIT`` changed, or 0, while grants are held
      - See re-encryption. A limit of 0 acts as 1.
    * - A full write tracker

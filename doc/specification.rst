@@ -169,6 +169,60 @@ four macros, and the lookup is repeated. The cost of a miss is the fetch's
 round trip less the lead that the slots have built up, and is to be measured
 by +test=miss.
 
+Counter-block check
+~~~~~~~~~~~~~~~~~~~
+
+Every counter block that leaves the slice carries a 56-bit tag, and every
+block that is fetched is checked before any of its counters is used. The tag
+binds the block's 512 bits and its controller address under the counter key,
+a fifth key-table entry (slot 4) that no data line uses. It is computed in two
+steps with the data lines' own hash and cipher:
+
+1. The hash absorbs ten words under the counter key's ``H``: the block's eight
+   64-bit words, the block's address word and a zero word.
+2. The cipher encrypts the hash's low 56 bits, placed with the block's address
+   and block index 5, under the counter key's AES key. The low 56 bits of the
+   result are the tag.
+
+Both layouts are in the interface document. Because the cipher's input holds
+the hash and not a counter, the tag is a deterministic function of the block
+and its address, and no nonce is needed. A forger must find a second block
+with the same 56 hash bits without knowing ``H``. Block index 5 and the
+separate key keep every counter-block input apart from every pad input.
+
+The write-back of a dirty victim reads the block from the data macros, runs
+both steps and then sends the block with the tag on its second beat. The
+tracker entry is taken when the victim is chosen, as before, so a fetch of the
+same block still waits for the write-back's acknowledgement. A fetch fills the
+victim's way in the data macros as the beats arrive and feeds the same beats
+to the hash, then runs the cipher step and compares. Only a block that matches
+gets its tag written and its way marked valid, after which the lookup is
+repeated. A block that fails leaves the way invalid, and the lookup ends with
+a failed counter instead of a hit:
+
+* A read with a failed counter sends nothing to the controller and answers
+  with zeros and ``fab_rsp_error`` on both beats.
+* A write with a failed counter takes no minor and no tracker entry, gets no
+  pads and is not sent. Once its second beat is in, it is answered with
+  ``fab_rsp_error`` = 1.
+* ``FAIL_COUNT`` counts the failed fetch once. Every later access to the page
+  misses, fetches the block again and fails again, and each of those fetches
+  counts.
+
+The steps share the hash and the cipher with the line slots. The hash takes
+the block as one more ten-step job behind those already queued. The cipher
+takes the counter-block input ahead of any slot's block, since every lookup
+waits behind the miss, so the step waits at most for the loop's block in
+progress, 10 cycles at R = 1. A clean miss gains the hash and cipher steps of
+its fetch, about 20 + 10 cycles and the waits for the two units, and a dirty
+miss gains the same again for its write-back. The miss cost before and after
+the change is measured by +test=miss and +test=counter_tamper.
+
+The check cannot detect the replay of an older block with its own correct
+tag, because the tag binds no version. Such a replay rolls the page's
+counters back, so its pads can repeat. Detecting it needs a tree of counters
+up to a root kept on chip, which this design does not have.
+
 AES loop and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -287,16 +341,18 @@ holds the words apart until word 5 arrives, stops taking requests into its
 lookup, and waits until no line in flight and no re-encryption uses any key.
 It then makes the slot take effect in one cycle, so a line never mixes keys.
 
-The initialization command clears every key slot, in the top and in every
-slice, and invalidates the counter cache without write-back. The sequencer
+The initialization command clears the four data key slots, in the top and in
+every slice, and invalidates the counter cache without write-back. The sequencer
 then writes zero counter blocks to pages 0 to ``INIT_PAGES`` - 1. Because
 every counter starts again from zero, every key loaded afterwards must be new,
 or its pads would repeat.
 
-Counter blocks carry no tag. A counter block that is changed in memory is not
-detected when it is fetched. A zeroed block makes written lines read as zeros
-without error, and lets the next write reuse a pad. This weakness is open
-(see the design review).
+The counter key (slot 4) is not cleared by the initialization command,
+because the command tags the zero counter blocks that it writes under it. It
+must be loaded before the command. For each page the command runs the hash and
+cipher steps of a zero block at that page's address, about 35 cycles a page,
+then writes the block and its tag. A core reset clears the counter key with the
+other slots.
 
 Resets
 ------
