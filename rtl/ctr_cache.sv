@@ -15,6 +15,7 @@ module ctr_cache (
   output logic         lookup_done,
   output logic [63:0]  done_major,
   output logic [6:0]   done_minor,
+  output logic         done_failed,
 
   input  logic         tracker_full,
   input  logic [3:0]   tracker_index,
@@ -35,6 +36,11 @@ module ctr_cache (
   input  logic         fill_beat,
   input  logic [255:0] fill_data,
 
+  output logic         block_tag_request,
+  output logic [19:0]  block_page,
+  input  logic         block_checked,
+  input  logic         block_good,
+
   output logic         overflow,
   output logic [19:0]  overflow_page,
   input  logic         reenc_granted,
@@ -46,7 +52,7 @@ module ctr_cache (
   output logic         idle
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     TAG,
     DATA,
@@ -54,11 +60,14 @@ module ctr_cache (
     DELIVER,
     VICTIM,
     BACK_READ,
+    BACK_TAG,
     BACK_SEND,
     FETCH_WAIT,
     FETCH_SEND,
     FILL,
+    CHECK,
     TAG_WRITE,
+    FAILED,
     OVERFLOW,
     REENC
   } state_t;
@@ -283,7 +292,12 @@ module ctr_cache (
           end
         end
         BACK_READ: begin
-          state <= BACK_SEND;
+          state <= BACK_TAG;
+        end
+        BACK_TAG: begin
+          if (block_checked) begin
+            state <= BACK_SEND;
+          end
         end
         BACK_SEND: begin
           if (request_taken) begin
@@ -302,10 +316,18 @@ module ctr_cache (
         end
         FILL: begin
           if (fill_valid && fill_beat) begin
-            state <= TAG_WRITE;
+            state <= CHECK;
+          end
+        end
+        CHECK: begin
+          if (block_checked) begin
+            state <= block_good ? TAG_WRITE : FAILED;
           end
         end
         TAG_WRITE: begin
+          state <= IDLE;
+        end
+        FAILED: begin
           state <= IDLE;
         end
         OVERFLOW: begin
@@ -341,7 +363,7 @@ module ctr_cache (
 
   // Valid, dirty and LRU bits, one gated word a set. Only the set of the lookup changes, so its
   // new word is formed once and written through that set's gate.
-  assign set_update = (state == DATA) || minor_write || renew_write || ((state == BACK_SEND) && request_taken) || (state == TAG_WRITE);
+  assign set_update = (state == DATA) || minor_write || renew_write || ((state == BACK_SEND) && request_taken) || (state == TAG_WRITE) || (state == FAILED);
   assign set_clear = !rst_n || invalidate;
 
   // Keep a copy of the lookup's set word, so the update does not wait on the set select
@@ -366,7 +388,7 @@ module ctr_cache (
     if (minor_write || renew_write) begin
       set_next[4 + hit_way] = 1'b1;
     end
-    if ((state == BACK_SEND) || (state == TAG_WRITE)) begin
+    if ((state == BACK_SEND) || (state == TAG_WRITE) || (state == FAILED)) begin
       set_next[{2'b00, victim_way}] = (state == TAG_WRITE);
       set_next[4 + victim_way] = 1'b0;
     end
@@ -395,8 +417,9 @@ module ctr_cache (
     assign lru_bits[e] = set_state[10:8];
   end
 
-  // Deliver the counter, a write with its new minor
-  assign lookup_done = (state == DELIVER) && !minor_full;
+  // Deliver the counter, a write with its new minor, or the failed check of a fetched block
+  assign lookup_done = ((state == DELIVER) && !minor_full) || (state == FAILED);
+  assign done_failed = (state == FAILED);
   assign done_major = ctr_major;
   assign done_minor = req_write ? next_minor : ctr_minor;
 
@@ -413,6 +436,10 @@ module ctr_cache (
   assign request_addr = {1'b1, ctr_base, (state == BACK_SEND) ? victim_page : req_page};
   assign request_entry = back_entry;
   assign request_block = read_block;
+
+  // Tag of the victim's block before its write-back, check of the fetched block after its fill
+  assign block_tag_request = (state == BACK_TAG);
+  assign block_page = ((state == BACK_READ) || (state == BACK_TAG) || (state == BACK_SEND)) ? victim_page : req_page;
 
   // Re-encryption of the page
   assign overflow = (state == OVERFLOW);

@@ -6,7 +6,7 @@ module key_loader (
   input  logic        scan_en,
 
   input  logic        start,
-  input  logic [1:0]  slot,
+  input  logic [2:0]  slot,
   output logic        busy,
 
   output logic        request,
@@ -18,7 +18,7 @@ module key_loader (
 
   logic       busy_q;
   logic       request_q;
-  logic [1:0] slot_q;
+  logic [2:0] slot_q;
   logic [2:0] word;
   logic       fetch;
   logic       last_word;
@@ -31,7 +31,7 @@ module key_loader (
     if (!rst_n) begin
       busy_q <= 1'b0;
       request_q <= 1'b0;
-      slot_q <= 2'b00;
+      slot_q <= 3'd0;
       word <= 3'd0;
     end else if (!busy_q) begin
       if (start) begin

@@ -21,7 +21,7 @@ module mee_regs (
   input  logic [255:0] reg_rdata,
 
   output logic         load_start,
-  output logic [1:0]   load_slot,
+  output logic [2:0]   load_slot,
   input  logic         load_busy,
   input  logic         load_request,
   input  logic [4:0]   load_addr,
@@ -47,7 +47,7 @@ module mee_regs (
   localparam logic [5:0] SLICE_CTR_BASE = 6'h21;
   localparam logic [5:0] SLICE_INIT_PAGES = 6'h22;
 
-  logic [31:0] key_table [24];
+  logic [31:0] key_table [30];
   logic [3:0]  limit_q;
   logic [5:0]  ctr_base;
   logic [20:0] init_pages;
@@ -64,7 +64,7 @@ module mee_regs (
   logic [7:0]  rvalid_q;
   logic [31:0] key_slice_rdata [8];
   logic        start_q;
-  logic [1:0]  slot_q;
+  logic [2:0]  slot_q;
 
   logic        is_id;
   logic        is_command;
@@ -84,7 +84,7 @@ module mee_regs (
   logic        load_blocks;
   logic        needs_bus;
   logic        waits_for_loader;
-  logic [23:0] table_write;
+  logic [29:0] table_write;
   logic        execute;
   logic        launch_access;
   logic        launch_loader;
@@ -96,7 +96,7 @@ module mee_regs (
   // Decode
   assign window = access_addr[9:6];
   assign slice_index = 3'(window - 4'd4);
-  assign table_index = 5'(access_addr[4:3] * 3'd6) + 5'(access_addr[2:0]);
+  assign table_index = 5'(access_addr[5:3] * 3'd6) + 5'(access_addr[2:0]);
 
   assign is_id = access_addr == ADDR_ID;
   assign is_command = access_addr == ADDR_COMMAND;
@@ -104,7 +104,7 @@ module mee_regs (
   assign is_limit = access_addr == ADDR_REENC_LIMIT;
   assign is_ctr_base = access_addr == ADDR_CTR_BASE;
   assign is_init_pages = access_addr == ADDR_INIT_PAGES;
-  assign is_key = access_addr[9:5] == 5'b00010 && access_addr[2:0] < 3'd6;
+  assign is_key = access_addr[9:6] == 4'b0001 && access_addr[5:3] <= 3'd4 && access_addr[2:0] < 3'd6;
   // Refuse APB writes of slice key words and SLICE_COMMAND, so that keys and
   // the initialization command reach the slices only together with the top's
   // own key table.
@@ -112,7 +112,7 @@ module mee_regs (
   assign mapped = is_id || is_command || is_status || is_limit || is_ctr_base || is_init_pages || is_key || is_slice;
 
   assign command_init = access_write && is_command && access_wdata[0];
-  assign command_load = access_write && is_command && access_wdata[1];
+  assign command_load = access_write && is_command && access_wdata[1] && (access_wdata[6:4] <= 3'd4);
 
   // Slice accesses and broadcasts use the register bus. They, key writes and
   // commands wait for a running key load, so that the slot being sent cannot
@@ -130,7 +130,7 @@ module mee_regs (
     end else if (access_start) begin
       needs_bus <= bus_access;
       waits_for_loader <= load_blocks;
-      for (int index = 0; index < 24; index++) begin
+      for (int index = 0; index < 30; index++) begin
         table_write[index] <= access_write && is_key && table_index == 5'(index);
       end
     end
@@ -152,7 +152,7 @@ module mee_regs (
       access_on_bus <= 1'b0;
       loader_on_bus <= 1'b0;
       start_q <= 1'b0;
-      slot_q <= 2'b00;
+      slot_q <= 3'd0;
     end else begin
       start_q <= 1'b0;
       if (access_start) begin
@@ -176,7 +176,7 @@ module mee_regs (
       // Start a load at once, or after the initialization broadcast
       if (command_load && ((execute && !command_init) || (access_on_bus && bus_done))) begin
         start_q <= 1'b1;
-        slot_q <= access_wdata[5:4];
+        slot_q <= access_wdata[6:4];
       end
     end
   end
@@ -206,10 +206,11 @@ module mee_regs (
 
   assign reenc_limit = limit_q;
 
-  // Key table
+  // Key table. The initialization command keeps the counter key (slot 4), which tags the
+  // counter blocks that the command writes.
   always_ff @(posedge clk) begin : clk_key_table
-    for (int index = 0; index < 24; index++) begin
-      if (!rst_n || scan_en || table_clear) begin
+    for (int index = 0; index < 30; index++) begin
+      if (!rst_n || scan_en || (table_clear && (index < 24))) begin
         key_table[index] <= '0;
       end else if (execute && table_write[index]) begin
         key_table[index] <= access_wdata;
@@ -219,7 +220,7 @@ module mee_regs (
 
   always_comb begin : table_read
     table_word = '0;
-    for (int index = 0; index < 24; index++) begin
+    for (int index = 0; index < 30; index++) begin
       if (load_addr == 5'(index)) begin
         table_word = key_table[index];
       end

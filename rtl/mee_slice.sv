@@ -191,6 +191,11 @@ module mee_slice #(
   logic         fill_valid;
   logic         fill_beat;
   logic [255:0] fill_data;
+  logic         cache_failed;
+  logic         block_tag_request;
+  logic [19:0]  block_page;
+  logic         block_checked;
+  logic         block_good;
   logic         cache_overflow;
   logic [19:0]  overflow_page;
   logic         reenc_granted;
@@ -238,6 +243,7 @@ module mee_slice #(
     .lookup_done   (cache_done),
     .done_major    (cache_major),
     .done_minor    (cache_minor),
+    .done_failed   (cache_failed),
     .tracker_full  (tracker_full),
     .tracker_index (track_index),
     .track_alloc   (cache_track_alloc),
@@ -255,6 +261,10 @@ module mee_slice #(
     .fill_valid    (fill_valid),
     .fill_beat     (fill_beat),
     .fill_data     (fill_data),
+    .block_tag_request (block_tag_request),
+    .block_page    (block_page),
+    .block_checked (block_checked),
+    .block_good    (block_good),
     .overflow      (cache_overflow),
     .overflow_page (overflow_page),
     .reenc_granted (reenc_granted),
@@ -312,7 +322,7 @@ module mee_slice #(
   logic               cipher_ready;
   logic [127:0]       cipher_block;
   logic [5:0]         cipher_id;
-  logic [1:0]         cipher_key_select;
+  logic [2:0]         cipher_key_select;
   logic [127:0]       cipher_key;
   logic               pad_valid;
   logic [127:0]       pad_block;
@@ -323,7 +333,7 @@ module mee_slice #(
   logic               step_last;
   logic [63:0]        step_word;
   logic [5:0]         step_id;
-  logic [1:0]         hash_key_select;
+  logic [2:0]         hash_key_select;
   logic [63:0]        hash_key;
   logic               hash_done;
   logic [63:0]        hash_value;
@@ -464,6 +474,7 @@ module mee_slice #(
     .cache_done             (cache_done),
     .cache_major            (cache_major),
     .cache_minor            (cache_minor),
+    .cache_failed           (cache_failed),
     .cache_overflow         (cache_overflow),
     .cache_idle             (cache_idle),
     .cache_track_alloc      (cache_track_alloc),
@@ -479,6 +490,10 @@ module mee_slice #(
     .fill_beat              (fill_beat),
     .fill_data              (fill_data),
     .invalidate             (invalidate),
+    .block_tag_request      (block_tag_request),
+    .block_page             (block_page),
+    .block_checked          (block_checked),
+    .block_good             (block_good),
     .track_alloc            (track_alloc),
     .track_addr             (track_addr),
     .track_slot_owned       (track_slot_owned),

@@ -76,7 +76,7 @@ module mee_top (
   logic [255:0] reg_rdata;
 
   logic         load_start;
-  logic [1:0]   load_slot;
+  logic [2:0]   load_slot;
   logic         load_busy;
   logic         load_request;
   logic [4:0]   load_addr;

@@ -46,6 +46,7 @@ module slice_ctrl (
   input  logic              cache_done,
   input  logic [63:0]       cache_major,
   input  logic [6:0]        cache_minor,
+  input  logic              cache_failed,
   input  logic              cache_overflow,
   input  logic              cache_idle,
   input  logic              cache_track_alloc,
@@ -61,6 +62,10 @@ module slice_ctrl (
   output logic              fill_beat,
   output logic [255:0]      fill_data,
   output logic              invalidate,
+  input  logic              block_tag_request,
+  input  logic [19:0]       block_page,
+  output logic              block_checked,
+  output logic              block_good,
 
   // Write tracker
   output logic              track_alloc,
@@ -122,7 +127,7 @@ module slice_ctrl (
   input  logic              cipher_ready,
   output logic [127:0]      cipher_block,
   output logic [5:0]        cipher_id,
-  output logic [1:0]        cipher_key_select,
+  output logic [2:0]        cipher_key_select,
   input  logic              pad_valid,
   input  logic [127:0]      pad_block,
   input  logic [5:0]        pad_id,
@@ -134,7 +139,7 @@ module slice_ctrl (
   output logic              step_last,
   output logic [63:0]       step_word,
   output logic [5:0]        step_id,
-  output logic [1:0]        hash_key_select,
+  output logic [2:0]        hash_key_select,
   input  logic              hash_done,
   input  logic [63:0]       hash_value,
 
@@ -153,6 +158,9 @@ module slice_ctrl (
 
   localparam int SLOTS = 8;
   localparam logic [2:0] SEQ_BLOCK = 3'd7;
+  localparam logic [2:0] COUNTER_BLOCK = 3'd5;
+  localparam logic [2:0] COUNTER_KEY = 3'd4;
+  localparam logic [3:0] COUNTER_OWNER = 4'b1010;
 
   // Outstanding request kinds
   localparam logic [2:0] KIND_SLOT_READ = 3'd0;
@@ -168,6 +176,15 @@ module slice_ctrl (
   localparam logic [1:0] FROM_INIT = 2'd1;
   localparam logic [1:0] FROM_SLOT = 2'd2;
   localparam logic [1:0] FROM_SEQ = 2'd3;
+
+  typedef enum logic [2:0] {
+    BLOCK_IDLE,
+    BLOCK_PUSH,
+    BLOCK_HASH,
+    BLOCK_CIPHER,
+    BLOCK_PAD,
+    BLOCK_DONE
+  } block_state_t;
 
   typedef enum logic [2:0] {
     INIT_IDLE,
@@ -199,6 +216,7 @@ module slice_ctrl (
   logic [55:0]       slot_mask [SLOTS];
   logic [511:0]      slot_line [SLOTS];
   logic [SLOTS-1:0]  mask_set;
+  logic [SLOTS-1:0]  failed;
 
   // Slot pointers
   logic [2:0]        head;
@@ -320,17 +338,36 @@ module slice_ctrl (
   logic              response_go;
   logic              response_final;
 
+  // Counter-block tags
+  block_state_t      block_state;
+  logic              block_check;
+  logic              block_zero;
+  logic [19:0]       tag_page;
+  logic [55:0]       block_hash;
+  logic [55:0]       block_tag;
+  logic [55:0]       fetched_tag;
+  logic              block_hash_request;
+  logic              block_offer;
+  logic              block_pad;
+  logic              block_result;
+  logic              block_start;
+  logic              fetch_start;
+  logic              block_failed;
+  logic              feed_beat;
+
   // Initialization
   init_state_t       init_state;
   logic [20:0]       init_page;
   logic              init_write_valid;
+  logic              init_tag_start;
+  logic              init_tag_ready;
 
   // Hold new requests during initialization and key loads
   assign alloc_hold = (init_state != INIT_IDLE) || load_pending;
   assign fab_hold = alloc_hold;
 
   // Pads leave the cipher with no back-pressure, so they own the update bus
-  assign slot_pad = pad_valid && (pad_id[2:0] != SEQ_BLOCK);
+  assign slot_pad = pad_valid && (pad_id[2:0] != SEQ_BLOCK) && (pad_id[2:0] != COUNTER_BLOCK);
   assign seq_pad = pad_valid && (pad_id[2:0] == SEQ_BLOCK);
   assign seq_pad_valid = seq_pad;
   assign pad_slot = pad_id[5:3];
@@ -376,7 +413,7 @@ module slice_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_pending <= 1'b0;
-    end else if (result_valid) begin
+    end else if (result_valid && !block_result) begin
       result_pending <= 1'b1;
     end else if (result_apply) begin
       result_pending <= 1'b0;
@@ -477,6 +514,7 @@ module slice_ctrl (
       if (allocate) begin
         has_data[s] <= !req_write;
         counted[s] <= 1'b0;
+        failed[s] <= 1'b0;
         unwritten[s] <= 1'b0;
         first_beat_in[s] <= 1'b0;
         second_beat_in[s] <= 1'b0;
@@ -492,7 +530,8 @@ module slice_ctrl (
         end
         if (counter_load) begin
           counted[s] <= 1'b1;
-          unwritten[s] <= !is_write[s] && (cache_major == 64'd0) && (cache_minor == 7'd0);
+          unwritten[s] <= cache_failed || (!is_write[s] && (cache_major == 64'd0) && (cache_minor == 7'd0));
+          failed[s] <= cache_failed;
         end
         if (slot_issue && (offer_slot == 3'(s))) begin
           issued[s] <= issued[s] + 3'd1;
@@ -585,8 +624,12 @@ module slice_ctrl (
     assign line_half[17 + 2 * b] = seq_buffer_data[b][511:256];
   end
 
+  // The victim's block, or a zero block for the initialization command
+  assign line_half[20] = block_zero ? 256'd0 : cache_request_block[255:0];
+  assign line_half[21] = block_zero ? 256'd0 : cache_request_block[511:256];
+
   // Fill the unused selections, so that no select reads past the end
-  for (genvar spare = 20; spare < 32; spare++) begin : g_spare_half
+  for (genvar spare = 22; spare < 32; spare++) begin : g_spare_half
     assign line_half[spare] = '0;
   end
 
@@ -616,10 +659,10 @@ module slice_ctrl (
       if (busy[read_pointer] && (is_write[read_pointer] || (counted[read_pointer] && (unwritten[read_pointer] || sent[read_pointer])))) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      if (busy[write_pointer] && (!is_write[write_pointer] || sent[write_pointer])) begin
+      if (busy[write_pointer] && (!is_write[write_pointer] || sent[write_pointer] || (counted[write_pointer] && unwritten[write_pointer]))) begin
         write_pointer <= write_pointer + 3'd1;
       end
-      if (busy[hash_pointer] && (!is_write[hash_pointer] || hash_queued[hash_pointer])) begin
+      if (busy[hash_pointer] && (!is_write[hash_pointer] || hash_queued[hash_pointer] || (counted[hash_pointer] && unwritten[hash_pointer]))) begin
         hash_pointer <= hash_pointer + 3'd1;
       end
     end
@@ -634,12 +677,28 @@ module slice_ctrl (
   // Cipher blocks in slot order, the sequencer only when no slot has one
   assign offer_slot = cipher_pointer;
   assign slot_offer = busy[offer_slot] && counted[offer_slot] && !unwritten[offer_slot] && (issued[offer_slot] != 3'd5) && (has_data[offer_slot] || (issued[offer_slot] < 3'd2));
-  assign cipher_valid = slot_offer || seq_offer_valid;
-  assign cipher_block = slot_offer ? {slot_major[offer_slot], slot_minor[offer_slot], slot_addr[offer_slot], slice_id, issued[offer_slot], 25'd0} : seq_offer_block;
-  assign cipher_id = slot_offer ? {offer_slot, issued[offer_slot]} : {3'd0, SEQ_BLOCK};
-  assign cipher_key_select = slot_offer ? slot_key[offer_slot] : seq_key;
-  assign slot_issue = slot_offer && cipher_ready;
-  assign seq_offer_taken = !slot_offer && seq_offer_valid && cipher_ready;
+  // A counter-block tag goes first, because every lookup waits for it
+  assign block_offer = (block_state == BLOCK_CIPHER);
+  assign cipher_valid = block_offer || slot_offer || seq_offer_valid;
+
+  always_comb begin
+    if (block_offer) begin
+      cipher_block = {block_hash, 15'd0, ctr_base, tag_page, slice_id, COUNTER_BLOCK, 25'd0};
+      cipher_id = {3'd0, COUNTER_BLOCK};
+      cipher_key_select = COUNTER_KEY;
+    end else if (slot_offer) begin
+      cipher_block = {slot_major[offer_slot], slot_minor[offer_slot], slot_addr[offer_slot], slice_id, issued[offer_slot], 25'd0};
+      cipher_id = {offer_slot, issued[offer_slot]};
+      cipher_key_select = {1'b0, slot_key[offer_slot]};
+    end else begin
+      cipher_block = seq_offer_block;
+      cipher_id = {3'd0, SEQ_BLOCK};
+      cipher_key_select = {1'b0, seq_key};
+    end
+  end
+
+  assign slot_issue = !block_offer && slot_offer && cipher_ready;
+  assign seq_offer_taken = !block_offer && !slot_offer && seq_offer_valid && cipher_ready;
 
   // Read port: one line-buffer half a cycle
   always_comb begin
@@ -664,13 +723,16 @@ module slice_ctrl (
     end else if (slot_hash_ready) begin
       hash_target = {1'b0, hash_pointer};
       hash_half = 1'b0;
-    end else begin
+    end else if (seq_hash_request) begin
       hash_target = {3'b100, seq_hash_buffer};
+      hash_half = 1'b0;
+    end else begin
+      hash_target = COUNTER_OWNER;
       hash_half = 1'b0;
     end
   end
 
-  assign port_hash_want = feed_locked ? feed_from_port : (slot_hash_ready || seq_hash_request);
+  assign port_hash_want = feed_locked ? feed_from_port : (slot_hash_ready || seq_hash_request || block_hash_request);
 
   // Choose the hash's line-buffer read a cycle ahead to keep the choice off the read port's select.
   // A choice is dropped if the input lock changed meanwhile, and none is made in a cycle that pushes.
@@ -687,10 +749,11 @@ module slice_ctrl (
     hash_go_half <= hash_half;
   end
 
-  assign port_hash_push = hash_go && (feed_locked == hash_go_half) && feed_room && !data_beat && port_for_hash;
-  assign data_hash_push = data_beat;
+  assign port_hash_push = hash_go && (feed_locked == hash_go_half) && feed_room && !feed_beat && port_for_hash;
+  assign feed_beat = data_beat || fill_valid;
+  assign data_hash_push = feed_beat;
   assign feed_push = port_hash_push || data_hash_push;
-  assign seq_hash_queued = port_hash_push && !feed_locked && hash_go_target[3];
+  assign seq_hash_queued = port_hash_push && !feed_locked && hash_go_target[3] && (hash_go_target != COUNTER_OWNER);
   assign seq_hash_queued_buffer = hash_go_target[0];
 
   always_comb begin
@@ -698,10 +761,18 @@ module slice_ctrl (
       feed_owner = '0;
       feed_data = '0;
       feed_tag = '0;
+    end else if (fill_valid) begin
+      feed_owner = COUNTER_OWNER;
+      feed_data = controller_rsp_data;
+      feed_tag = 56'd0;
     end else if (data_beat) begin
       feed_owner = slot_data_beat ? {1'b0, head_index} : {3'b100, head_index[0]};
       feed_data = controller_rsp_data;
       feed_tag = response_beat ? controller_rsp_tag : 56'd0;
+    end else if (hash_go_target == COUNTER_OWNER) begin
+      feed_owner = COUNTER_OWNER;
+      feed_data = line_read_data;
+      feed_tag = 56'd0;
     end else begin
       feed_owner = hash_go_target[3] ? {3'b110, hash_go_target[0]} : hash_go_target;
       feed_data = line_read_data;
@@ -751,22 +822,26 @@ module slice_ctrl (
 
   // Address word and major of the job in the hash
   always_comb begin
-    if (!job_owner[3]) begin
+    if (job_owner == COUNTER_OWNER) begin
+      job_word = {28'd0, slice_id, 7'd0, ctr_base, tag_page};
+      job_major = 64'd0;
+      hash_key_select = COUNTER_KEY;
+    end else if (!job_owner[3]) begin
       job_word = {28'd0, slice_id, slot_minor[job_owner[2:0]], slot_addr[job_owner[2:0]]};
       job_major = slot_major[job_owner[2:0]];
-      hash_key_select = slot_key[job_owner[2:0]];
+      hash_key_select = {1'b0, slot_key[job_owner[2:0]]};
     end else if (job_owner[2]) begin
       job_word = {28'd0, slice_id, 7'd0, seq_page, seq_buffer_line[job_owner[0]]};
       job_major = seq_major_new;
-      hash_key_select = seq_key;
+      hash_key_select = {1'b0, seq_key};
     end else begin
       job_word = {28'd0, slice_id, seq_buffer_minor[job_owner[0]], seq_page, seq_buffer_line[job_owner[0]]};
       job_major = seq_major_old;
-      hash_key_select = seq_key;
+      hash_key_select = {1'b0, seq_key};
     end
   end
 
-  assign seq_result_valid = result_apply && pending_owner[3];
+  assign seq_result_valid = result_apply && pending_owner[3] && (pending_owner != COUNTER_OWNER);
   assign seq_result_new = pending_owner[2];
   assign seq_result_buffer = pending_owner[0];
   assign seq_mask_bus = mask_bus;
@@ -804,7 +879,7 @@ module slice_ctrl (
 
   assign slot_write_ready = busy[write_pointer] && is_write[write_pointer] && counted[write_pointer] && (returned[write_pointer] == 3'd5) && hashed[write_pointer] && !sent[write_pointer] && !write_blocked && (write_checked == write_pointer);
 
-  assign init_write_valid = (init_state == INIT_WRITE) && (init_page != init_pages);
+  assign init_write_valid = (init_state == INIT_WRITE) && (init_page != init_pages) && init_tag_ready;
 
   assign pick_cache = issue_ok && cache_request_valid;
   assign pick_init = issue_ok && !cache_request_valid && init_write_valid;
@@ -832,7 +907,11 @@ module slice_ctrl (
       controller_req_write = 1'b1;
       controller_req_addr = second_addr;
       case (second_source)
-        FROM_CACHE: controller_req_data = cache_request_block[511:256];
+        FROM_CACHE: begin
+          controller_req_data = cache_request_block[511:256];
+          controller_req_tag = block_tag;
+        end
+        FROM_INIT: controller_req_tag = block_tag;
         FROM_SLOT: begin
           controller_req_data = line_read_data;
           controller_req_tag = slot_mask[second_target[2:0]];
@@ -841,7 +920,6 @@ module slice_ctrl (
           controller_req_data = line_read_data;
           controller_req_tag = seq_write_tag;
         end
-        default: controller_req_data = '0;
       endcase
     end else if (pick_cache) begin
       controller_req_push = 1'b1;
@@ -961,7 +1039,7 @@ module slice_ctrl (
   assign slot_data_beat = controller_rsp_valid && (pending_count != 5'd0) && (head_kind == KIND_SLOT_READ) && read_beat_ok;
   assign seq_data_beat = controller_rsp_valid && (pending_count != 5'd0) && (head_kind == KIND_SEQ_READ) && read_beat_ok;
   assign data_beat = slot_data_beat || seq_data_beat;
-  assign fill_valid = controller_rsp_valid && (pending_count != 5'd0) && (head_kind == KIND_FETCH);
+  assign fill_valid = controller_rsp_valid && (pending_count != 5'd0) && (head_kind == KIND_FETCH) && read_beat_ok;
   assign fill_beat = response_beat;
   assign fill_data = controller_rsp_data;
   assign controller_rsp_pop = ack_pop || data_beat || fill_valid;
@@ -983,7 +1061,7 @@ module slice_ctrl (
   assign seq_cipher_half = response_beat;
 
   // Fabric responses in slot order
-  assign head_write_done = busy[head] && is_write[head] && acked[head];
+  assign head_write_done = busy[head] && is_write[head] && (acked[head] || (counted[head] && failed[head] && has_data[head]));
   assign head_zero_read = busy[head] && !is_write[head] && counted[head] && unwritten[head];
   assign head_read_done = busy[head] && !is_write[head] && counted[head] && !unwritten[head] && (returned[head] == 3'd5) && second_beat_in[head] && hashed[head];
   assign head_failed = mask_set[head];
@@ -997,7 +1075,7 @@ module slice_ctrl (
   assign rsp_push = response_go;
   assign rsp_write = head_write_done;
   assign rsp_last = head_write_done || response_beat_two;
-  assign rsp_error = head_read_done && head_failed;
+  assign rsp_error = (head_read_done && head_failed) || ((head_write_done || head_zero_read) && failed[head]);
   assign rsp_data = port_for_response ? line_read_data : 256'd0;
 
   always_ff @(posedge clk) begin
@@ -1010,7 +1088,8 @@ module slice_ctrl (
 
   assign read_done = response_final && !head_write_done;
   assign write_done = response_final && head_write_done;
-  assign fail_events = {1'b0, response_final && head_read_done && head_failed} + {1'b0, seq_line_failed};
+  // The sequencer and a counter-block fetch never run at once, since the cache waits for the re-encryption
+  assign fail_events = {1'b0, response_final && head_read_done && head_failed} + {1'b0, seq_line_failed || block_failed};
 
   // Older reads must reach the controller before the sequencer rewrites their lines
   always_comb begin
@@ -1022,7 +1101,93 @@ module slice_ctrl (
     end
   end
 
+  // Counter-block tag: the block's hash under the counter key, then the cipher on the hash.
+  // A write-back or an initialization page pushes its block from the read port, and a fetch
+  // feeds its response beats to the hash as they arrive.
+  assign block_hash_request = (block_state == BLOCK_PUSH);
+  assign block_result = result_valid && (result_owner == COUNTER_OWNER);
+  assign block_pad = pad_valid && (pad_id[2:0] == COUNTER_BLOCK);
+  assign fetch_start = pick_cache && !cache_request_write;
+  assign block_start = (block_state == BLOCK_IDLE) && (block_tag_request || init_tag_start);
+  assign init_tag_start = (init_state == INIT_WRITE) && (init_page != init_pages) && !init_tag_ready && !second_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_state <= BLOCK_IDLE;
+      block_check <= 1'b0;
+      block_zero <= 1'b0;
+    end else begin
+      case (block_state)
+        BLOCK_IDLE: begin
+          if (fetch_start) begin
+            block_state <= BLOCK_HASH;
+            block_check <= 1'b1;
+            block_zero <= 1'b0;
+          end else if (block_start) begin
+            block_state <= BLOCK_PUSH;
+            block_check <= 1'b0;
+            block_zero <= !block_tag_request;
+          end
+        end
+        BLOCK_PUSH: begin
+          if (port_hash_push && !feed_locked && (hash_go_target == COUNTER_OWNER)) begin
+            block_state <= BLOCK_HASH;
+          end
+        end
+        BLOCK_HASH: begin
+          if (block_result) begin
+            block_state <= BLOCK_CIPHER;
+          end
+        end
+        BLOCK_CIPHER: begin
+          if (cipher_ready) begin
+            block_state <= BLOCK_PAD;
+          end
+        end
+        BLOCK_PAD: begin
+          if (block_pad) begin
+            block_state <= BLOCK_DONE;
+          end
+        end
+        default: begin
+          block_state <= BLOCK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((block_state == BLOCK_IDLE) && (fetch_start || block_start)) begin
+      tag_page <= (block_tag_request || fetch_start) ? block_page : init_page[19:0];
+    end
+    if (block_result) begin
+      block_hash <= result_value;
+    end
+    if (block_pad) begin
+      block_tag <= pad_block[55:0];
+    end
+    if (fill_valid && response_beat) begin
+      fetched_tag <= controller_rsp_tag;
+    end
+  end
+
+  assign block_checked = (block_state == BLOCK_DONE);
+  assign block_good = (block_tag == fetched_tag);
+  assign block_failed = block_checked && block_check && !block_good;
+
   // Initialization command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_tag_ready <= 1'b0;
+    end else if (init_state == INIT_IDLE) begin
+      init_tag_ready <= 1'b0;
+    end else if (block_checked && block_zero) begin
+      init_tag_ready <= 1'b1;
+    end else if (second_pending && controller_req_ready && (second_source == FROM_INIT)) begin
+      init_tag_ready <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_state <= INIT_IDLE;
@@ -1047,7 +1212,7 @@ module slice_ctrl (
           if (second_pending && controller_req_ready && (second_source == FROM_INIT)) begin
             init_page <= init_page + 21'd1;
           end
-          if (!init_write_valid && !second_pending) begin
+          if ((init_page == init_pages) && !second_pending) begin
             init_state <= INIT_WAIT;
           end
         end
@@ -1063,7 +1228,7 @@ module slice_ctrl (
   assign init_busy = (init_state != INIT_IDLE);
   assign slots_clear = (init_state == INIT_CLEAR);
   assign invalidate = (init_state == INIT_CLEAR);
-  assign drained = !(|busy) && !seq_busy && (pending_count == 5'd0) && cache_idle && feed_idle && !second_pending;
+  assign drained = !(|busy) && !seq_busy && (pending_count == 5'd0) && cache_idle && feed_idle && !second_pending && (block_state == BLOCK_IDLE);
 
   // A hit delivers its counter to the slot register within six cycles of the lookup start
   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !($past(cache_start, 5) && $past(cache_hit, 4)) || counted[$past(lookup_pointer, 4)] || cache_overflow);

@@ -12,9 +12,9 @@ module slice_regs (
   output logic         reg_rvalid,
   output logic [31:0]  reg_rdata,
 
-  input  logic [1:0]   cipher_key_select,
+  input  logic [2:0]   cipher_key_select,
   output logic [127:0] cipher_key,
-  input  logic [1:0]   hash_key_select,
+  input  logic [2:0]   hash_key_select,
   output logic [63:0]  hash_key,
 
   output logic [5:0]   ctr_base,
@@ -47,16 +47,17 @@ module slice_regs (
   logic [5:0]   access_addr;
   logic [31:0]  key_wdata;
   logic         key_word;
-  logic [1:0]   access_slot;
+  logic [2:0]   access_slot;
   logic [2:0]   access_word;
   logic         last_word;
   logic         commit;
-  logic [1:0]   load_slot;
+  logic [2:0]   load_slot;
   logic [31:0]  key_staging [6];
   logic         clear_all;
+  logic         clear_counter_key;
   logic [31:0]  staging_input;
   logic [191:0] staged_slot;
-  logic [191:0] key_slot [4];
+  logic [191:0] key_slot [5];
   logic [31:0]  read_value;
   logic [7:0]   fail_count;
   logic [8:0]   fail_sum;
@@ -91,19 +92,21 @@ module slice_regs (
 
   // Decode slot and word of a key address
   always_comb begin
-    if (access_addr >= 6'd18) begin
-      access_slot = 2'd3;
+    if (access_addr >= 6'd24) begin
+      access_slot = 3'd4;
+    end else if (access_addr >= 6'd18) begin
+      access_slot = 3'd3;
     end else if (access_addr >= 6'd12) begin
-      access_slot = 2'd2;
+      access_slot = 3'd2;
     end else if (access_addr >= 6'd6) begin
-      access_slot = 2'd1;
+      access_slot = 3'd1;
     end else begin
-      access_slot = 2'd0;
+      access_slot = 3'd0;
     end
   end
 
-  assign access_word = 3'(access_addr - 6'd6 * {4'd0, access_slot});
-  assign key_word = access_valid && access_write && (access_addr < 6'd24);
+  assign access_word = 3'(access_addr - 6'd6 * {3'd0, access_slot});
+  assign key_word = access_valid && access_write && (access_addr < 6'd30);
   assign last_word = key_word && (access_word == 3'd5);
 
   // Hold the staged slot until the slice has drained
@@ -121,8 +124,10 @@ module slice_regs (
     end
   end
 
-  // Zero the staging and slot inputs once for reset, scan and initialization
+  // Zero the staging and slot inputs once for reset, scan and initialization.
+  // The initialization command keeps the counter key, which tags the blocks that it writes.
   assign clear_all = !rst_n || scan_en || slots_clear;
+  assign clear_counter_key = !rst_n || scan_en;
   assign staging_input = clear_all ? 32'd0 : key_wdata;
   assign staged_slot = clear_all ? 192'd0 : {key_staging[0], key_staging[1], key_staging[2], key_staging[3], key_staging[4], key_staging[5]};
 
@@ -144,13 +149,13 @@ module slice_regs (
     assign key_staging[w] = key_word_stage;
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_slot
+  for (genvar k = 0; k < 5; k++) begin : g_slot
     logic         gated_clk;
     logic [191:0] key_material;
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (clear_all || (commit && (load_slot == 2'(k)))),
+      .enable    (((k == 4) ? clear_counter_key : clear_all) || (commit && (load_slot == 3'(k)))),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -162,8 +167,8 @@ module slice_regs (
     assign key_slot[k] = key_material;
   end
 
-  assign cipher_key = key_slot[cipher_key_select][191:64];
-  assign hash_key = key_slot[hash_key_select][63:0];
+  assign cipher_key = cipher_key_select[2] ? key_slot[4][191:64] : key_slot[{1'b0, cipher_key_select[1:0]}][191:64];
+  assign hash_key = hash_key_select[2] ? key_slot[4][63:0] : key_slot[{1'b0, hash_key_select[1:0]}][63:0];
 
   // Configuration and command
   always_ff @(posedge clk) begin
