@@ -6,7 +6,10 @@ requirements and the plan. They worked concrete cases through it, recomputed
 its budgets, and reported only faults that they could show with a failing
 case (R1 to R11). The plan was then corrected for every finding except R10.
 Changes to the architecture made since are listed as A1 to A7. A second
-review of the same kind, worked on paper with nothing run, gave S1 to S5.
+review of the same kind, worked on paper with nothing run, gave S1 to S5. The
+fix of S5, the counter-block check, was written into the specification and
+the interface and then reviewed again in the same way, by a reviewer who had
+only the requirements and those two documents (C1 to C7).
 
 The last column names the testbench run (``+test=...``) or the flow run that
 covers each row. Every testbench run named here passes at commit 2e3fcf5,
@@ -241,8 +244,93 @@ Second review
      - Counter blocks are fetched without a check, so a zeroed block makes
        written data read as zeros and lets the next write reuse a pad.
      - serious
-     - Open. Counter blocks carry no tag. A MAC of each counter block under
-       a dedicated key, checked at every fetch, would detect changes but is
-       not built, and replay of an old block would still go undetected.
-     - ``+test=counter_tamper`` (outside the twelve runs, listed as a miss
-       in ``signoff/pending``)
+     - Fixed after RTL freeze, in the specification first and then the RTL:
+       every counter block carries a tag under a fifth key slot (the counter
+       key), computed on every write-back and checked on every fetch before
+       its counters are used (see the counter-block check). Replay of an
+       older block with its own valid tag stays undetected, and is stated in
+       the specification, the interface and the integration notes.
+     - ``+test=counter_tamper``
+
+Review of the counter-block check
+---------------------------------
+
+The reviewer worked these cases through the two documents: a tampered block,
+a zeroed block, the tag, the major or one minor changed alone, an eviction
+racing a fetch, the initialization command, a core reset in mid-fetch and
+mid-write-back, a re-encryption around a failure, data-key and counter-key
+reloads, and the replay of an older block. The tampered, zeroed and
+single-field cases, the same-page race, the core resets, the re-encryption
+cases, the key reloads outside the initialization command and the separation
+of cipher inputs were found sound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix and status
+     - Covered by
+   * - C1
+     - After a core reset the counter key is zero. If the initialization
+       command runs before slot 4 is loaded, ``H`` = 0 makes every hash zero,
+       so the tags no longer depend on the blocks.
+     - serious
+     - Fixed: the top refuses the command with ``apb_pslverr`` unless slot 4
+       has been loaded with a nonzero hash key since the last command or
+       reset. The reset procedure in the interface now loads the counter key
+       first.
+     - +test=counter_tamper (refused command), +test=apb
+   * - C2
+     - A dirty victim's write-back reads its block from the macros. If the
+       fetch of another page were sent first, its fill could overwrite the
+       victim's way before the write-back's beats left, and the victim's
+       page would be written back with the other page's counters under a
+       valid tag.
+     - serious
+     - Not a fault of the RTL, which sends the fetch only after both beats
+       of the write-back, but the documents did not say so. The rule is now
+       in the specification's counter-block check.
+     - +test=miss, +test=counter_tamper
+   * - C3
+     - Replay of an older block with its valid tag rolls a page's counters
+       back, and a block recorded under a counter key that survives the
+       initialization command could be replayed across commands.
+     - serious
+     - Accepted as a stated limit within one counter key's period (replay
+       needs a counter tree). Across commands it is closed, because each
+       command needs a freshly loaded counter key (C1). The opening claim of
+       the specification now names the exception.
+     - Stated limit, not tested
+   * - C4
+     - A key load that reaches a slice while the initialization command
+       drains is made effective and then cleared by the command, so traffic
+       afterwards runs under a zero key.
+     - serious
+     - Fixed: a slice holds a key load until its command has ended. The
+       interface forbids ``CTR_BASE`` and ``INIT_PAGES`` writes while any
+       slice shows ``INIT_BUSY``, which the RTL does not enforce.
+     - +test=ordering (initialization during traffic)
+   * - C5
+     - With a deterministic tag, two written-back versions of one page with
+       equal hashes would give away an equation in ``H``. With only 56 hash
+       bits in the cipher input such a pair is expected after about 2^28
+       write-backs.
+     - moderate
+     - Fixed: all 64 hash bits enter the cipher input, and the bound of
+       about N^2 / 2^65 is stated in the specification.
+     - Reasoned, not tested
+   * - C6
+     - The interface alone did not tell software how to recover, or that
+       ``FAIL_COUNT`` also counts failed fetches.
+     - moderate
+     - Fixed in the interface: the recovery procedure and the counting rule.
+       A register with the failing page is not added.
+     - Document only
+   * - C7
+     - ``INIT_BUSY`` with ``INIT_PAGES`` = 0, stale slot counts, and the
+       performance section's miss cost were unclear or out of date.
+     - minor
+     - Fixed in the documents.
+     - Document only

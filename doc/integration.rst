@@ -168,7 +168,12 @@ under the north edge's pins. The flat timing script and the scan shift simulatio
 cover both levels. The open items and their figures are listed in the
 project's pending list, and the runs in the run table (Runs).
 
-Counter blocks carry no tag, so a counter block changed in memory is not
-detected (case S5 of the design review). The two later revisions, the
+Counter blocks are tagged under the counter key (key slot 4) and checked on
+every fetch. The replay of an older counter block of the same page with its
+own valid tag is not detected: it rolls the page's counters back, so pads can
+repeat and older data reads back without error, until the next
+initialization command with a new counter key. A system that must detect it
+needs a counter tree with an on-chip root around this block. The two later
+revisions, the
 overflow headroom and the integrity status flag in ``SLICE_STATUS`` bits
 [24:16], are not delivered yet.

@@ -34,7 +34,8 @@ Clocks and resets
 A core reset clears the counter cache's valid, dirty and LRU bits, both key
 tables (the top's and every slice's copy), the write trackers, every queue and
 buffer, the re-encryption limiter and all registers. The secure region is
-lost: you must run the initialization command and load new keys afterwards.
+lost: you must load a new counter key, run the initialization command, wait
+until ``INIT_BUSY`` is 0 in every slice, and then load new data keys.
 The controllers and the fabric port's partner share ``rst_n`` and drop every
 transfer in flight, as the slices do.
 
@@ -158,9 +159,9 @@ the counter key:
 
    * - Bits
      - Field
-   * - [127:72]
-     - hash bits [55:0]
-   * - [71:57]
+   * - [127:64]
+     - hash
+   * - [63:57]
      - zero
    * - [56:31]
      - ``{CTR_BASE[5:0], page[19:0]}``
@@ -497,8 +498,9 @@ Word address ``r`` in the slice window:
      - ``SLICE_STATUS``
      - RO
      - 0
-     - Bits [7:0] ``FAIL_COUNT``: integrity failures of reads and of
-       re-encrypted lines, saturating at 255. Bit 8 ``INIT_BUSY``. Bit 9
+     - Bits [7:0] ``FAIL_COUNT``: integrity failures of reads, of
+       re-encrypted lines and of counter-block fetches, saturating at 255.
+       Only a core reset clears it. Bit 8 ``INIT_BUSY``. Bit 9
        ``REENC_BUSY``. Bit 10 ``KEY_PENDING``: a slot waits to take effect.
        Bits [24:16] are reserved and read as 0. Other bits read as 0.
    * - 0x29
@@ -544,7 +546,8 @@ slot only after the initialization command, with a new key.
 Initialization command
 ----------------------
 
-Writing ``COMMAND`` with ``INIT`` = 1 clears the top's key table and sends
+Writing ``COMMAND`` with ``INIT`` = 1 clears the data key slots of the top's
+key table and sends
 ``SLICE_COMMAND.INIT`` to every slice. Each slice then stops taking fabric
 requests (``fab_req_ready`` = 0), lets every line in flight and any
 re-encryption finish, clears its four data key slots, invalidates its counter
@@ -555,9 +558,22 @@ takes about 35 cycles, because each tag takes a hash and a cipher step.
 writes is acknowledged. Fabric requests are then taken again.
 
 The command keeps the counter key (slot 4), in the top and in every slice,
-because it tags the zero blocks under it. Load the counter key before the
-command. Blocks written under a counter key that is later replaced fail their
-check, so replace the counter key only ahead of a new initialization command.
+because it tags the zero blocks under it. The top refuses the command, with
+``apb_pslverr`` = 1 and no effect, unless slot 4 has been loaded with a
+nonzero hash key (``KEY[4][4]`` or ``KEY[4][5]`` nonzero) since the last
+command or core reset. Load a new counter key before each command: a key that
+was used before would let blocks recorded under it be replayed. Blocks written
+under a counter key that is later replaced fail their check, so replace the
+counter key only ahead of a new initialization command. With ``INIT_PAGES`` =
+0 the command writes no block, and ``INIT_BUSY`` falls once the slice has
+drained and cleared its slots.
+
+A key load that reaches a slice while its command runs waits until
+``INIT_BUSY`` falls, so the command's clear never undoes it, and
+``STATUS.LOAD_BUSY`` stays 1 meanwhile. Do not write ``CTR_BASE`` or
+``INIT_PAGES`` while any slice shows ``INIT_BUSY``: the copies take effect at
+once, and the command would then write part of the region at one base or
+count and the rest at the other.
 
 Every key that you load after the initialization command must be new. Because
 the command clears the keys and every counter, a key that was used before
@@ -598,11 +614,15 @@ ends as follows until the block in memory is good again:
 
 The slice cannot tell an attack from a corrupted memory, and it holds no
 copy from which to repair the block, so the page's data cannot be trusted.
-To recover, you stop using the secure region, run the initialization command
-with ``INIT_PAGES`` covering the page, load new data keys and write the data
-again. The initialization command rewrites the page's counter block with a
-valid tag. A counter key that was replaced since the block was written makes
-every such block fail, in the same way.
+A read error does not say whether the line or its counter block failed, and
+no register holds the failing page. To recover, you stop using the secure
+region and treat all of it as lost, because the command clears every data
+key: load a new counter key, run the initialization command with
+``INIT_PAGES`` covering the whole region that you use, wait until
+``INIT_BUSY`` is 0 in every slice, load new data keys and write the data
+again. Pages at or above ``INIT_PAGES`` keep their old blocks, which now fail
+their check, so never use them without initializing them. A counter key that
+was replaced since a block was written makes that block fail in the same way.
 
 The check does not detect the replay of an older counter block of the same
 page with its own valid tag. Such a replay rolls the page's counters back, so
@@ -703,7 +723,9 @@ line every 25 cycles, and the eight line slots bound the rate at about one line
 every 28 cycles under the same conditions. Two cases are slower:
 
 * A counter-cache miss stalls the lookups behind it for the fetch's round
-  trip, and a dirty victim adds its write-back (two beats) ahead of the
-  fetch.
+  trip and the check of the fetched block (a hash job and a cipher block,
+  about 30 cycles with the waits for the two units). A dirty victim adds its
+  write-back ahead of the fetch, with the same tag steps before its two
+  beats.
 * A re-encryption holds the cipher for 64 lines of 10 blocks, 6,400 cycles at
   ``ROUND_STAGES`` = 1, plus the controller latency of the first read.

@@ -14,8 +14,10 @@ the encrypted lines, each with a 56-bit tag, on its controller port. Every
 line is encrypted with AES-128 in counter mode under the key slot that the
 request names. The counter of a line is its page's 64-bit major and the
 line's own 7-bit minor. Every write increments the minor, so a pad is never
-used twice under one key. The tag is a polynomial hash of the ciphertext, the
-line's address and its counter, masked by a fifth AES block.
+used twice under one key, unless an older counter block is replayed in
+memory (see the counter-block check). The tag is a polynomial hash of the
+ciphertext, the line's address and its counter, masked by a fifth AES block.
+Counter blocks carry a tag of their own under a separate counter key.
 
 The ports, registers, data formats and the outcome of every case where
 requests meet are given in the interface document (Sankuru-MEE interface).
@@ -93,7 +95,7 @@ plaintext, or zeros with ``fab_rsp_error`` when they differ.
        initialization command.
    * - Slice registers
      - ``slice_regs``
-     - Copy of the four key slots, the copies of ``CTR_BASE`` and
+     - Copy of the four data key slots and the counter key, the copies of ``CTR_BASE`` and
        ``INIT_PAGES``, ``SLICE_STATUS`` and the counters.
    * - Macro wrappers
      - ``ram_256x128``, ``ram_64x28``
@@ -180,20 +182,29 @@ steps with the data lines' own hash and cipher:
 
 1. The hash absorbs ten words under the counter key's ``H``: the block's eight
    64-bit words, the block's address word and a zero word.
-2. The cipher encrypts the hash's low 56 bits, placed with the block's address
-   and block index 5, under the counter key's AES key. The low 56 bits of the
+2. The cipher encrypts the 64-bit hash, placed with the block's address and
+   block index 5, under the counter key's AES key. The low 56 bits of the
    result are the tag.
 
 Both layouts are in the interface document. Because the cipher's input holds
 the hash and not a counter, the tag is a deterministic function of the block
 and its address, and no nonce is needed. A forger must find a second block
-with the same 56 hash bits without knowing ``H``. Block index 5 and the
-separate key keep every counter-block input apart from every pad input.
+with the same 64-bit hash without knowing ``H``, which succeeds with a
+probability of about 10 / 2^64 a try. Two written-back versions of one page
+with equal hashes would give away an equation in ``H``, and after N
+write-backs of one page under one counter key such a pair exists with a
+probability of about N^2 / 2^65 (N = 2^24 gives 2^-17). The counter key is
+therefore replaced with every initialization command, which the top enforces.
+Block index 5 and the separate key keep every counter-block input apart from
+every pad input.
 
 The write-back of a dirty victim reads the block from the data macros, runs
 both steps and then sends the block with the tag on its second beat. The
-tracker entry is taken when the victim is chosen, as before, so a fetch of the
-same block still waits for the write-back's acknowledgement. A fetch fills the
+fetch of the new block is sent only after both beats of the write-back have
+been sent, so the fill can never overwrite the victim's way before its block
+has left, whatever the two addresses. The tracker entry is taken when the
+victim is chosen, as before, so a fetch of the same block still waits for
+the write-back's acknowledgement. A fetch fills the
 victim's way in the data macros as the beats arrive and feeds the same beats
 to the hash, then runs the cipher step and compares. Only a block that matches
 gets its tag written and its way marked valid, after which the lookup is
@@ -220,8 +231,11 @@ the change is measured by +test=miss and +test=counter_tamper.
 
 The check cannot detect the replay of an older block with its own correct
 tag, because the tag binds no version. Such a replay rolls the page's
-counters back, so its pads can repeat. Detecting it needs a tree of counters
-up to a root kept on chip, which this design does not have.
+counters back, so its pads can repeat and older data reads back without
+error. Detecting it needs a tree of counters up to a root kept on chip, which
+this design does not have. Because every initialization command needs a new
+counter key, a block recorded before a command fails after it, so a replay
+works only within one counter key's period.
 
 AES loop and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,11 +362,14 @@ every counter starts again from zero, every key loaded afterwards must be new,
 or its pads would repeat.
 
 The counter key (slot 4) is not cleared by the initialization command,
-because the command tags the zero counter blocks that it writes under it. It
-must be loaded before the command. For each page the command runs the hash and
-cipher steps of a zero block at that page's address, about 35 cycles a page,
-then writes the block and its tag. A core reset clears the counter key with the
-other slots.
+because the command tags the zero counter blocks that it writes under it. The
+top refuses the command unless slot 4 has been loaded with a nonzero hash key
+since the last command or core reset, so every command runs under a freshly
+loaded counter key. For each page the command runs the hash and cipher steps
+of a zero block at that page's address, about 35 cycles a page, then writes
+the block and its tag. A core reset clears the counter key with the other
+slots. A key load that reaches a slice during the command waits until the
+command has ended, so the command's clear never undoes it.
 
 Resets
 ------
@@ -393,8 +410,8 @@ Top level
    * - Register file
      - ``mee_regs``
      - Global control and status, ``REENC_LIMIT``, ``CTR_BASE``,
-       ``INIT_PAGES`` and the write-only key table of 4 slots of 128-bit AES
-       key and 64-bit hash key.
+       ``INIT_PAGES`` and the write-only key table of five slots (four data
+       slots and the counter key) of 128-bit AES key and 64-bit hash key.
    * - Key loader
      - ``key_loader``
      - Sends a slot over the ``reg_`` bus to all eight slices.
