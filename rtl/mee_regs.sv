@@ -79,6 +79,8 @@ module mee_regs (
   logic [2:0]  slice_index;
   logic [4:0]  table_index;
   logic        command_init;
+  logic        init_refused;
+  logic        counter_key_armed;
   logic        command_load;
   logic        bus_access;
   logic        load_blocks;
@@ -111,7 +113,10 @@ module mee_regs (
   assign is_slice = window >= 4'd4 && window <= 4'd11 && !(access_write && access_addr[5:0] <= 6'h20);
   assign mapped = is_id || is_command || is_status || is_limit || is_ctr_base || is_init_pages || is_key || is_slice;
 
-  assign command_init = access_write && is_command && access_wdata[0];
+  // The initialization command tags its counter blocks under slot 4, so it is refused unless
+  // slot 4 was loaded with a nonzero hash key since the last command or reset.
+  assign command_init = access_write && is_command && access_wdata[0] && counter_key_armed;
+  assign init_refused = access_write && is_command && access_wdata[0] && !counter_key_armed;
   assign command_load = access_write && is_command && access_wdata[1] && (access_wdata[6:4] <= 3'd4);
 
   // Slice accesses and broadcasts use the register bus. They, key writes and
@@ -178,6 +183,14 @@ module mee_regs (
         start_q <= 1'b1;
         slot_q <= access_wdata[6:4];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin : clk_counter_key
+    if (!rst_n || table_clear) begin
+      counter_key_armed <= 1'b0;
+    end else if (start_q && (slot_q == 3'd4) && ((key_table[28] != 32'd0) || (key_table[29] != 32'd0))) begin
+      counter_key_armed <= 1'b1;
     end
   end
 
@@ -332,7 +345,7 @@ module mee_regs (
 
   assign access_done = (execute && !needs_bus) || (access_on_bus && bus_done);
   assign access_rdata = access_on_bus ? key_slice_rdata[bus_slice] : top_rdata;
-  assign access_error = execute && !mapped;
+  assign access_error = execute && (!mapped || init_refused);
 
   // One register bus access at a time
   one_bus_owner : assert property (

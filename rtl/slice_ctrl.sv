@@ -343,7 +343,7 @@ module slice_ctrl (
   logic              block_check;
   logic              block_zero;
   logic [19:0]       tag_page;
-  logic [55:0]       block_hash;
+  logic [63:0]       block_hash;
   logic [55:0]       block_tag;
   logic [55:0]       fetched_tag;
   logic              block_hash_request;
@@ -683,7 +683,7 @@ module slice_ctrl (
 
   always_comb begin
     if (block_offer) begin
-      cipher_block = {block_hash, 15'd0, ctr_base, tag_page, slice_id, COUNTER_BLOCK, 25'd0};
+      cipher_block = {block_hash, 7'd0, ctr_base, tag_page, slice_id, COUNTER_BLOCK, 25'd0};
       cipher_id = {3'd0, COUNTER_BLOCK};
       cipher_key_select = COUNTER_KEY;
     end else if (slot_offer) begin
@@ -1161,7 +1161,7 @@ module slice_ctrl (
       tag_page <= (block_tag_request || fetch_start) ? block_page : init_page[19:0];
     end
     if (block_result) begin
-      block_hash <= result_value;
+      block_hash <= hash_value;
     end
     if (block_pad) begin
       block_tag <= pad_block[55:0];
@@ -1201,7 +1201,7 @@ module slice_ctrl (
           end
         end
         INIT_DRAIN: begin
-          if (drained && !load_pending) begin
+          if (drained) begin
             init_state <= INIT_CLEAR;
           end
         end

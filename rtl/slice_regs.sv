@@ -109,8 +109,9 @@ module slice_regs (
   assign key_word = access_valid && access_write && (access_addr < 6'd30);
   assign last_word = key_word && (access_word == 3'd5);
 
-  // Hold the staged slot until the slice has drained
-  assign commit = load_pending && drained;
+  // Hold the staged slot until the slice has drained. A load that arrives during the
+  // initialization command waits for its end, so that the command's clear cannot undo it.
+  assign commit = load_pending && drained && !init_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
