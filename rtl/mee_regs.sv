@@ -117,7 +117,7 @@ module mee_regs (
   // slot 4 was loaded with a nonzero hash key since the last command or reset.
   assign command_init = access_write && is_command && access_wdata[0] && counter_key_armed;
   assign init_refused = access_write && is_command && access_wdata[0] && !counter_key_armed;
-  assign command_load = access_write && is_command && access_wdata[1] && (access_wdata[6:4] <= 3'd4);
+  assign command_load = access_write && is_command && access_wdata[1] && (access_wdata[6:4] <= 3'd4) && !init_refused;
 
   // Slice accesses and broadcasts use the register bus. They, key writes and
   // commands wait for a running key load, so that the slot being sent cannot

@@ -54,7 +54,7 @@ module slice_regs (
   logic [2:0]   load_slot;
   logic [31:0]  key_staging [6];
   logic         clear_all;
-  logic         clear_counter_key;
+  logic         clear_held;
   logic [31:0]  staging_input;
   logic [191:0] staged_slot;
   logic [191:0] key_slot [5];
@@ -125,11 +125,12 @@ module slice_regs (
     end
   end
 
-  // Zero the staging and slot inputs once for reset, scan and initialization.
-  // The initialization command keeps the counter key, which tags the blocks that it writes.
+  // Zero the staging and every slot for reset and scan, and the data slots for initialization.
+  // The initialization command keeps the staging, which can hold a load that waits for the
+  // command's end, and the counter key, which tags the blocks that the command writes.
   assign clear_all = !rst_n || scan_en || slots_clear;
-  assign clear_counter_key = !rst_n || scan_en;
-  assign staging_input = clear_all ? 32'd0 : key_wdata;
+  assign clear_held = !rst_n || scan_en;
+  assign staging_input = clear_held ? 32'd0 : key_wdata;
   assign staged_slot = clear_all ? 192'd0 : {key_staging[0], key_staging[1], key_staging[2], key_staging[3], key_staging[4], key_staging[5]};
 
   for (genvar w = 0; w < 6; w++) begin : g_staging
@@ -138,7 +139,7 @@ module slice_regs (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (clear_all || (key_word && (access_word == 3'(w)))),
+      .enable    (clear_held || (key_word && (access_word == 3'(w)))),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -156,7 +157,7 @@ module slice_regs (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (((k == 4) ? clear_counter_key : clear_all) || (commit && (load_slot == 3'(k)))),
+      .enable    (((k == 4) ? clear_held : clear_all) || (commit && (load_slot == 3'(k)))),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
