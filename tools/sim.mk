@@ -5,7 +5,7 @@ BENCH_TOP = mee_tb
 BENCH_SOURCES = tb/mee_ref_pkg.sv tb/mee_model_pkg.sv tb/mee_bus_if.sv tb/mee_test_pkg.sv \
   tb/fabric_agent.sv tb/controller_model.sv tb/mee_tb.sv
 BENCH_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
-BENCH_DATA = tests/cases/line_vectors.hex
+BENCH_DATA = tests/cases/line_vectors.hex tests/cases/counter_vectors.hex
 BENCH_RUNS = tb/runs.txt
 BENCH_PERIOD = +period_ns=0.909
 BENCH_BINARY = $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
