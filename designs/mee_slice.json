@@ -51,7 +51,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/line_vectors.hex"
+      "tests/cases/line_vectors.hex",
+      "tests/cases/counter_vectors.hex"
     ],
     "seconds": 40,
     "instance": "dut.u_slice0",
@@ -66,7 +67,7 @@
       "+test=apb +seed=1",
       "+test=integrity +seed=1",
       "+test=ordering +seed=1",
-      "+test=vectors +seed=1",
+      "+test=counter_tamper +seed=1",
       "+test=protocol_traces +seed=1"
     ]
   },

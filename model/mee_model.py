@@ -11,7 +11,10 @@ MASK128 = (1 << 128) - 1
 MASK512 = (1 << 512) - 1
 
 SLICES = 8
-KEY_SLOTS = 4
+DATA_KEY_SLOTS = 4
+KEY_SLOTS = 5
+COUNTER_KEY_SLOT = 4
+COUNTER_BLOCK_INDEX = 5
 LINES_PER_PAGE = 64
 MINOR_LIMIT = 127
 GF64_REDUCTION = 0x1B
@@ -145,14 +148,18 @@ def line_pad(key, major, minor, address, slice_number):
     return pad
 
 
-def line_hash(hash_key, ciphertext, major, minor, address, slice_number):
-    words = [(ciphertext >> (64 * j)) & MASK64 for j in range(8)]
-    words.append(((slice_number & 7) << 33) | ((minor & MASK7) << 26) | (address & MASK26))
-    words.append(major & MASK64)
+def horner_hash(hash_key, words):
     state = 0
     for word in words:
         state = gf64_multiply(state ^ word, hash_key)
     return state
+
+
+def line_hash(hash_key, ciphertext, major, minor, address, slice_number):
+    words = [(ciphertext >> (64 * j)) & MASK64 for j in range(8)]
+    words.append(((slice_number & 7) << 33) | ((minor & MASK7) << 26) | (address & MASK26))
+    words.append(major & MASK64)
+    return horner_hash(hash_key, words)
 
 
 def line_tag(key, hash_key, ciphertext, major, minor, address, slice_number):
@@ -172,6 +179,29 @@ def open_line(key, hash_key, ciphertext, tag, major, minor, address, slice_numbe
 
 
 # Counter blocks and controller addresses
+
+def counter_line(ctr_base, page):
+    return ((ctr_base & 0x3F) << 20) | (page & 0xFFFFF)
+
+
+def counter_block_hash(hash_key, block, ctr_base, page, slice_number):
+    words = [(block >> (64 * j)) & MASK64 for j in range(8)]
+    words.append(((slice_number & 7) << 33) | counter_line(ctr_base, page))
+    words.append(0)
+    return horner_hash(hash_key, words)
+
+
+def counter_tag_input(block_hash, ctr_base, page, slice_number):
+    # The hash takes the major's place and the minor field stays zero
+    return cipher_input(block_hash, 0, counter_line(ctr_base, page), slice_number, COUNTER_BLOCK_INDEX)
+
+
+# Every slice tags each zero block of an initialization under one key, so repeats are common
+@lru_cache(maxsize=8192)
+def counter_block_tag(key, hash_key, block, ctr_base, page, slice_number):
+    block_hash = counter_block_hash(hash_key, block, ctr_base, page, slice_number)
+    return aes128_encrypt(key, counter_tag_input(block_hash, ctr_base, page, slice_number)) & MASK56
+
 
 def pack_counter_block(major, minors):
     block = major & MASK64
@@ -235,6 +265,12 @@ class Slice:
     def __init__(self, slice_number):
         self.slice_number = slice_number
         self.dram = Dram()
+        self.controller_log = []
+        self.pad_uses = set()
+        self.core_reset()
+
+    # Keep the controller's memory and the record of pads, clear the rest
+    def core_reset(self):
         self.keys = [(0, 0)] * KEY_SLOTS
         self.key_words = [[0] * 6 for _ in range(KEY_SLOTS)]
         self.ctr_base = 0
@@ -243,8 +279,6 @@ class Slice:
         self.read_lines = 0
         self.write_lines = 0
         self.reenc_pages = 0
-        self.controller_log = []
-        self.pad_uses = set()
 
     # Keys and configuration
 
@@ -252,17 +286,32 @@ class Slice:
         self.keys[slot] = (key & MASK128, hash_key & MASK64)
 
     def initialize(self):
-        self.keys = [(0, 0)] * KEY_SLOTS
-        self.key_words = [[0] * 6 for _ in range(KEY_SLOTS)]
+        for slot in range(DATA_KEY_SLOTS):
+            self.keys[slot] = (0, 0)
+            self.key_words[slot] = [0] * 6
         for page in range(min(self.init_pages, 1 << 20)):
-            self._write_counters(page, 0, [0] * LINES_PER_PAGE)
+            self.write_counters(page, 0, [0] * LINES_PER_PAGE)
 
     def counters(self, page):
         data, _ = self.dram.read(counter_address(self.ctr_base, page))
         return unpack_counter_block(data)
 
-    def _write_counters(self, page, major, minors):
-        self.dram.write(counter_address(self.ctr_base, page), pack_counter_block(major, minors))
+    def counter_tag(self, page, block):
+        key, hash_key = self.keys[COUNTER_KEY_SLOT]
+        return counter_block_tag(key, hash_key, block & MASK512, self.ctr_base, page & 0xFFFFF, self.slice_number)
+
+    # Write a page's block with its tag under the counter key, as a write-back or the initialization does
+    def write_counters(self, page, major, minors):
+        block = pack_counter_block(major, minors)
+        self.dram.write(counter_address(self.ctr_base, page), block, self.counter_tag(page, block))
+
+    # Every access fetches the block and checks it, as the slice does for a page that is not cached
+    def _fetch_counters(self, page):
+        block, tag = self.dram.read(counter_address(self.ctr_base, page))
+        if self.counter_tag(page, block) != tag:
+            self._count_failure()
+            return None
+        return unpack_counter_block(block)
 
     # Encryption with the pad check
 
@@ -282,15 +331,20 @@ class Slice:
     def write(self, address, slot, plaintext):
         address &= MASK26
         page, offset = address >> 6, address & 63
-        major, minors = self.counters(page)
+        self.write_lines = (self.write_lines + 1) & 0xFFFFFFFF
+
+        # Refuse the write when its page's block fails, leaving the line and the counters as they are
+        fetched = self._fetch_counters(page)
+        if fetched is None:
+            return None
+        major, minors = fetched
         if minors[offset] == MINOR_LIMIT:
-            self._reencrypt(page, slot)
+            self._reencrypt(page, slot, major, minors)
             major, minors = self.counters(page)
         minors[offset] += 1
-        self._write_counters(page, major, minors)
+        self.write_counters(page, major, minors)
         ciphertext, tag = self._seal(slot, plaintext & MASK512, major, minors[offset], address)
         self.dram.write(data_address(address), ciphertext, tag)
-        self.write_lines = (self.write_lines + 1) & 0xFFFFFFFF
         record = ControllerWrite(data_address(address), ciphertext, tag, major, minors[offset])
         self.controller_log.append(record)
         return record
@@ -298,8 +352,11 @@ class Slice:
     def read(self, address, slot):
         address &= MASK26
         page, offset = address >> 6, address & 63
-        major, minors = self.counters(page)
         self.read_lines = (self.read_lines + 1) & 0xFFFFFFFF
+        fetched = self._fetch_counters(page)
+        if fetched is None:
+            return ReadResult(0, True, False)
+        major, minors = fetched
         if major == 0 and minors[offset] == 0:
             return ReadResult(0, False, False)
         key, hash_key = self.keys[slot]
@@ -312,11 +369,10 @@ class Slice:
 
     # Re-encryption of a page on minor overflow
 
-    def _reencrypt(self, page, slot):
+    def _reencrypt(self, page, slot, old_major, old_minors):
         key, hash_key = self.keys[slot]
-        old_major, old_minors = self.counters(page)
         new_major = (old_major + 1) & MASK64
-        self._write_counters(page, new_major, [0] * LINES_PER_PAGE)
+        self.write_counters(page, new_major, [0] * LINES_PER_PAGE)
         for offset in range(LINES_PER_PAGE):
             address = (page << 6) | offset
             if old_major == 0 and old_minors[offset] == 0:
@@ -371,10 +427,16 @@ class Slice:
 class Block:
     def __init__(self):
         self.slices = [Slice(number) for number in range(SLICES)]
+        self.core_reset()
+
+    def core_reset(self):
         self.key_table = [[0] * 6 for _ in range(KEY_SLOTS)]
+        self.counter_key_armed = False
         self.reenc_limit = 1
         self.ctr_base = 0
         self.init_pages = 0
+        for slice_model in self.slices:
+            slice_model.core_reset()
 
     # APB port, returning (read data, pslverr)
 
@@ -382,16 +444,7 @@ class Block:
         address &= 0xFFC
         data &= 0xFFFFFFFF
         if address == REGISTER_COMMAND:
-            if data & 1:
-                self.key_table = [[0] * 6 for _ in range(KEY_SLOTS)]
-                for slice_model in self.slices:
-                    slice_model.initialize()
-            if data & 2:
-                slot = (data >> 4) & 3
-                for slice_model in self.slices:
-                    for word in range(6):
-                        slice_model.register_write(6 * slot + word, self.key_table[slot][word])
-            return False
+            return self._command(data)
         if address == REGISTER_REENC_LIMIT:
             self.reenc_limit = data & 0xF
             return False
@@ -418,6 +471,25 @@ class Block:
             self.slices[slice_number].register_write(register, data)
             return False
         return address not in (REGISTER_ID, REGISTER_STATUS)
+
+    def _command(self, data):
+        # A refused initialization command leaves the whole write without effect
+        if data & 1 and not self.counter_key_armed:
+            return True
+        if data & 1:
+            for slot in range(DATA_KEY_SLOTS):
+                self.key_table[slot] = [0] * 6
+            self.counter_key_armed = False
+            for slice_model in self.slices:
+                slice_model.initialize()
+        slot = (data >> 4) & 7
+        if data & 2 and slot < KEY_SLOTS:
+            for slice_model in self.slices:
+                for word in range(6):
+                    slice_model.register_write(6 * slot + word, self.key_table[slot][word])
+            if slot == COUNTER_KEY_SLOT and (self.key_table[slot][4] or self.key_table[slot][5]):
+                self.counter_key_armed = True
+        return False
 
     def apb_read(self, address):
         address &= 0xFFC
@@ -462,11 +534,12 @@ class Block:
     def load_key(self, slot, key, hash_key):
         for word, value in enumerate(key_to_words(key, hash_key)):
             self.apb_write(KEY_TABLE_BASE + 0x20 * slot + 4 * word, value)
-        self.apb_write(REGISTER_COMMAND, 2 | (slot << 4))
+        return self.apb_write(REGISTER_COMMAND, 2 | (slot << 4))
 
+    # Returns pslverr, which is set when no new counter key was loaded since the last command
     def initialize(self, init_pages):
         self.apb_write(REGISTER_INIT_PAGES, init_pages)
-        self.apb_write(REGISTER_COMMAND, 1)
+        return self.apb_write(REGISTER_COMMAND, 1)
 
     # Fabric port
 

@@ -11,6 +11,8 @@ KEY = 0x2B7E151628AED2A6ABF7158809CF4F3C
 HASH_KEY = 0x0123456789ABCDEF
 OTHER_KEY = 0x000102030405060708090A0B0C0D0E0F
 OTHER_HASH_KEY = 0xFEDCBA9876543210
+COUNTER_KEY = 0x3C4FCF098815F7ABA6D2AE2816157E2B
+COUNTER_HASH_KEY = 0x0F1E2D3C4B5A6978
 
 
 def pattern(seed):
@@ -22,10 +24,20 @@ def pattern(seed):
 
 def fresh_block(init_pages=64):
     block = mee.Block()
-    block.initialize(init_pages)
+    block.load_key(4, COUNTER_KEY, COUNTER_HASH_KEY)
+    assert block.initialize(init_pages) is False
     block.load_key(0, KEY, HASH_KEY)
     block.load_key(1, OTHER_KEY, OTHER_HASH_KEY)
     return block
+
+
+# Give a page above INIT_PAGES the tagged zero block that a longer initialization would have written
+def prepare_page(block, slice_number, page):
+    block.slices[slice_number].write_counters(page, 0, [0] * 64)
+
+
+def counter_location(slice_model, page):
+    return mee.counter_address(slice_model.ctr_base, page)
 
 
 # Cipher and hash
@@ -78,10 +90,46 @@ def test_counter_block_layout():
     assert mee.unpack_counter_block(block) == (0x1122334455667788, minors)
 
 
+def test_counter_block_tag_known_answer():
+    # Computed apart from the model, with OpenSSL's AES-128 and a carry-less multiply reduced by long division
+    minors = [(index * 3 + 1) & 0x7F for index in range(64)]
+    block = mee.pack_counter_block(0x102, minors)
+    assert block == int(
+        "7cedc3564bd6294c8d01d345ca111c2c40505ffe79edcf86dd59f261bd6ec55a"
+        "53e6498d0e03d74dda315cad425447ce192c4c80d141c2010000000000000102", 16)
+    key = 0x000102030405060708090A0B0C0D0E0F
+    assert mee.counter_block_hash(0x0123456789ABCDEF, block, 0x2A, 0xABCDE, 5) == 0x6AE5F428218052AF
+    assert mee.counter_block_tag(key, 0x0123456789ABCDEF, block, 0x2A, 0xABCDE, 5) == 0xA47ADA03E95512
+    assert mee.counter_block_tag(key, 0x0123456789ABCDEF, 0, 0x2A, 0xABCDE, 5) == 0x85458929188716
+
+
+def test_counter_block_hash_words():
+    block = pattern(11)
+    words = [(block >> (64 * j)) & mee.MASK64 for j in range(8)]
+    words += [(6 << 33) | (0x3F << 20) | 0x12345, 0]
+    expected = 0
+    for word in words:
+        expected = mee.gf64_multiply(expected ^ word, HASH_KEY)
+    assert mee.counter_block_hash(HASH_KEY, block, 0x3F, 0x12345, 6) == expected
+
+    # Check the cipher input, which holds the whole hash and block index 5
+    value = mee.counter_tag_input(0xFEDCBA9876543210, 0x3F, 0x12345, 6)
+    assert value >> 64 == 0xFEDCBA9876543210
+    assert (value >> 57) & 0x7F == 0
+    assert (value >> 31) & mee.MASK26 == (0x3F << 20) | 0x12345
+    assert (value >> 28) & 7 == 6
+    assert (value >> 25) & 7 == 5
+    assert value & ((1 << 25) - 1) == 0
+    assert mee.counter_block_tag(KEY, HASH_KEY, block, 0x3F, 0x12345, 6) == \
+        mee.aes128_encrypt(KEY, mee.counter_tag_input(expected, 0x3F, 0x12345, 6)) & mee.MASK56
+
+
 # Fabric traffic
 
 def test_write_read_round_trip():
     block = fresh_block()
+    prepare_page(block, 7, 0x3FFFFFF >> 6)
+    prepare_page(block, 3, 0x1555555 >> 6)
     for slice_number, address in [(0, 0x0), (0, 0x3F), (1, 0x0), (7, 0x3FFFFFF), (3, 0x1555555)]:
         block.write(slice_number, address, 0, pattern(address + slice_number))
     for slice_number, address in [(0, 0x0), (0, 0x3F), (1, 0x0), (7, 0x3FFFFFF), (3, 0x1555555)]:
@@ -135,6 +183,104 @@ def test_other_key_slot_fails():
     block.write(0, 0x300, 1, pattern(8))
     assert block.read(0, 0x300, 1).data == pattern(8)
     assert block.read(0, 0x300, 0).error
+
+
+# Counter-block failures
+
+def tamper_counter_block(slice_model, page, change):
+    location = counter_location(slice_model, page)
+    data, tag = slice_model.dram.read(location)
+    if change == "tag":
+        tag ^= 1 << 20
+    elif change == "major":
+        data ^= 1 << 5
+    elif change == "minor":
+        data ^= 1 << (64 + 7 * 2 + 3)
+    else:
+        data, tag = 0, 0
+    slice_model.dram.write(location, data, tag)
+
+
+def test_failed_counter_block_outcomes():
+    for number, change in enumerate(["tag", "major", "minor", "zero"]):
+        block = fresh_block()
+        slice_model = block.slices[number]
+        page = 9
+        base = page << 6
+        for offset in range(3):
+            block.write(number, base + offset, 0, pattern(offset))
+        block.write(number, 0x40, 0, pattern(40))
+        tamper_counter_block(slice_model, page, change)
+        lines = dict(slice_model.dram.lines)
+        pads = set(slice_model.pad_uses)
+
+        # Check that reads fail with no data access, and a never-written line fails alike
+        assert block.read(number, base + 1, 0) == mee.ReadResult(0, True, False), change
+        assert block.read(number, base + 63, 0) == mee.ReadResult(0, True, False), change
+        assert slice_model.fail_count == 2
+
+        # Check that a write is refused and changes neither memory nor the pads in use
+        assert block.write(number, base + 2, 0, pattern(99)) is None
+        assert slice_model.dram.lines == lines
+        assert slice_model.pad_uses == pads
+        assert slice_model.fail_count == 3
+        assert (slice_model.read_lines, slice_model.write_lines) == (2, 5)
+
+        # Check that other pages work and each access to the page counts again
+        assert block.read(number, 0x40, 0).data == pattern(40)
+        assert block.read(number, base + 1, 0).error
+        assert block.apb_read(0x400 + 0x100 * number + 4 * mee.SLICE_STATUS) == (4, False)
+
+
+def test_failed_counter_block_recovers_when_restored():
+    block = fresh_block()
+    slice_model = block.slices[6]
+    block.write(6, 0x85, 0, pattern(1))
+    location = counter_location(slice_model, 2)
+    good = slice_model.dram.read(location)
+    tamper_counter_block(slice_model, 2, "minor")
+    assert block.read(6, 0x85, 0).error
+    slice_model.dram.write(location, *good)
+    assert block.read(6, 0x85, 0) == mee.ReadResult(pattern(1), False, True)
+    assert block.write(6, 0x85, 0, pattern(2)).minor == 2
+    assert slice_model.fail_count == 1
+
+
+def test_fail_count_saturates_with_counter_failures():
+    block = fresh_block()
+    slice_model = block.slices[1]
+    tamper_counter_block(slice_model, 3, "tag")
+    for _ in range(300):
+        block.read(1, 0xC0, 0)
+    assert slice_model.fail_count == 255
+
+
+def test_pages_left_out_of_initialization_fail_under_a_new_counter_key():
+    block = fresh_block(init_pages=4)
+    prepare_page(block, 0, 100)
+    block.write(0, 0x41, 0, pattern(1))
+    block.write(0, 100 << 6, 0, pattern(2))
+    assert block.read(0, 100 << 6, 0).data == pattern(2)
+    block.load_key(4, COUNTER_KEY ^ 4, COUNTER_HASH_KEY)
+    block.initialize(4)
+    block.load_key(0, KEY ^ 4, HASH_KEY)
+    assert block.read(0, 0x41, 0) == mee.ReadResult(0, False, False)
+    assert block.read(0, 100 << 6, 0) == mee.ReadResult(0, True, False)
+    assert block.write(0, (100 << 6) | 1, 0, pattern(3)) is None
+    assert block.slices[0].fail_count == 2
+
+
+def test_write_back_carries_counter_tag():
+    block = fresh_block()
+    block.apb_write(mee.REGISTER_CTR_BASE, 0)
+    slice_model = block.slices[2]
+    for _ in range(3):
+        block.write(2, 0x7C5, 0, pattern(5))
+    minors = [0] * 64
+    minors[5] = 3
+    expected = mee.pack_counter_block(0, minors)
+    tag = mee.counter_block_tag(COUNTER_KEY, COUNTER_HASH_KEY, expected, 0, 0x1F, 2)
+    assert slice_model.dram.read((1 << 26) | 0x1F) == (expected, tag)
 
 
 # Re-encryption
@@ -198,15 +344,71 @@ def test_second_overflow_moves_to_major_two():
 def test_initialization_clears_keys_and_counters():
     block = fresh_block()
     block.write(0, 0x7, 0, pattern(1))
-    block.initialize(64)
-    assert block.slices[0].keys == [(0, 0)] * 4
+    block.load_key(4, COUNTER_KEY ^ 1, COUNTER_HASH_KEY ^ 1)
+    assert block.initialize(64) is False
+    assert block.slices[0].keys == [(0, 0)] * 4 + [(COUNTER_KEY ^ 1, COUNTER_HASH_KEY ^ 1)]
+    assert block.key_table[4] == mee.key_to_words(COUNTER_KEY ^ 1, COUNTER_HASH_KEY ^ 1)
+    assert block.key_table[:4] == [[0] * 6] * 4
     assert block.slices[0].counters(0) == (0, [0] * 64)
     assert block.read(0, 0x7, 0) == mee.ReadResult(0, False, False)
+
+
+def test_initialization_tags_each_zero_block():
+    block = mee.Block()
+    block.apb_write(mee.REGISTER_CTR_BASE, 0x1B)
+    block.load_key(4, COUNTER_KEY, COUNTER_HASH_KEY)
+    assert block.initialize(5) is False
+    for slice_model in block.slices:
+        for page in range(5):
+            tag = mee.counter_block_tag(COUNTER_KEY, COUNTER_HASH_KEY, 0, 0x1B, page, slice_model.slice_number)
+            assert slice_model.dram.read((1 << 26) | (0x1B << 20) | page) == (0, tag)
+        assert slice_model.dram.read((1 << 26) | (0x1B << 20) | 5) == (0, 0)
+
+    # Check that tags differ by slice and by page
+    tags = {slice_model.dram.read((1 << 26) | (0x1B << 20) | page)[1] for slice_model in block.slices for page in range(5)}
+    assert len(tags) == 40
+
+
+def test_initialization_refused_without_a_fresh_counter_key():
+    block = mee.Block()
+    block.load_key(0, KEY, HASH_KEY)
+    block.apb_write(mee.REGISTER_INIT_PAGES, 4)
+    assert block.apb_write(mee.REGISTER_COMMAND, 1) is True
+    assert block.slices[0].keys[0] == (KEY, HASH_KEY)
+    assert block.slices[0].dram.lines == {}
+
+    # Check key words without a load, then a load with a zero hash key
+    for word, value in enumerate(mee.key_to_words(COUNTER_KEY, COUNTER_HASH_KEY)):
+        block.apb_write(mee.KEY_TABLE_BASE + 0x80 + 4 * word, value)
+    assert block.apb_write(mee.REGISTER_COMMAND, 1) is True
+    assert block.load_key(4, COUNTER_KEY, 0) is False
+    assert block.apb_write(mee.REGISTER_COMMAND, 1) is True
+    assert block.slices[3].dram.lines == {}
+
+    # Check that a hash key with only one half nonzero arms the command, once
+    assert block.load_key(4, 0, 1 << 40) is False
+    assert block.apb_write(mee.REGISTER_COMMAND, 1) is False
+    assert block.slices[0].keys[0] == (0, 0)
+    assert len(block.slices[3].dram.lines) == 4
+    assert block.apb_write(mee.REGISTER_COMMAND, 1) is True
+    block.load_key(4, COUNTER_KEY, 1)
+    assert block.apb_write(mee.REGISTER_COMMAND, 1) is False
+
+    # Check that a core reset disarms the command and a refused write loads no key
+    block.load_key(4, COUNTER_KEY, 2)
+    block.core_reset()
+    block.load_key(1, OTHER_KEY, OTHER_HASH_KEY)
+    assert block.apb_write(mee.REGISTER_COMMAND, 1 | 2 | (1 << 4)) is True
+    assert block.slices[0].keys[1] == (OTHER_KEY, OTHER_HASH_KEY)
+    block.apb_write(mee.KEY_TABLE_BASE + 0x20, 0x5A5A5A5A)
+    assert block.apb_write(mee.REGISTER_COMMAND, 1 | 2 | (1 << 4)) is True
+    assert block.slices[0].keys[1] == (OTHER_KEY, OTHER_HASH_KEY)
 
 
 def test_old_key_after_initialization_repeats_pads():
     block = fresh_block()
     block.write(0, 0x7, 0, pattern(1))
+    block.load_key(4, COUNTER_KEY ^ 2, COUNTER_HASH_KEY)
     block.initialize(64)
     block.load_key(0, KEY, HASH_KEY)
     try:
@@ -236,24 +438,54 @@ def test_registers():
     assert block.effective_reenc_limit() == 8
 
 
+def test_counter_key_slot_and_slot_field():
+    block = mee.Block()
+    for word in range(6):
+        assert block.apb_write(0x180 + 4 * word, 0x11111111 * (word + 1)) is False
+        assert block.apb_read(0x180 + 4 * word) == (0, False)
+    for address in (0x198, 0x19C, 0x1A0, 0x1B4):
+        assert block.apb_write(address, 1) is True
+        assert block.apb_read(address) == (0, True)
+
+    # Check that SLOT is bits [6:4] and that slots 5 to 7 are ignored
+    assert block.apb_write(mee.REGISTER_COMMAND, 2 | (4 << 4)) is False
+    expected = mee.key_from_words([0x11111111 * (word + 1) for word in range(6)])
+    assert all(slice_model.keys[4] == expected for slice_model in block.slices)
+    assert all(slice_model.keys[0] == (0, 0) for slice_model in block.slices)
+    block.key_table[4] = [0] * 6
+    for slot in (5, 6, 7):
+        assert block.apb_write(mee.REGISTER_COMMAND, 2 | (slot << 4)) is False
+    assert all(slice_model.keys[4] == expected for slice_model in block.slices)
+
+    # Check that the slice window refuses slot 4's words
+    assert block.apb_write(0x400 + 4 * 24, 1) is True
+    assert block.apb_write(0x400 + 4 * 29, 1) is True
+
+
 def test_counter_region_follows_ctr_base():
     block = mee.Block()
     block.apb_write(mee.REGISTER_CTR_BASE, 0x15)
+    block.load_key(4, COUNTER_KEY, COUNTER_HASH_KEY)
     block.initialize(2)
     block.load_key(0, KEY, HASH_KEY)
     block.write(3, 0x45, 0, pattern(2))
     expected = mee.pack_counter_block(0, [0] * 5 + [1] + [0] * 58)
-    assert block.slices[3].dram.read((1 << 26) | (0x15 << 20) | 1) == (expected, 0)
+    tag = mee.counter_block_tag(COUNTER_KEY, COUNTER_HASH_KEY, expected, 0x15, 1, 3)
+    assert block.slices[3].dram.read((1 << 26) | (0x15 << 20) | 1) == (expected, tag)
+
+    # Check that the blocks at the old base fail once CTR_BASE moves
+    block.apb_write(mee.REGISTER_CTR_BASE, 0x16)
+    assert block.read(3, 0x45, 0) == mee.ReadResult(0, True, False)
 
 
-def test_vector_file_is_current():
+def test_vector_files_are_current():
     import gen_vectors
 
-    path = gen_vectors.OUTPUT
-    if not os.path.exists(path):
-        raise AssertionError(f"{path} is missing, run model/gen_vectors.py")
-    with open(path) as handle:
-        assert handle.read() == gen_vectors.render()
+    for path, text in zip((gen_vectors.OUTPUT, gen_vectors.COUNTER_OUTPUT), gen_vectors.render()):
+        if not os.path.exists(path):
+            raise AssertionError(f"{path} is missing, run model/gen_vectors.py")
+        with open(path) as handle:
+            assert handle.read() == text, f"{path} differs from the model"
 
 
 def main():

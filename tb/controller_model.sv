@@ -155,15 +155,11 @@ module controller_model
         if (replies.size() != 0 && replies[$].due > reply.due) reply.due = replies[$].due;
         reply.addr = req_addr;
         if (!req_write) begin
-          automatic bit [31:0] location = memory_index(slice, req_addr);
           if (!req_last) fail($sformatf("slice %0d: controller read at %h with last = 0", slice, req_addr));
           if (first_beat_taken) fail($sformatf("slice %0d: controller read inside a write", slice));
           check_read_order(req_addr);
           controller_request(slice, 0, req_addr, '0, '0);
-          if (memory.exists(location)) begin
-            reply.data = memory[location].data;
-            reply.tag = memory[location].tag;
-          end
+          {reply.data, reply.tag} = stored_at(slice, req_addr);
           replies.push_back(reply);
         end else if (!first_beat_taken) begin
           if (req_last) fail($sformatf("slice %0d: controller write at %h with one beat", slice, req_addr));

@@ -181,10 +181,10 @@ module fabric_agent
         end else begin
           automatic response_t expected = responses[slice][0];
           if (expected.write) begin
-            if (!rsp_write || !rsp_last || rsp_error || rsp_data != '0)
-              fail($sformatf("slice %0d: write completion of line %h is write=%b last=%b error=%b data=%h",
-                             slice, expected.addr, rsp_write, rsp_last, rsp_error, rsp_data));
-            response_done(slice, expected, 0);
+            if (!rsp_write || !rsp_last || rsp_error != expected.refused || rsp_data != '0)
+              fail($sformatf("slice %0d: write completion of line %h is write=%b last=%b error=%b data=%h, expected error=%b",
+                             slice, expected.addr, rsp_write, rsp_last, rsp_error, rsp_data, expected.refused));
+            response_done(slice, expected, expected.refused);
             void'(responses[slice].pop_front());
           end else begin
             automatic logic error_now = rsp_second_beat ? rsp_beat_error : rsp_error;

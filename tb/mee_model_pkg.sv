@@ -7,6 +7,8 @@ package mee_model_pkg;
   import mee_ref_pkg::*;
 
   localparam int SLICES = 8;
+  localparam int KEY_SLOTS = 5;
+  localparam int COUNTER_SLOT = 4;
 
   typedef struct packed {
     logic [127:0] aes;
@@ -20,11 +22,13 @@ package mee_model_pkg;
     logic [511:0] data;
   } request_t;
 
+  // A refused request found its page's counter block failing, so it makes no data access
   typedef struct packed {
     logic         write;
     logic         may_pass;
     logic         may_fail;
     logic         fetched;
+    logic         refused;
     logic [25:0]  addr;
     logic [1:0]   slot;
     logic [511:0] data;
@@ -93,10 +97,11 @@ package mee_model_pkg;
   // Engine state as the interface defines it
   line_state_t lines [bit [31:0]];
   logic [511:0] pages [bit [31:0]];
-  key_value_t slot_key [SLICES][4];
-  key_value_t slot_key_before [SLICES][4];
-  bit         slot_changing [SLICES][4];
-  key_value_t top_key [4];
+  key_value_t slot_key [SLICES][KEY_SLOTS];
+  key_value_t slot_key_before [SLICES][KEY_SLOTS];
+  bit         slot_changing [SLICES][KEY_SLOTS];
+  key_value_t top_key [KEY_SLOTS];
+  bit         counter_key_armed;
   logic [5:0] ctr_base [SLICES];
   int         init_pages [SLICES];
   int         zeroed_pages [SLICES];
@@ -125,6 +130,11 @@ package mee_model_pkg;
   int reenc_most_active;
   int most_writes_in_flight [SLICES];
   int counter_fetches [SLICES];
+  int counter_writes [SLICES];
+
+  // Slice 0's counter misses, from the lookup's miss to the delivery of the counter
+  int miss_costs [$];
+  bit miss_wrote_back [$];
 
   // A re-encryption that must wait for an older read of another page to be sent
   bit          older_read_armed [SLICES];
@@ -138,9 +148,16 @@ package mee_model_pkg;
     logic [55:0]  tag;
   } observed_write_t;
 
-  bit              keep_writes;
-  observed_write_t observed_writes [SLICES][$];
-  int              reenc_writes_seen [SLICES];
+  typedef struct packed {
+    logic [26:0]  addr;
+    logic [511:0] data;
+    logic [55:0]  tag;
+  } observed_counter_write_t;
+
+  bit                      keep_writes;
+  observed_write_t         observed_writes [SLICES][$];
+  observed_counter_write_t observed_counter_writes [SLICES][$];
+  int                      reenc_writes_seen [SLICES];
 
   function automatic void fail(input string message);
     errors++;
@@ -190,6 +207,7 @@ package mee_model_pkg;
       requests[s].delete();
       most_writes_in_flight[s] = 0;
       counter_fetches[s] = 0;
+      counter_writes[s] = 0;
     end
     core_reset();
   endfunction
@@ -199,7 +217,7 @@ package mee_model_pkg;
   function automatic void core_reset();
     for (int s = 0; s < SLICES; s++) begin
       responses[s].delete();
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < KEY_SLOTS; k++) begin
         slot_key[s][k] = '0;
         slot_key_before[s][k] = '0;
         slot_changing[s][k] = 0;
@@ -219,7 +237,8 @@ package mee_model_pkg;
       reenc_writes_seen[s] = 0;
       older_read_armed[s] = 0;
     end
-    for (int k = 0; k < 4; k++) top_key[k] = '0;
+    for (int k = 0; k < KEY_SLOTS; k++) top_key[k] = '0;
+    counter_key_armed = 0;
     reenc_limit = 1;
     reenc_most_active = 0;
     expected_writes.delete();
@@ -230,10 +249,10 @@ package mee_model_pkg;
     foreach (lines[index]) lines[index].broken = 1;
   endfunction
 
-  // Start of the initialization command in one slice
+  // Start of the initialization command in one slice, which keeps the counter key
   function automatic void init_begin(input int slice);
     bit [31:0] doomed [$];
-    for (int k = 0; k < 4; k++) slot_key[slice][k] = '0;
+    for (int k = 0; k < COUNTER_SLOT; k++) slot_key[slice][k] = '0;
 
     // Collect first, since deleting inside foreach skips entries
     foreach (pages[index]) if (index[31:29] == 3'(slice)) doomed.push_back(index);
@@ -265,18 +284,44 @@ package mee_model_pkg;
     init_hold[slice] = 0;
   endfunction
 
-  // Counters of a page, fetched as the slice would fetch them
-  function automatic logic [511:0] page_counters(input int slice, input logic [19:0] page);
+  // Tag of a counter block under the slice's counter key, or under the key that a running load replaces
+  function automatic logic [55:0] counter_tag(input int slice, input logic [5:0] base, input logic [19:0] page,
+                                              input logic [511:0] block, input bit replaced = 0);
+    key_value_t key;
+    key = replaced ? slot_key_before[slice][COUNTER_SLOT] : slot_key[slice][COUNTER_SLOT];
+    return counter_block_tag(key.aes, key.hash, block, base, page, 3'(slice));
+  endfunction
+
+  function automatic bit counter_tag_matches(input int slice, input logic [5:0] base, input logic [19:0] page,
+                                             input logic [511:0] block, input logic [55:0] tag);
+    if (tag == counter_tag(slice, base, page, block)) return 1;
+    return slot_changing[slice][COUNTER_SLOT] && tag == counter_tag(slice, base, page, block, 1);
+  endfunction
+
+  // Controller memory as the slice reads it. A counter block that was never written holds a zero block under
+  // the current counter key, as if the initialization command had covered every page.
+  function automatic stored_t stored_at(input int slice, input logic [26:0] addr);
+    stored_t stored;
+    if (memory.exists(memory_index(slice, addr))) return memory[memory_index(slice, addr)];
+    stored = '0;
+    if (addr[26]) stored.tag = counter_tag(slice, addr[25:20], addr[19:0], '0);
+    return stored;
+  endfunction
+
+  // Counters of a page, fetched and checked as the slice would fetch them when the page is not cached.
+  // A block that fails is not kept, so every later request to the page fetches it again.
+  function automatic bit fetch_counters(input int slice, input logic [19:0] page, output logic [511:0] block);
     bit [31:0] index;
-    bit [31:0] location;
+    stored_t   stored;
     index = page_index(slice, page);
+    block = '0;
     if (!pages.exists(index)) begin
-      location = memory_index(slice, counter_address(slice, page));
-      if (int'(page) < zeroed_pages[slice]) pages[index] = '0;
-      else if (memory.exists(location)) pages[index] = memory[location].data;
-      else pages[index] = '0;
+      stored = stored_at(slice, counter_address(slice, page));
+      if (!counter_tag_matches(slice, ctr_base[slice], page, stored.data, stored.tag)) return 0;
+      pages[index] = stored.data;
     end
-    return pages[index];
+    block = pages[index];
+    return 1;
   endfunction
 
   function automatic line_state_t line_state(input int slice, input logic [25:0] addr);
@@ -324,7 +369,7 @@ package mee_model_pkg;
   function automatic void reencrypt(input int slice, input logic [19:0] page, input key_value_t key);
     logic [511:0] block;
     logic [63:0]  major;
-    block = page_counters(slice, page);
+    block = pages[page_index(slice, page)];
     major = block[63:0];
     for (int offset = 0; offset < 64; offset++) begin
       logic [25:0] addr;
@@ -373,7 +418,15 @@ package mee_model_pkg;
     line_state_t state;
     page = addr[25:6];
     offset = addr[5:0];
-    block = page_counters(slice, page);
+    response = '0;
+    response.write = 1;
+    response.addr = addr;
+    response.slot = slot;
+    response.accepted = cycle;
+    if (!fetch_counters(slice, page, block)) begin
+      response.refused = 1;
+      return response;
+    end
     minor = block[64 + 7 * offset +: 7];
     if (minor == 7'd127) begin
       if (slot_changing[slice][slot]) fail("bench: a minor overflows while its key slot is being loaded");
@@ -396,13 +449,7 @@ package mee_model_pkg;
     push_write(slice, addr, 0, block[63:0], minor, data, state.key, state.key_open, state.key_other, write_sequence);
     expected_writes[$].slot = slot;
     expected_writes[$].plaintext = data;
-
-    response = '0;
-    response.write = 1;
     response.may_pass = 1;
-    response.addr = addr;
-    response.slot = slot;
-    response.accepted = cycle;
     return response;
   endfunction
 
@@ -420,7 +467,11 @@ package mee_model_pkg;
     response.addr = addr;
     response.slot = slot;
     response.accepted = cycle;
-    block = page_counters(slice, addr[25:6]);
+    if (!fetch_counters(slice, addr[25:6], block)) begin
+      response.may_fail = 1;
+      response.refused = 1;
+      return response;
+    end
     minor = block[64 + 7 * addr[5:0] +: 7];
     if (block[63:0] == 0 && minor == 0) begin
       response.may_pass = 1;
@@ -449,6 +500,18 @@ package mee_model_pkg;
   // A line taken before the load can still wait ahead of the lookup when the slot changes, so every line of
   // the slot that has not reached the controller may use either key, and a pending read may fail.
   function automatic void key_load_begin(input int slot, input key_value_t key);
+    // The bench predicts each fetch's check when the request is taken, which a counter key load behind
+    // waiting lookups would overtake
+    if (slot == COUNTER_SLOT) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (responses[s].size() != 0) fail($sformatf("bench: the counter key is loaded while slice %0d has requests in flight", s));
+        slot_key_before[s][slot] = slot_key[s][slot];
+        slot_key[s][slot] = key;
+        slot_changing[s][slot] = 1;
+      end
+      if (key.hash != '0) counter_key_armed = 1;
+      return;
+    end
     for (int s = 0; s < SLICES; s++) begin
       slot_key_before[s][slot] = slot_key[s][slot];
       slot_key[s][slot] = key;
@@ -520,7 +583,11 @@ package mee_model_pkg;
       if (addr[25:20] != ctr_base[slice])
         fail($sformatf("slice %0d: counter access at %h outside CTR_BASE %h", slice, addr, ctr_base[slice]));
       if (write) begin
-        if (tag != '0) fail($sformatf("slice %0d: counter block write at %h with tag %h", slice, addr, tag));
+        counter_writes[slice]++;
+        if (keep_writes) observed_counter_writes[slice].push_back({addr, data, tag});
+        if (!counter_tag_matches(slice, addr[25:20], addr[19:0], data, tag))
+          fail($sformatf("slice %0d: counter block write of page %h with tag %h, expected %h", slice, addr[19:0], tag,
+                         counter_tag(slice, addr[25:20], addr[19:0], data)));
         if (init_running[slice] && data == '0) init_written[location] = 1;
       end
       return;
@@ -615,7 +682,7 @@ package mee_model_pkg;
     if (memory.exists(location)) block = memory[location].data;
     block[63:0] = major;
     block[64 + 7 * addr[5:0] +: 7] = minor;
-    memory[location] = {block, 56'h0};
+    memory[location] = {block, counter_tag(slice, ctr_base[slice], addr[25:6], block)};
     key = slot_key[slice][slot];
     sealed = seal_line(key.aes, key.hash, major, minor, addr, 3'(slice), plaintext);
     memory[memory_index(slice, {1'b0, addr})] = {sealed.data, sealed.tag};
@@ -641,18 +708,36 @@ package mee_model_pkg;
     if (lines.exists(line_index(slice, addr))) lines[line_index(slice, addr)].broken = 1;
   endfunction
 
-  // Zero a page's counter block in memory, where a tagged block would make every written line fail its read
-  function automatic void corrupt_counter_block(input int slice, input logic [19:0] page);
+  // Change a page's counter block in memory after the test has evicted the page: a tag bit (kind 0), a major
+  // bit (1), a minor bit (2), or the whole block and tag zeroed (3). The written-back block must hold the
+  // model's counters, which also shows that the page left the cache.
+  function automatic void corrupt_counter_block(input int slice, input logic [19:0] page, input int kind,
+                                                input int position);
     bit [31:0] location;
+    bit [31:0] index;
     location = memory_index(slice, counter_address(slice, page));
-    if (!memory.exists(location)) begin
+    index = page_index(slice, page);
+    if (!memory.exists(location) || !pages.exists(index)) begin
       fail($sformatf("bench: slice %0d counter block of page %h is corrupted before it is stored", slice, page));
       return;
     end
-    memory[location].data = '0;
-    for (int line = 0; line < 64; line++) begin
-      if (lines.exists(line_index(slice, {page, 6'(line)}))) lines[line_index(slice, {page, 6'(line)})].broken = 1;
-    end
+    if (memory[location].data != pages[index])
+      fail($sformatf("slice %0d: written-back counter block of page %h is %h, the model holds %h", slice, page,
+                     memory[location].data, pages[index]));
+    case (kind)
+      0: memory[location].tag[position % 56] ^= 1'b1;
+      1: memory[location].data[position % 64] ^= 1'b1;
+      2: memory[location].data[64 + position % 448] ^= 1'b1;
+      default: memory[location] = '0;
+    endcase
+    pages.delete(index);
+  endfunction
+
+  // Put a saved counter block back while its page is not cached
+  function automatic void restore_counter_block(input int slice, input logic [19:0] page, input stored_t block);
+    if (pages.exists(page_index(slice, page)))
+      fail($sformatf("bench: slice %0d page %h is cached when its counter block is restored", slice, page));
+    memory[memory_index(slice, counter_address(slice, page))] = block;
   endfunction
 
 endpackage

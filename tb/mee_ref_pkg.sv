@@ -162,6 +162,21 @@ package mee_ref_pkg;
     return sealed;
   endfunction
 
+  // Counter-block tag under the counter key: the block's hash, then the cipher on the whole hash with block index 5
+  function automatic logic [55:0] counter_block_tag(input logic [127:0] key, input logic [63:0] hash_key,
+                                                    input logic [511:0] block, input logic [5:0] ctr_base,
+                                                    input logic [19:0] page, input logic [2:0] slice);
+    /* verilator no_inline_task */
+    logic [63:0] hash;
+    logic [127:0] result;
+    hash = '0;
+    for (int j = 0; j < 8; j++) hash = gf64_multiply(hash ^ block[64 * j +: 64], hash_key);
+    hash = gf64_multiply(hash ^ {28'b0, slice, 7'b0, ctr_base, page}, hash_key);
+    hash = gf64_multiply(hash, hash_key);
+    result = aes128_encrypt(key, {hash, 7'b0, ctr_base, page, slice, 3'd5, 25'b0});
+    return result[55:0];
+  endfunction
+
   // Check the cipher against FIPS-197 Appendix C.1
   function automatic bit aes_known_answer();
     logic [127:0] result;

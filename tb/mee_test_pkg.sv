@@ -27,6 +27,15 @@ package mee_test_pkg;
   localparam int REENC_PAGES      = 'h2c;
 
   localparam int VECTOR_COUNT = 32;
+  localparam int COUNTER_VECTOR_COUNT = 6;
+  localparam int VECTOR_INIT_PAGES = 16;
+
+  // Workload lines a slice: warm-up, measured window with a group at each end, and tail
+  localparam int WORKLOAD_WARM_UP = 32;
+  localparam int WORKLOAD_WINDOW = 300;
+  localparam int WORKLOAD_EDGE = 32;
+  localparam int WORKLOAD_TAIL = 16;
+  localparam int WORKLOAD_LINES = WORKLOAD_WARM_UP + WORKLOAD_WINDOW + WORKLOAD_TAIL;
   localparam int SLOTS = 8;
 
   // Clock settings and monitors shared with the bench top
@@ -43,6 +52,7 @@ package mee_test_pkg;
   int      rst_n_low_pclk_edges;
 
   logic [1535:0] line_vectors [VECTOR_COUNT];
+  logic [1023:0] counter_vectors [COUNTER_VECTOR_COUNT];
 
   class mee_test;
 
@@ -169,13 +179,17 @@ package mee_test_pkg;
       return addr >= 'h400 && addr < 'hc00;
     endfunction
 
-    // Model the effect of a write that is about to start
-    function automatic void write_starting(input int addr, input logic [31:0] data);
+    // Model the effect of a write that is about to start, and return 1 if the engine must refuse it.
+    // The initialization command is refused, with no effect, unless a counter key load armed it.
+    function automatic bit write_starting(input int addr, input logic [31:0] data);
       if (addr == COMMAND && data[0]) begin
-        for (int k = 0; k < 4; k++) top_key[k] = '0;
+        if (!counter_key_armed) return 1;
+        for (int k = 0; k < COUNTER_SLOT; k++) top_key[k] = '0;
+        counter_key_armed = 0;
         for (int s = 0; s < SLICES; s++) init_begin(s);
       end
-      if (addr == COMMAND && data[1]) key_load_begin(int'(data[5:4]), top_key[data[5:4]]);
+      if (addr == COMMAND && data[1] && data[6:4] <= 3'(COUNTER_SLOT)) key_load_begin(int'(data[6:4]), top_key[data[6:4]]);
+      return 0;
     endfunction
 
     // Model the effect of a completed write
@@ -194,7 +208,7 @@ package mee_test_pkg;
         end
         default: ;
       endcase
-      if (addr >= 'h100 && addr < 'h180 && (addr % 'h20) < 24) top_key[(addr - 'h100) / 'h20] =
+      if (addr >= 'h100 && addr < 'h1a0 && (addr % 'h20) < 24) top_key[(addr - 'h100) / 'h20] =
         set_key_word(top_key[(addr - 'h100) / 'h20], (addr % 'h20) / 4, data);
       if (slice_window(addr, slice, register)) begin
         if (register == SLICE_CTR_BASE) ctr_base[slice] = data[5:0];
@@ -207,14 +221,17 @@ package mee_test_pkg;
       logic [31:0] rdata;
       bit slverr;
       bit aborted;
-      write_starting(addr, data);
+      bit refused;
+      refused = write_starting(addr, data);
       apb_access(1, addr, data, rdata, slverr, aborted, aligned);
       if (aborted) begin
         fail($sformatf("bench: APB write at %h cut by presetn", addr));
         return;
       end
-      if (slverr != expect_error) fail($sformatf("APB write at %h gives pslverr %b, expected %b", addr, slverr, expect_error));
-      write_done(addr, data);
+      if (refused && !expect_error) fail($sformatf("bench: APB write of %h at %h expects no error, but the model refuses it", data, addr));
+      if (slverr != (expect_error || refused))
+        fail($sformatf("APB write of %h at %h gives pslverr %b, expected %b", data, addr, slverr, expect_error || refused));
+      if (!refused) write_done(addr, data);
     endtask
 
     task automatic apb_read(input int addr, output logic [31:0] data, input bit expect_error = 0,
@@ -287,6 +304,14 @@ package mee_test_pkg;
       init_end(slice);
     endtask
 
+    // A new counter key goes ahead of every initialization command, with no request in flight
+    task automatic load_counter_key();
+      key_value_t key;
+      key = fresh_key();
+      if (key.hash == '0) key.hash = 64'h1;
+      load_key(COUNTER_SLOT, key);
+    endtask
+
     // Every slice has taken the command when its write completes, so no fabric request may enter from here
     // until the slice's last zero counter block is acknowledged
     task automatic start_init();
@@ -296,8 +321,26 @@ package mee_test_pkg;
     endtask
 
     task automatic run_init();
+      load_counter_key();
       start_init();
       for (int s = 0; s < SLICES; s++) wait_slice_init(s);
+    endtask
+
+    // A refused command must start nothing in the slices and write no counter block
+    task automatic refused_init(input string what);
+      logic [31:0] value;
+      int blocks_before;
+      int blocks_after;
+      if (counter_key_armed) fail($sformatf("bench: %s, but the model would take the initialization command", what));
+      blocks_before = 0;
+      for (int s = 0; s < SLICES; s++) blocks_before += counter_writes[s];
+      apb_write(COMMAND, 32'h1, 1);
+      apb_read(slice_address(SLICES - 1, SLICE_STATUS), value);
+      if (value[8]) fail($sformatf("%s: slice %0d shows INIT_BUSY after a refused initialization command", what, SLICES - 1));
+      blocks_after = 0;
+      for (int s = 0; s < SLICES; s++) blocks_after += counter_writes[s];
+      if (blocks_after != blocks_before)
+        fail($sformatf("%s: %0d counter blocks written after a refused initialization command", what, blocks_after - blocks_before));
     endtask
 
     // Poll the first and last slice only, and check the others once the keys are in
@@ -305,6 +348,7 @@ package mee_test_pkg;
       single_slot = slots == 1;
       apb_write(CTR_BASE, base);
       apb_write(INIT_PAGES, page_count);
+      load_counter_key();
       start_init();
       wait_slice_init(0);
       wait_slice_init(SLICES - 1);
@@ -413,7 +457,8 @@ package mee_test_pkg;
     endtask
 
     // Status and counters of the slices in a mask
-    task automatic check_slice_registers(input string what, input logic [7:0] mask);
+    // With status_only set, only SLICE_STATUS is compared
+    task automatic check_slice_registers(input string what, input logic [7:0] mask, input bit status_only = 0);
       logic [31:0] value;
       for (int s = 0; s < SLICES; s++) begin
         if (!mask[s]) continue;
@@ -421,6 +466,7 @@ package mee_test_pkg;
         if (value[7:0] != 8'(fail_count[s] > 255 ? 255 : fail_count[s]))
           fail($sformatf("%s: slice %0d FAIL_COUNT %0d, expected %0d", what, s, value[7:0], fail_count[s]));
         if (value[31:8] != '0) fail($sformatf("%s: slice %0d SLICE_STATUS %h when idle", what, s, value));
+        if (status_only) continue;
         expect_register(slice_address(s, READ_LINES), read_lines[s]);
         expect_register(slice_address(s, WRITE_LINES), write_lines[s]);
         expect_register(slice_address(s, REENC_PAGES), reenc_pages[s]);
@@ -492,9 +538,10 @@ package mee_test_pkg;
     // workload: sustained counter-cache hits on every slice
 
     task automatic test_workload();
-      logic [31:0] misses [2];
+      logic [31:0] misses [SLICES];
       int          base [SLICES];
-      real         worst;
+      int          hundredths [SLICES];
+      int          below [SLICES];
       int          worst_slice;
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
@@ -503,13 +550,12 @@ package mee_test_pkg;
       phase("fill the counter cache");
       for (int s = 0; s < SLICES; s++) for (int page = 0; page < 16; page++) push_write(s, {20'(page), 6'd0});
       wait_idle("fill");
-      apb_read(slice_address(0, CTR_MISSES), misses[0]);
-      apb_read(slice_address(SLICES - 1, CTR_MISSES), misses[1]);
+      for (int s = 0; s < SLICES; s++) apb_read(slice_address(s, CTR_MISSES), misses[s]);
 
       phase("measure");
       for (int s = 0; s < SLICES; s++) begin
         base[s] = completions[s].size();
-        for (int i = 0; i < 220; i++) begin
+        for (int i = 0; i < WORKLOAD_LINES; i++) begin
           logic [19:0] page;
           page = 20'(random_below(16));
           if (random_below(2) == 0) push_write(s, {page, 6'(1 + random_below(63))});
@@ -518,62 +564,98 @@ package mee_test_pkg;
       end
       wait_idle("measure");
 
-      // Fit a line through the write completions of the window, time against line index. Read completions
-      // wait for an earlier write's acknowledgement, so only completions of one kind have a constant offset.
-      worst = 0;
+      // Time the lower edge of the write completions. A write completes a fixed time after the cipher loop
+      // finishes its line, or later while the hash is busy with a read's data, but never earlier. Reads
+      // complete behind earlier writes, so they are left out.
       worst_slice = 0;
       for (int s = 0; s < SLICES; s++) begin
-        real rate;
-        real mean_index;
-        real mean_time;
-        real covariance;
-        real variance;
-        int  count;
-        int  first;
-        int  last;
-        count = 0;
+        int     start;
+        int     stop;
+        int     first;
+        int     last;
+        int     writes;
+        int     on_edge;
+        int     span;
+        longint cycles;
+        real    rate;
+        real    above;
+        start = base[s] + WORKLOAD_WARM_UP;
+        stop = start + WORKLOAD_WINDOW - 1;
+        hundredths[s] = 0;
+        below[s] = 0;
+
+        // Take the first write of each end group
         first = -1;
         last = -1;
-        mean_index = 0;
-        mean_time = 0;
-        for (int i = 10; i < 210; i++) begin
-          if (!completion_write[s][base[s] + i]) continue;
-          if (first < 0) first = i;
-          last = i;
-          count++;
-          mean_index += i;
-          mean_time += real'(completions[s][base[s] + i]);
-        end
-        if (count < 50 || last - first < 100) begin
-          fail($sformatf("bench: slice %0d has too few write completions in the window", s));
+        for (int i = start; i < start + WORKLOAD_EDGE; i++) if (first < 0 && completion_write[s][i]) first = i;
+        for (int i = stop - WORKLOAD_EDGE + 1; i <= stop; i++) if (last < 0 && completion_write[s][i]) last = i;
+        if (first < 0 || last < 0) begin
+          fail($sformatf("bench: slice %0d has no write completion at an end of the window", s));
           continue;
         end
-        mean_index /= count;
-        mean_time /= count;
-        covariance = 0;
-        variance = 0;
-        for (int i = 10; i < 210; i++) begin
-          if (!completion_write[s][base[s] + i]) continue;
-          covariance += (i - mean_index) * (real'(completions[s][base[s] + i]) - mean_time);
-          variance += (i - mean_index) * (i - mean_index);
+
+        // Move each end to its group's lowest write under the slope between them, until both stay. Ties go
+        // to the outer write, for the longest span.
+        for (int step = 0; step < 8; step++) begin
+          int next_first;
+          int next_last;
+          rate = real'(completions[s][last] - completions[s][first]) / (last - first);
+          next_first = first;
+          next_last = last;
+          for (int i = start + WORKLOAD_EDGE - 1; i >= start; i--)
+            if (completion_write[s][i] && completions[s][i] - rate * i <= completions[s][next_first] - rate * next_first)
+              next_first = i;
+          for (int i = stop - WORKLOAD_EDGE + 1; i <= stop; i++)
+            if (completion_write[s][i] && completions[s][i] - rate * i <= completions[s][next_last] - rate * next_last)
+              next_last = i;
+          if (next_first == first && next_last == last) break;
+          first = next_first;
+          last = next_last;
         end
-        rate = covariance / variance;
-        $display("[tb] slice %0d: %0.3f cycles per line from %0d writes over %0d lines", s, rate, count, last - first);
-        if (rate > worst) begin
-          worst = rate;
-          worst_slice = s;
+        span = last - first;
+        cycles = completions[s][last] - completions[s][first];
+        rate = real'(cycles) / span;
+        hundredths[s] = int'((cycles * 100 + longint'(span) / 2) / longint'(span));
+
+        // Measure how far the window's writes lie from the edge
+        writes = 0;
+        on_edge = 0;
+        above = 0;
+        for (int i = start; i <= stop; i++) begin
+          real offset;
+          if (!completion_write[s][i]) continue;
+          offset = real'(completions[s][i] - completions[s][first]) - rate * (i - first);
+          writes++;
+          if (offset < 1.0) on_edge++;
+          if (offset > above) above = offset;
+          if (offset < -1.0 && int'(-offset) > below[s]) below[s] = int'(-offset);
         end
+        $display("[tb] slice %0d: %0d.%02d cycles per line, %0d cycles over %0d lines, %0d of %0d writes on the edge, up to %0.0f late",
+                 s, hundredths[s] / 100, hundredths[s] % 100, cycles, span, on_edge, writes, above);
+        if (hundredths[s] > hundredths[worst_slice]) worst_slice = s;
       end
-      begin
+      $display("[tb] worst slice %0d", worst_slice);
+      $display("FIGURE cycles_per_line %0d.%02d", hundredths[worst_slice] / 100, hundredths[worst_slice] % 100);
+
+      // Judge every slice against the goal. Below it the loop keeps an even pace, so a write more than a
+      // cycle under the edge means that an end of the window was held back and the figure is too low.
+      for (int s = 0; s < SLICES; s++) begin
+        if (hundredths[s] > 5000)
+          fail($sformatf("workload: slice %0d takes %0d.%02d cycles per line, above the goal of 50", s,
+                         hundredths[s] / 100, hundredths[s] % 100));
+        else if (below[s] != 0)
+          fail($sformatf("bench: slice %0d has a write %0d cycles under the edge, so its figure is too low", s,
+                         below[s]));
+      end
+
+      // Check that no counter miss fell in the window
+      for (int s = 0; s < SLICES; s++) begin
         logic [31:0] value;
-        apb_read(slice_address(0, CTR_MISSES), value);
-        $display("[tb] slice 0 counted %0d counter misses in the window", value - misses[0]);
-        apb_read(slice_address(SLICES - 1, CTR_MISSES), value);
-        $display("[tb] slice %0d counted %0d counter misses in the window", SLICES - 1, value - misses[1]);
+        apb_read(slice_address(s, CTR_MISSES), value);
+        if (value != misses[s])
+          fail($sformatf("workload: slice %0d counted %0d counter misses in the window", s, value - misses[s]));
       end
       check_slice_registers("workload", 8'h81);
-      $display("[tb] worst slice %0d", worst_slice);
-      $display("FIGURE cycles_per_line %0.1f", worst);
     endtask
 
     // backpressure: random ready on fab_rsp_ready and ctl_req_ready in every cycle
@@ -581,7 +663,7 @@ package mee_test_pkg;
     task automatic test_backpressure();
       set_agents(55, 15, 45, 60, 140);
       phase("start-up");
-      start_up(64, 6'h13, 2);
+      start_up(16, 6'h13, 2);
       phase("random traffic");
       for (int round = 0; round < 2; round++) begin
         for (int s = 0; s < SLICES; s++) push_random(s, 25, round == 0 ? 0 : 60, 12, 50);
@@ -603,16 +685,38 @@ package mee_test_pkg;
 
     // miss: counter-cache misses with dirty victims
 
+    // Mean cost of slice 0's recorded misses of one kind, or -1 with none
+    function automatic real mean_miss_cost(input bit dirty, output int low, output int high, output int count);
+      real total;
+      total = 0;
+      count = 0;
+      low = 0;
+      high = 0;
+      foreach (miss_costs[i]) begin
+        if (miss_wrote_back[i] != dirty) continue;
+        if (count == 0 || miss_costs[i] < low) low = miss_costs[i];
+        if (count == 0 || miss_costs[i] > high) high = miss_costs[i];
+        total += miss_costs[i];
+        count++;
+      end
+      return count == 0 ? -1.0 : total / count;
+    endfunction
+
     task automatic test_miss();
       int     fetches_before [SLICES];
       longint start;
       real    hit_rate;
       real    miss_rate;
+      real    clean_cost;
+      real    dirty_cost;
+      int     low;
+      int     high;
+      int     count;
       logic [31:0] misses_before;
       logic [31:0] misses_after;
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
-      start_up(64, 6'h05, 1);
+      start_up(0, 6'h05, 1);
 
       // Pages A, B, C, A, D, E and A of one set, each read once. A pseudo-LRU set never evicts its two most
       // recently used pages, so E does not take A's way and only the five first reads fetch a counter block.
@@ -640,8 +744,11 @@ package mee_test_pkg;
       hit_rate = real'(cycle - start) / 12.0;
 
       // Eight pages with equal low bits share a set of four ways, so every write misses and evicts a dirty block
+      // once the set is full. Slice 0's misses give the cost of a counter miss with a clean and a dirty victim.
       phase("conflict stream");
       apb_read(slice_address(0, CTR_MISSES), misses_before);
+      miss_costs.delete();
+      miss_wrote_back.delete();
       start = cycle;
       for (int s = 0; s < SLICES; s++) begin
         for (int i = 0; i < 16; i++) push_write(s, {20'h00015 + 20'h100 * 20'(i % 8), 6'(i / 8 + 20 + s)});
@@ -653,6 +760,16 @@ package mee_test_pkg;
                miss_rate, misses_after - misses_before);
       if (misses_after - misses_before < 8) fail("CTR_MISSES counts fewer misses than the conflict stream has");
       $display("FIGURE miss_cycles %0.1f", $ceil((miss_rate - hit_rate) * 10.0) / 10.0);
+      clean_cost = mean_miss_cost(0, low, high, count);
+      $display("[tb] slice 0: %0d misses without a write-back, %0d to %0d cycles from the miss to the counter", count, low,
+               high);
+      if (count == 0) fail("bench: slice 0 has no counter miss without a write-back in the conflict stream");
+      dirty_cost = mean_miss_cost(1, low, high, count);
+      $display("[tb] slice 0: %0d misses with a dirty victim, %0d to %0d cycles from the miss to the counter", count, low,
+               high);
+      if (count < 8) fail($sformatf("bench: slice 0 has %0d counter misses with a dirty victim in the conflict stream", count));
+      $display("FIGURE counter_miss_clean_cycles %0.1f", clean_cost);
+      $display("FIGURE counter_miss_dirty_cycles %0.1f", dirty_cost);
 
       // The victim's write-back is still unacknowledged when its page is fetched again
       phase("victim written back and fetched at once");
@@ -739,7 +856,7 @@ package mee_test_pkg;
       logic [31:0] value;
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
-      start_up(64, 6'h31, 1);
+      start_up(8, 6'h31, 1);
 
       // Line 7 counts up to minor 127, then a write to line 2 is in flight while the next write to line 7 overflows.
       // Slice 0 sets the figure, so only the other controllers pause between read beats.
@@ -815,7 +932,7 @@ package mee_test_pkg;
       longint      start;
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
-      start_up(64, 6'h0a, 2);
+      start_up(8, 6'h0a, 2);
       apb_write(REENC_LIMIT, 8);
       ctl_beat_gap_percent[0] = 50;
       ctl_beat_gap_percent[6] = 50;
@@ -942,6 +1059,9 @@ package mee_test_pkg;
       phase("start-up");
       start_up(16, 6'h22, 1);
 
+      // Load the counter key again, unchanged, so that the command is armed when the reset comes
+      load_key(COUNTER_SLOT, slot_key[0][COUNTER_SLOT]);
+
       // Pages 3 (initialized) and 40 (not initialized) are dirty when the reset comes
       phase("dirty pages in flight");
       for (int s = 0; s < SLICES; s++) begin
@@ -953,6 +1073,7 @@ package mee_test_pkg;
       repeat (300) @(posedge bus.clk);
       phase("rst_n in mid-traffic");
       core_reset_pulse(core_reset_minimum() + 7 * period_ns);
+      refused_init("counter key loaded before the core reset");
       start_up(16, 6'h22, 1);
       phase("writes to the pages that were dirty");
       for (int s = 0; s < SLICES; s++) begin
@@ -968,14 +1089,15 @@ package mee_test_pkg;
       wait_idle("after reset");
       check_slice_registers("after the mid-traffic reset", 8'h05);
 
-      // Later traffic uses the cleared key slot 0 on pages that no earlier traffic touched
+      // Later traffic uses the cleared key slots 0 and 4 on pages that no earlier traffic touched. The pages
+      // initialized above fail under the cleared counter key.
       set_agents(100, 0, 100, 80, 0);
       for (int kind = 0; kind < 12; kind++) begin
         bit seen;
         int slice;
         slice = (kind * 3) % SLICES;
         phase($sformatf("rst_n in a %s on slice %0d", beat_names[kind], slice));
-        for (int s = 0; s < SLICES; s++) push_random(s, 8, 0, 4, 50);
+        for (int s = 0; s < SLICES; s++) push_random(s, 8, 'h600 + 4 * kind, 4, 50);
         wait_for_beat(kind, slice, seen);
         if (!seen) fail($sformatf("bench: no %s seen on slice %0d", beat_names[kind], slice));
         core_reset_pulse(core_reset_minimum());
@@ -1238,7 +1360,7 @@ package mee_test_pkg;
 
     task automatic test_apb();
       logic [31:0] value;
-      int unmapped [7];
+      int unmapped [8];
       int other_words [8];
       logic [3:0] limits [3];
       logic [5:0] bases [2];
@@ -1253,11 +1375,12 @@ package mee_test_pkg;
       check_reset_values("reset", 8'h81);
       for (int w = 0; w < 6; w++) expect_register(key_address(0, w), 0);
       expect_register(key_address(3, 5), 0);
+      expect_register(key_address(4, 0), 0);
       other_words = '{0, 5, 23, 'h23, 'h27, 'h2d, 'h30, 'h3f};
       foreach (other_words[i]) expect_register(slice_address(0, other_words[i]), 0);
 
       phase("unmapped addresses");
-      unmapped = '{'h018, 'h118, 'h13c, 'h180, 'h3fc, 'hc00, 'hffc};
+      unmapped = '{'h018, 'h118, 'h13c, 'h198, 'h1a0, 'h3fc, 'hc00, 'hffc};
       apb_write(CTR_BASE, 6'h15);
       apb_write(REENC_LIMIT, 3);
       foreach (unmapped[i]) begin
@@ -1286,31 +1409,38 @@ package mee_test_pkg;
 
       phase("broadcast copies");
       apb_write(CTR_BASE, 6'h2d);
-      apb_write(INIT_PAGES, 32'd48);
+      apb_write(INIT_PAGES, 32'd12);
       for (int s = 0; s < SLICES; s++) begin
         expect_register(slice_address(s, SLICE_CTR_BASE), 6'h2d, 32'h3f);
-        expect_register(slice_address(s, SLICE_INIT_PAGES), 48, 32'h1fffff);
+        expect_register(slice_address(s, SLICE_INIT_PAGES), 12, 32'h1fffff);
       end
-      apb_write(slice_address(5, SLICE_INIT_PAGES), 32'd24);
+      apb_write(slice_address(5, SLICE_INIT_PAGES), 32'd6);
       apb_write(slice_address(5, SLICE_CTR_BASE), 6'h2e);
       for (int s = 4; s < 7; s++) begin
         expect_register(slice_address(s, SLICE_CTR_BASE), s == 5 ? 6'h2e : 6'h2d, 32'h3f);
-        expect_register(slice_address(s, SLICE_INIT_PAGES), s == 5 ? 24 : 48, 32'h1fffff);
+        expect_register(slice_address(s, SLICE_INIT_PAGES), s == 5 ? 6 : 12, 32'h1fffff);
       end
       expect_register(CTR_BASE, 6'h2d, 32'h3f);
 
       phase("write-only registers read zero");
       apb_write(key_address(2, 3), 32'h12345678);
       expect_register(key_address(2, 3), 0);
+      apb_write(key_address(4, 5), 32'h9abcdef5);
+      expect_register(key_address(4, 5), 0);
       expect_register(COMMAND, 0);
       expect_register(slice_address(3, 7), 0);
       expect_register(slice_address(3, SLICE_COMMAND), 0);
       apb_write(slice_address(3, 'h3f), 32'h5a5a5a5a);
       expect_register(slice_address(3, 'h3f), 0);
 
+      // Key words of slot 4 were written above but not loaded, so the command is still refused
+      phase("initialization command refused without a new counter key");
+      refused_init("no counter key load since the core reset");
+
       phase("initialization and key load");
       single_slot = 0;
       run_init();
+      refused_init("no counter key load since the last command");
       load_key(0, fresh_key());
       load_key(1, fresh_key());
       for (int s = 0; s < SLICES; s += 7) begin
@@ -1331,6 +1461,8 @@ package mee_test_pkg;
       if (value[10:8] != 0) fail($sformatf("slice 6: SLICE_STATUS %h after a refused SLICE_COMMAND", value));
       for (int w = 0; w < 6; w++) apb_write(slice_address(3, w), key_word(refused, w), 1);
       for (int w = 0; w < 6; w++) apb_write(slice_address(6, 6 + w), key_word(refused, w), 1);
+      apb_write(slice_address(0, 24), key_word(refused, 0), 1);
+      apb_write(slice_address(0, 29), key_word(refused, 5), 1);
       apb_write(slice_address(6, 'h1f), 32'hffffffff, 1);
       apb_write(slice_address(3, SLICE_COMMAND), 32'hffffffff, 1);
       for (int s = 3; s < SLICES; s += 3) begin
@@ -1351,6 +1483,19 @@ package mee_test_pkg;
       push_write(4, {20'd9, 6'd0}, 2);
       push_read(4, {20'd9, 6'd0}, 2);
       wait_idle("slot 2");
+
+      // Slots 5 and 6 hold slots 1 and 2 in SLOT's low bits, and the table now holds other hash keys there, so a
+      // load that got through would make the lines of those slots fail
+      phase("loads of slot numbers above 4 are ignored");
+      for (int k = 1; k < 3; k++) apb_write(key_address(k, 5), ~key_word(top_key[k], 5));
+      for (int slot = 5; slot < 8; slot++) begin
+        apb_write(COMMAND, 32'h2 | (slot << 4));
+        apb_read(STATUS, value);
+        if (value[0]) fail($sformatf("STATUS.LOAD_BUSY reads 1 after a load of slot %0d", slot));
+      end
+      for (int i = 0; i < 4; i++) push_read(3, {20'd9, 6'(i)}, 2);
+      for (int s = 0; s < SLICES; s += 3) push_read(s, {20'd1, 6'(8 * s + 1)});
+      wait_idle("slots above 4");
 
       // Every slice has taken the first beat of a write when the load of slot 3 starts. The write is in flight,
       // so the slice must take its second beat while it holds new requests, and finish it before the slot changes.
@@ -1438,7 +1583,7 @@ package mee_test_pkg;
       logic [5:0]  offsets [5];
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
-      start_up(64, 6'h37, 1);
+      start_up(8, 6'h37, 1);
       for (int s = 0; s < SLICES; s++) for (int i = 0; i < 6; i++) push_write(s, {20'(4 + i % 2), 6'(i)});
       wait_idle("writes");
 
@@ -1475,29 +1620,125 @@ package mee_test_pkg;
       for (int i = 0; i < 64; i++) push_read(0, {page, 6'(i)});
       wait_idle("minor counters");
       check_slice_registers("integrity", 8'h11);
+
+      // The known-answer records follow after their own initialization command
+      replay_vectors();
     endtask
 
-    // counter_tamper: a counter block zeroed in memory while its page is evicted
+    // counter_tamper: counter blocks changed in memory while their pages are evicted
 
     task automatic test_counter_tamper();
+      logic [19:0] page;
+      logic [19:0] other;
+      stored_t     saved_block [SLICES];
+      stored_t     saved_lines [SLICES][6];
+      key_value_t  key;
+      int          fails_before [SLICES];
+      int          low;
+      int          high;
+      int          count;
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
-      start_up(64, 6'h2a, 1);
+      start_up(8, 6'h2a, 1);
 
-      phase("write a page");
-      for (int i = 0; i < 4; i++) push_write(0, {20'd4, 6'(i)});
+      // Page 5 keeps a good block throughout
+      phase("write page 4 and page 5");
+      page = 20'd4;
+      other = 20'd5;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 4; i++) push_write(s, {page, 6'(i)});
+        push_write(s, {other, 6'd0});
+      end
       wait_idle("writes");
 
-      phase("evict its counter block");
-      for (int k = 1; k <= 8; k++) push_write(0, {20'(4 + 64 * k), 6'd0});
+      // Four more pages of set 4 make page 4 the least recently used way, so its dirty block is written back
+      phase("evict page 4");
+      for (int s = 0; s < SLICES; s++) for (int k = 1; k <= 4; k++) push_write(s, {page + 20'(64 * k), 6'd0});
       wait_idle("evictions");
 
-      phase("zero the counter block in memory");
-      corrupt_counter_block(0, 20'd4);
+      // Slices s and s + 4 change the block in the same way, at other bits
+      phase("change the counter blocks in memory");
+      for (int s = 0; s < SLICES; s++) begin
+        saved_block[s] = stored_at(s, counter_address(s, page));
+        for (int i = 0; i < 6; i++) saved_lines[s][i] = stored_at(s, {1'b0, page, 6'(i)});
+        corrupt_counter_block(s, page, s % 4, random_below(512));
+        fails_before[s] = fail_count[s];
+      end
 
-      phase("read the page");
-      for (int i = 0; i < 4; i++) push_read(0, {20'd4, 6'(i)});
-      wait_idle("reads");
+      // Requests to page 5 go ahead of, between and behind those to page 4, and must complete normally
+      phase("requests to the pages with failing blocks");
+      miss_costs.delete();
+      miss_wrote_back.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        push_read(s, {other, 6'd0});
+        push_read(s, {page, 6'd1});
+        push_read(s, {page, 6'd40});
+        push_write(s, {page, 6'd2});
+        push_write(s, {other, 6'd1});
+        push_write(s, {page, 6'd5});
+        push_read(s, {page, 6'd2});
+        push_read(s, {other, 6'd1});
+      end
+      wait_idle("failing requests");
+      for (int s = 0; s < SLICES; s++) begin
+        if (fail_count[s] - fails_before[s] != 5)
+          fail($sformatf("bench: slice %0d expects %0d failed fetches, not 5", s, fail_count[s] - fails_before[s]));
+        for (int i = 0; i < 6; i++) begin
+          if (stored_at(s, {1'b0, page, 6'(i)}) != saved_lines[s][i])
+            fail($sformatf("slice %0d: line %h changed in memory while its counter block failed", s, {page, 6'(i)}));
+        end
+      end
+      // Every request to page 4 misses and fetches again, the first behind a dirty victim of set 4
+      if (miss_costs.size() != 5) fail($sformatf("slice 0: %0d counter misses for five requests to page 4", miss_costs.size()));
+      void'(mean_miss_cost(0, low, high, count));
+      $display("[tb] slice 0: %0d failed fetches without a write-back, %0d to %0d cycles from the miss to the failed counter",
+               count, low, high);
+      check_slice_registers("failed counter blocks", 8'h01);
+      check_slice_registers("failed counter blocks", 8'h0e, 1);
+
+      // With the good block back the page works again. The write to line 2 must take minor 2, so the refused
+      // writes took no counter.
+      phase("restore the counter blocks");
+      for (int s = 0; s < SLICES; s++) restore_counter_block(s, page, saved_block[s]);
+      for (int s = 0; s < SLICES; s++) begin
+        push_read(s, {page, 6'd1});
+        push_write(s, {page, 6'd2});
+        push_read(s, {page, 6'd2});
+        push_read(s, {page, 6'd5});
+      end
+      wait_idle("restored blocks");
+
+      // A refused command must leave the data keys in place, so the lines still read back after it
+      phase("initialization command refused without a new counter key");
+      refused_init("no counter key load since the start-up command");
+      key = fresh_key();
+      for (int w = 0; w < 6; w++) apb_write(key_address(COUNTER_SLOT, w), key_word(key, w));
+      refused_init("counter key words written but not loaded");
+      for (int s = 0; s < SLICES; s++) begin
+        push_read(s, {page, 6'd3});
+        push_read(s, {other, 6'd0});
+      end
+      wait_idle("reads after refused commands");
+      key.hash = '0;
+      load_key(COUNTER_SLOT, key);
+      refused_init("counter key loaded with a zero hash key");
+
+      // Blocks that the old counter key tagged now fail, and the pages below INIT_PAGES start again
+      phase("new counter key, initialization and new data key");
+      load_counter_key();
+      start_init();
+      wait_slice_init(0);
+      wait_slice_init(SLICES - 1);
+      load_key(0, fresh_key());
+      for (int s = 1; s < SLICES - 1; s++) init_end(s);
+      for (int s = 0; s < SLICES; s++) begin
+        push_write(s, {page, 6'd1});
+        push_read(s, {page, 6'd1});
+        push_read(s, {page, 6'd2});
+        for (int k = 1; k <= 4; k++) push_read(s, {page + 20'(64 * k), 6'd0});
+      end
+      wait_idle("after the initialization");
+      check_slice_registers("counter_tamper", 8'h09, 1);
     endtask
 
     // ordering: requests that meet on one line, page or resource
@@ -1508,7 +1749,7 @@ package mee_test_pkg;
       int          pages_before [SLICES];
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
-      start_up(32, 6'h0c, 2);
+      start_up(8, 6'h0c, 2);
 
       // The lowest and highest line addresses come first, so that every address bit is compared both ways
       phase("read after write and write after read");
@@ -1606,7 +1847,15 @@ package mee_test_pkg;
       wait_idle("overflow read back");
       apb_write(REENC_LIMIT, 1);
 
+      // The new counter key must not meet a fetch, so pages 7 and 40 are cached before it and every line in
+      // flight below hits
       phase("initialization with lines in flight");
+      for (int s = 0; s < SLICES; s++) begin
+        push_read(s, {20'd7, 6'd63});
+        push_read(s, {20'd40, 6'd63});
+      end
+      wait_idle("pages cached");
+      load_counter_key();
       set_agents(100, 0, 100, 350, 0);
       for (int s = 0; s < SLICES; s++) begin
         for (int i = 0; i < 3; i++) begin
@@ -1640,6 +1889,47 @@ package mee_test_pkg;
       check_slice_registers("ordering", 8'h09);
     endtask
 
+    // key_load_during_init: a key load that reaches the slices while the initialization command drains
+
+    task automatic test_key_load_during_init();
+      logic [31:0] value;
+      set_agents(100, 0, 100, 150, 0);
+      phase("start-up");
+      start_up(8, 6'h1b, 1);
+
+      // Page 5 is cached before the new counter key, so the writes in flight hit. Their slow acknowledgements
+      // keep every slice draining while the key words arrive.
+      phase("writes in flight, then the initialization command");
+      for (int s = 0; s < SLICES; s++) push_read(s, {20'd5, 6'd63});
+      wait_idle("page 5 cached");
+      load_counter_key();
+      set_agents(100, 0, 100, 1500, 0);
+      for (int s = 0; s < SLICES; s++) for (int i = 0; i < 4; i++) push_write(s, {20'd5, 6'(i)});
+      while (!all_sent()) @(posedge bus.clk);
+      start_init();
+
+      phase("load of slot 0 while the command drains");
+      start_key_load(0, fresh_key());
+      for (int s = 0; s < SLICES; s++) begin
+        if (init_acks[s] != 0) fail($sformatf("bench: slice %0d wrote zero blocks before the key load reached it", s));
+      end
+      apb_read(STATUS, value);
+      if (!value[0]) fail("STATUS.LOAD_BUSY reads 0 while the initialization command runs");
+      finish_key_load(0);
+      for (int s = 0; s < SLICES; s++) wait_slice_init(s);
+      wait_idle("initialization");
+
+      // The command's clear must not have undone the load, so slot 0 holds the loaded key
+      phase("traffic under the loaded key");
+      set_agents(100, 0, 100, 150, 0);
+      for (int s = 0; s < SLICES; s++) begin
+        push_write(s, {20'd6, 6'(s)});
+        push_read(s, {20'd6, 6'(s)});
+      end
+      wait_idle("traffic");
+      check_slice_registers("key_load_during_init", 8'h81);
+    endtask
+
     // protocol_traces: the counterexamples of the protocol models, replayed at several latencies
 
     task automatic test_protocol_traces();
@@ -1648,7 +1938,7 @@ package mee_test_pkg;
       logic [19:0] page;
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
-      start_up(64, 6'h1d, 1);
+      start_up(0, 6'h1d, 1);
       apb_write(REENC_LIMIT, 8);
 
       // Each slice sees its own controller timing, so the acknowledgements meet the lookups at different points
@@ -1709,33 +1999,88 @@ package mee_test_pkg;
 
     // vectors: known answers from the reference model
 
-    task automatic test_vectors();
-      key_value_t key;
-      int taken [SLICES];
+    function automatic bit read_vectors();
       for (int i = 0; i < VECTOR_COUNT; i++) line_vectors[i] = {48{32'hdeadbeef}};
+      for (int i = 0; i < COUNTER_VECTOR_COUNT; i++) counter_vectors[i] = {32{32'hdeadbeef}};
       $readmemh("tests/cases/line_vectors.hex", line_vectors);
+      $readmemh("tests/cases/counter_vectors.hex", counter_vectors);
       for (int i = 0; i < VECTOR_COUNT; i++) begin
         if (line_vectors[i] === {48{32'hdeadbeef}} || $isunknown(line_vectors[i])) begin
           fail($sformatf("tests/cases/line_vectors.hex is missing or has no record %0d", i));
-          return;
+          return 0;
         end
       end
-      set_agents(100, 0, 100, 150, 0);
-      phase("start-up");
+      for (int i = 0; i < COUNTER_VECTOR_COUNT; i++) begin
+        if (counter_vectors[i] === {32{32'hdeadbeef}} || $isunknown(counter_vectors[i])) begin
+          fail($sformatf("tests/cases/counter_vectors.hex is missing or has no record %0d", i));
+          return 0;
+        end
+        if (counter_vectors[i][1023:824] != counter_vectors[0][1023:824])
+          fail($sformatf("counter vector %0d uses another counter key or CTR_BASE", i));
+      end
+      return 1;
+    endfunction
+
+    // Match each counter-block record to a write of its block at its slice and address
+    task automatic check_counter_vectors();
+      for (int i = 0; i < COUNTER_VECTOR_COUNT; i++) begin
+        logic [1023:0] record;
+        logic [26:0] addr;
+        int slice;
+        bit found;
+        record = counter_vectors[i];
+        slice = int'(record[794:792]);
+        addr = {1'b1, record[829:824], record[819:800]};
+        found = 0;
+        foreach (observed_counter_writes[slice][j]) begin
+          if (observed_counter_writes[slice][j].addr != addr || observed_counter_writes[slice][j].data != record[511:0])
+            continue;
+          found = 1;
+          if (observed_counter_writes[slice][j].tag != record[791:736])
+            fail($sformatf("counter vector %0d (slice %0d page %h) has tag %h at the controller, the record %h", i, slice,
+                           addr[19:0], observed_counter_writes[slice][j].tag, record[791:736]));
+          break;
+        end
+        if (!found) fail($sformatf("counter vector %0d: no write of its block for slice %0d page %h", i, slice, addr[19:0]));
+      end
+    endtask
+
+    task automatic replay_vectors();
+      key_value_t key;
+      key_value_t counter_key;
+      int taken [SLICES];
+      if (!read_vectors()) return;
+      phase("vectors: initialization under the records' counter key");
       single_slot = 1;
-      apb_write(INIT_PAGES, 64);
-      run_init();
+      apb_write(CTR_BASE, counter_vectors[0][829:824]);
+      apb_write(INIT_PAGES, VECTOR_INIT_PAGES);
+      counter_key.aes = counter_vectors[0][1023:896];
+      counter_key.hash = counter_vectors[0][895:832];
+      load_key(COUNTER_SLOT, counter_key);
+      for (int s = 0; s < SLICES; s++) begin
+        observed_writes[s].delete();
+        observed_counter_writes[s].delete();
+      end
+      keep_writes = 1;
+      start_init();
+      wait_slice_init(0);
+      wait_slice_init(SLICES - 1);
       key.aes = line_vectors[0][1535:1408];
       key.hash = line_vectors[0][1407:1344];
       load_key(0, key);
+      for (int s = 1; s < SLICES - 1; s++) init_end(s);
 
-      phase("replay");
-      keep_writes = 1;
+      phase("vectors: replay");
       for (int i = 0; i < VECTOR_COUNT; i++) begin
         if (line_vectors[i][1535:1344] != line_vectors[0][1535:1344]) fail($sformatf("vector %0d uses another key", i));
         push_line(int'(line_vectors[i][1234:1232]), line_vectors[i][1265:1240], line_vectors[i][1023:512], 0);
       end
       wait_idle("replay");
+
+      // Line 0 of pages 64, 128, 192 and 256 fills set 0 and evicts page 0 on slices 0 and 7
+      phase("vectors: write-back of page 0");
+      for (int s = 0; s < SLICES; s += 7) for (int k = 1; k <= 4; k++) push_read(s, {20'(64 * k), 6'd0}, 0);
+      wait_idle("write-back");
       keep_writes = 0;
 
       // Match each record to the next write of its line at its slice
@@ -1762,9 +2107,16 @@ package mee_test_pkg;
         end
         if (!found) fail($sformatf("vector %0d: no controller write of slice %0d line %h", i, slice, record[1265:1240]));
       end
+      check_counter_vectors();
       for (int i = 0; i < VECTOR_COUNT; i++) push_read(int'(line_vectors[i][1234:1232]), line_vectors[i][1265:1240], 0);
       wait_idle("read back");
-      $display("[tb] %0d known-answer records replayed", VECTOR_COUNT);
+      $display("[tb] %0d known-answer line records and %0d counter-block records replayed", VECTOR_COUNT,
+               COUNTER_VECTOR_COUNT);
+    endtask
+
+    task automatic test_vectors();
+      set_agents(100, 0, 100, 150, 0);
+      replay_vectors();
     endtask
 
     // Run
@@ -1825,7 +2177,11 @@ package mee_test_pkg;
         "ordering": test_ordering();
         "vectors": test_vectors();
         "protocol_traces": test_protocol_traces();
-        "counter_tamper": test_counter_tamper();
+        "counter_tamper": begin
+          test_counter_tamper();
+          test_key_load_during_init();
+        end
+        "key_load_during_init": test_key_load_during_init();
         default: fail($sformatf("bench: unknown test %s", test));
       endcase
 
