@@ -65,14 +65,22 @@ early-top: $(TOP_EARLY_INPUT)
 # level and the reference model's self-test.
 SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: check check-function check-layout
-check: check-function check-layout
+# The three groups share nothing but the sources, so they run side by side.
+CHECK_JOBS = 3
 
-check-function:
+.PHONY: check check-function check-function-slice check-function-top check-layout
+check:
+	$(MAKE) -j$(CHECK_JOBS) check-function-slice check-function-top check-layout
+
+check-function: check-function-slice check-function-top
+
+check-function-slice:
 	signoff run signoff/mee_slice.toml --only $(SIGNOFF_CHECKS)
-	signoff run signoff/mee_top.toml --only $(SIGNOFF_CHECKS)
 	python3 model/test_mee_model.py
 	$(MAKE) assert-check
+
+check-function-top:
+	signoff run signoff/mee_top.toml --only $(SIGNOFF_CHECKS)
 
 check-layout: place-slice check-slice-floorplan equivalence-slice synth-top
 	$(MAKE) early-slice early-top
