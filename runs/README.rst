@@ -268,6 +268,17 @@ later RTL change names the report, review case or failing test behind it.
      - 0 router violations; routing check passed at both levels
      - slice 71,417 cells, 54.9%; top 31,840 cells, 83.1%
      - Whole sign-off from a clean checkout, second pass
+   * - T11
+     - committed with its record
+     - top
+     - ECO stage, partial sign-off: ir (VDD 1.28%, VSS 0.83%)
+     - +0.9 flow
+     - 0 flow
+     - -0.6 flow
+     - 0
+     - 0 router violations
+     - 29,029 cells, 83.3%
+     - Top drop at the pin edges
 
 Records
 -------
@@ -290,3 +301,4 @@ Records
    w1_make_signoff
    t10_top_abstract_pins
    w3_make_signoff
+   t11_top_ir

@@ -67,6 +67,19 @@ foreach name $slices {
   set y1 [expr {[$box yMax] / double($dbu) + $slice_halo}]
   create_blockage -region [list [um $x0] [um $y0] [um $x1] [um $y1]]
 }
+
+# Remove the two outermost rows at the north and south edges
+# Over each slice the fabric and controller pins keep the M5 straps off the
+# two outermost rails, which would then be fed only from straps over 100 um
+# apart (run T11).
+set edge_rows [expr {round(2 * $row_height * $dbu)}]
+set top_rows_y [expr {round($die_height * $dbu) - $edge_rows}]
+foreach row [$block getRows] {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y < $edge_rows || $row_y >= $top_rows_y} {
+    odb::dbRow_destroy $row
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [expr {$slice_channel / 2}] -halo_width_y $slice_halo
 

@@ -28,7 +28,9 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
 set strap_m7 {width 0.544 spacing 0.416 pitch 10.8 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.6 pitch 20.0 offset 4.0}
+# M8 every 10 um from 3.2 um puts two straps of each rail in the north strip,
+# the upper VDD one at y 276.4 um, so that its rows are not fed up M5 alone
+set strap_m8 {width 1.6 spacing 1.6 pitch 10.0 offset 3.2}
 set strap_m9 {width 1.6 spacing 1.6 pitch 25.0 offset 6.0}
 set cut_pitch_m6_m7 0.08
 set cut_pitch_m8_m9 0.114
