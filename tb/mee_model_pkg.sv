@@ -132,10 +132,6 @@ package mee_model_pkg;
   int counter_fetches [SLICES];
   int counter_writes [SLICES];
 
-  // Slice 0's counter misses, from the lookup's miss to the delivery of the counter
-  int miss_costs [$];
-  bit miss_wrote_back [$];
-
   // A re-encryption that must wait for an older read of another page to be sent
   bit          older_read_armed [SLICES];
   logic [25:0] older_read_addr [SLICES];

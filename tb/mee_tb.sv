@@ -190,30 +190,6 @@ module mee_tb;
     if ((fab_rsp_valid & fab_rsp_ready) != '0) last_progress = cycle;
   end
 
-  // Counter-miss cost on slice 0, from the lookup's miss to the delivery of its counter. A counter-block write
-  // at the controller in between marks a dirty victim.
-  longint miss_start;
-  bit     miss_open;
-  bit     miss_dirty;
-
-  always @(posedge bus.clk) begin
-    if (!bus.rst_n || scan_mode) begin
-      miss_open = 0;
-    end else begin
-      if (miss_open && ctl_req_valid[0] && ctl_req_ready[0] && ctl_req_write[0] && ctl_req_addr[26]) miss_dirty = 1;
-      if (miss_open && dut.u_slice0.u_ctr_cache.lookup_done) begin
-        miss_costs.push_back(int'(cycle - miss_start));
-        miss_wrote_back.push_back(miss_dirty);
-        miss_open = 0;
-      end
-      if (dut.u_slice0.u_ctr_cache.miss) begin
-        miss_start = cycle;
-        miss_open = 1;
-        miss_dirty = 0;
-      end
-    end
-  end
-
   // Reset port checks
   always @(posedge bus.pclk) begin
     presetn_low_edges <= bus.presetn ? 0 : presetn_low_edges + 1;

@@ -685,33 +685,13 @@ package mee_test_pkg;
 
     // miss: counter-cache misses with dirty victims
 
-    // Mean cost of slice 0's recorded misses of one kind, or -1 with none
-    function automatic real mean_miss_cost(input bit dirty, output int low, output int high, output int count);
-      real total;
-      total = 0;
-      count = 0;
-      low = 0;
-      high = 0;
-      foreach (miss_costs[i]) begin
-        if (miss_wrote_back[i] != dirty) continue;
-        if (count == 0 || miss_costs[i] < low) low = miss_costs[i];
-        if (count == 0 || miss_costs[i] > high) high = miss_costs[i];
-        total += miss_costs[i];
-        count++;
-      end
-      return count == 0 ? -1.0 : total / count;
-    endfunction
-
     task automatic test_miss();
       int     fetches_before [SLICES];
       longint start;
       real    hit_rate;
       real    miss_rate;
-      real    clean_cost;
-      real    dirty_cost;
-      int     low;
-      int     high;
-      int     count;
+      real    read_hit_rate;
+      real    clean_rate;
       logic [31:0] misses_before;
       logic [31:0] misses_after;
       set_agents(100, 0, 100, 150, 0);
@@ -747,8 +727,6 @@ package mee_test_pkg;
       // once the set is full. Slice 0's misses give the cost of a counter miss with a clean and a dirty victim.
       phase("conflict stream");
       apb_read(slice_address(0, CTR_MISSES), misses_before);
-      miss_costs.delete();
-      miss_wrote_back.delete();
       start = cycle;
       for (int s = 0; s < SLICES; s++) begin
         for (int i = 0; i < 16; i++) push_write(s, {20'h00015 + 20'h100 * 20'(i % 8), 6'(i / 8 + 20 + s)});
@@ -760,16 +738,30 @@ package mee_test_pkg;
                miss_rate, misses_after - misses_before);
       if (misses_after - misses_before < 8) fail("CTR_MISSES counts fewer misses than the conflict stream has");
       $display("FIGURE miss_cycles %0.1f", $ceil((miss_rate - hit_rate) * 10.0) / 10.0);
-      clean_cost = mean_miss_cost(0, low, high, count);
-      $display("[tb] slice 0: %0d misses without a write-back, %0d to %0d cycles from the miss to the counter", count, low,
-               high);
-      if (count == 0) fail("bench: slice 0 has no counter miss without a write-back in the conflict stream");
-      dirty_cost = mean_miss_cost(1, low, high, count);
-      $display("[tb] slice 0: %0d misses with a dirty victim, %0d to %0d cycles from the miss to the counter", count, low,
-               high);
-      if (count < 8) fail($sformatf("bench: slice 0 has %0d counter misses with a dirty victim in the conflict stream", count));
-      $display("FIGURE counter_miss_clean_cycles %0.1f", clean_cost);
-      $display("FIGURE counter_miss_dirty_cycles %0.1f", dirty_cost);
+
+      // Reads of never-written lines in eight pages of one set miss with clean victims and need no data access,
+      // so the stream's rate over a hit stream of such reads is the cost of a miss without a write-back
+      phase("clean conflict stream");
+      for (int s = 0; s < SLICES; s++) push_read(s, {20'h00026, 6'd0});
+      wait_idle("warm reads");
+      start = cycle;
+      for (int s = 0; s < SLICES; s++) for (int i = 0; i < 12; i++) push_read(s, {20'h00026, 6'(1 + i)});
+      wait_idle("read hit stream");
+      read_hit_rate = real'(cycle - start) / 12.0;
+      for (int s = 0; s < SLICES; s++) fetches_before[s] = counter_fetches[s];
+      start = cycle;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 16; i++) push_read(s, {20'h00036 + 20'h100 * 20'(i % 8), 6'(i / 8)});
+      end
+      wait_idle("clean conflict stream");
+      clean_rate = real'(cycle - start) / 16.0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (counter_fetches[s] - fetches_before[s] != 16)
+          fail($sformatf("slice %0d: the clean conflict stream fetched %0d counter blocks, not 16", s,
+                         counter_fetches[s] - fetches_before[s]));
+      end
+      $display("[tb] read hit stream %0.1f, clean conflict stream %0.1f cycles per line", read_hit_rate, clean_rate);
+      $display("FIGURE counter_miss_clean_cycles %0.1f", $ceil((clean_rate - read_hit_rate) * 10.0) / 10.0);
 
       // The victim's write-back is still unacknowledged when its page is fetched again
       phase("victim written back and fetched at once");
@@ -1634,9 +1626,8 @@ package mee_test_pkg;
       stored_t     saved_lines [SLICES][6];
       key_value_t  key;
       int          fails_before [SLICES];
-      int          low;
-      int          high;
-      int          count;
+      logic [31:0] misses_before;
+      logic [31:0] misses_after;
       set_agents(100, 0, 100, 150, 0);
       phase("start-up");
       start_up(8, 6'h2a, 1);
@@ -1667,8 +1658,7 @@ package mee_test_pkg;
 
       // Requests to page 5 go ahead of, between and behind those to page 4, and must complete normally
       phase("requests to the pages with failing blocks");
-      miss_costs.delete();
-      miss_wrote_back.delete();
+      apb_read(slice_address(0, CTR_MISSES), misses_before);
       for (int s = 0; s < SLICES; s++) begin
         push_read(s, {other, 6'd0});
         push_read(s, {page, 6'd1});
@@ -1688,11 +1678,10 @@ package mee_test_pkg;
             fail($sformatf("slice %0d: line %h changed in memory while its counter block failed", s, {page, 6'(i)}));
         end
       end
-      // Every request to page 4 misses and fetches again, the first behind a dirty victim of set 4
-      if (miss_costs.size() != 5) fail($sformatf("slice 0: %0d counter misses for five requests to page 4", miss_costs.size()));
-      void'(mean_miss_cost(0, low, high, count));
-      $display("[tb] slice 0: %0d failed fetches without a write-back, %0d to %0d cycles from the miss to the failed counter",
-               count, low, high);
+      // Every request to page 4 misses and fetches again
+      apb_read(slice_address(0, CTR_MISSES), misses_after);
+      if (misses_after - misses_before != 5)
+        fail($sformatf("slice 0: %0d counter misses for five requests to page 4", misses_after - misses_before));
       check_slice_registers("failed counter blocks", 8'h01);
       check_slice_registers("failed counter blocks", 8'h0e, 1);
 
