@@ -216,7 +216,8 @@ endef
 .PHONY: signoff signoff-own
 
 # The slice's sign-off run needs only the slice, so it runs beside the top's
-# layout. The other parts follow once both are done.
+# layout. Once both are done, the top's run goes beside the own checks, and
+# flat timing, which reads the top run's parasitics, follows the top's run.
 SLICE_PART_RESULT = $(OWN_CHECKS)/signoff_slice_part.txt
 
 signoff: synth-slice eco-slice gds-slice views-slice
@@ -227,8 +228,11 @@ signoff: synth-slice eco-slice gds-slice views-slice
 	wait; \
 	[ $$layout -eq 0 ] || { echo "FAIL  the top's layout (exit $$layout)"; exit 1; }; \
 	[ -f $(SLICE_PART_RESULT) ] || { echo "FAIL  the slice's sign-off run left no result"; exit 1; }; \
-	status=0; ( $(call run_parts,$(filter-out signoff-run-mee_slice,$(SIGNOFF_PARTS)),$(OWN_CHECKS)/signoff_rest.txt) ) || status=1; \
-	cat $(SLICE_PART_RESULT) $(OWN_CHECKS)/signoff_rest.txt > $(OWN_CHECKS)/signoff_summary.txt; \
+	( $(call run_parts,signoff-run-mee_top flat-timing,$(OWN_CHECKS)/signoff_top_part.txt) ) > $(OWN_CHECKS)/signoff_top_part.log 2>&1 & \
+	status=0; ( $(call run_parts,$(filter-out flat-timing,$(OWN_PARTS)),$(OWN_CHECKS)/signoff_rest.txt) ) || status=1; \
+	wait; cat $(OWN_CHECKS)/signoff_top_part.log; \
+	[ -s $(OWN_CHECKS)/signoff_top_part.txt ] || echo "FAIL  the top's sign-off run left no result" > $(OWN_CHECKS)/signoff_top_part.txt; \
+	cat $(SLICE_PART_RESULT) $(OWN_CHECKS)/signoff_top_part.txt $(OWN_CHECKS)/signoff_rest.txt > $(OWN_CHECKS)/signoff_summary.txt; \
 	echo "== whole summary"; cat $(OWN_CHECKS)/signoff_summary.txt; \
 	grep -q '^FAIL' $(OWN_CHECKS)/signoff_summary.txt && exit 1; exit $$status
 
