@@ -6,8 +6,12 @@ the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty,
 with ideal clocks before the clock tree and propagated clocks after it. Hold
 is at FF. A figure of a stage that a run did not reach reads "not run".
 
-RTL freeze stands at commit 87d870f. Runs after it use that RTL, and any
-later RTL change names the report, review case or failing test behind it.
+RTL freeze was declared at commit 87d870f and declared again at commit
+e8eef74, which carries the counter-block check (case S5 of the design
+review and the failing run ``+test=counter_tamper``, in commits b2778f7,
+0349ce7 and e8eef74). Runs up to W3 use the RTL of 87d870f, and later runs
+that of e8eef74. Any later RTL change names the report, review case or
+failing test behind it.
 
 .. list-table::
    :header-rows: 1
