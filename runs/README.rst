@@ -273,7 +273,7 @@ failing test behind it.
      - slice 71,417 cells, 54.9%; top 31,840 cells, 83.1%
      - Whole sign-off from a clean checkout, second pass
    * - T11
-     - committed with its record
+     - be18131 (its change on 934c3ff)
      - top
      - ECO stage, partial sign-off: ir (VDD 1.28%, VSS 0.83%)
      - +0.9 flow
@@ -283,6 +283,18 @@ failing test behind it.
      - 0 router violations
      - 29,029 cells, 83.3%
      - Top drop at the pin edges
+   * - L1
+     - 05c2d3f (W3's outputs)
+     - both
+     - no new layout: equivalence reruns on W3's placed slice, the router's
+       checker on W3's sign-off databases
+     - not run
+     - not run
+     - not run
+     - not run
+     - 273 tile markers of the routing check, all on tile halo edges
+     - not run
+     - Loose ends of W3
 
 Records
 -------
@@ -306,3 +318,4 @@ Records
    t10_top_abstract_pins
    w3_make_signoff
    t11_top_ir
+   l1_loose_ends
