@@ -83,8 +83,8 @@ endef
 
 $(foreach stage,$(SLICE_STAGES),$(eval $(call slice_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
-$(SLICE_BUILD)/place/mee_slice.lef $(SLICE_BUILD)/place/mee_slice.lib $(SLICE_BUILD)/place/mee_slice.def: \
-  $(SLICE_BUILD)/place/mee_slice.odb
+$(SLICE_BUILD)/place/mee_slice.lef $(SLICE_BUILD)/place/mee_slice.lib $(SLICE_BUILD)/place/mee_slice.def \
+  $(SLICE_BUILD)/place/mee_slice.v: $(SLICE_BUILD)/place/mee_slice.odb
 
 # Early sign-off reads the placed slice
 SLICE_EARLY_INPUT = $(SLICE_BUILD)/place/mee_slice.def
