@@ -729,3 +729,208 @@ every 28 cycles under the same conditions. Two cases are slower:
   beats.
 * A re-encryption holds the cipher for 64 lines of 10 blocks, 6,400 cycles at
   ``ROUND_STAGES`` = 1, plus the controller latency of the first read.
+
+ECO revision
+------------
+
+The ECO revision changes two things that you see. A page is re-encrypted
+earlier, while the slice goes on serving other requests, and
+``SLICE_STATUS`` records the first integrity failure. The rest of this
+document holds for the revision, except where this chapter says otherwise.
+The first change awaits the customer's
+review of its counter-exhaustion analysis (Sankuru-MEE specification, "ECO
+revision"), and the second the approval of the customer's safety case.
+
+Re-encryption in the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice starts to re-encrypt a page when a write takes a minor counter of 124
+or more while another write to the same page has taken its counter and has
+not yet been acknowledged by the controller. The write itself completes as
+usual under the old counter. No re-encryption starts this way while the
+slice already has one requested or running, or while a key load or the
+initialization command waits. ``SLICE_STATUS.REENC_BUSY`` is 1 from the start
+until the re-encryption ends, and ``REENC_PAGES`` counts it at its end.
+
+From the start, a read or write of the page waits in its line slot, without
+a counter, until the sequencer has passed its line. After the grant the
+sequencer takes the lines in order from line 0, and passes a line once it
+has sent the line's write to the controller, or left a line that fails
+verification. A request to a passed line then uses the new major. A write
+takes minor 1 if it is the line's first since the pass, and reaches the
+controller after the sequencer's write of the line. A read is sent after the
+sequencer's write has been acknowledged, and returns the data that the line
+held before. Requests to other pages go on during the re-encryption, but the
+slice still handles requests in order, so a request that waits holds all
+that follow it, and ``fab_req_ready`` falls once all eight slots are held.
+At the controller port, the sequencer's reads and writes of the page are
+interleaved with the traffic of the other requests.
+
+The sequencer and the requests take the cipher in turn. At ``ROUND_STAGES``
+= 1 a re-encryption takes 6,400 cycles when no request competes, and up to
+12,800 cycles beside a full stream of requests, which then get one line every
+100 cycles. A grant can be held twice as long as in the base, so with
+``REENC_LIMIT`` = 1 a slice can wait up to 7 x 12,800 cycles (about 81
+microseconds) for its grant, plus the controller's latency.
+
+The rule at 127 stays. A write that finds its line's minor at 127 takes no
+counter and waits, with all requests behind it. Once the slice's sequencer
+is free, the write starts its page's re-encryption whether or not other
+writes are in flight, then waits for its line to be passed like any other
+request to the page, and takes minor 1.
+
+Requests that meet in the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the revision, the rows below replace the row "A write or read to a page
+under re-encryption" of the table in "Ordering of requests that meet". The
+other rows hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write takes minor 124 or more while another write to its page is in
+       flight
+     - It completes under the old counter, and the page's re-encryption
+       starts.
+   * - A write takes minor 124 or more with no other write to its page in
+       flight
+     - It completes under the old counter and nothing starts. A later write
+       to the page that takes 125 or more with another in flight starts the
+       re-encryption, and a write that finds 127 meets the rule at 127.
+   * - A write to a line that the sequencer has passed
+     - It goes ahead under the new major, with minor 1 if it is the line's
+       first since the pass, and reaches the controller after the
+       sequencer's write of the line.
+   * - A write to a line that the sequencer has not passed, which includes
+       every line of the page before the grant
+     - It waits in its slot, with the requests behind it, until the line is
+       passed, and then goes ahead as above.
+   * - A read of the page during a re-encryption
+     - A read of a passed line goes ahead and is sent once the sequencer's
+       write of the line has been acknowledged. A read of a line not yet
+       passed waits as a write does. Either returns the data last written.
+       A line never written returns zeros after the controller has been
+       read, because the sequencer wrote it as encrypted zeros. A read of
+       another page waits only when it is behind a request that waits.
+   * - Two pages reach 124 together, ``REENC_LIMIT`` = 1
+     - In one slice, the write looked up first starts its page. The other
+       page's write completes without a start, and that page starts from a
+       later write once the first re-encryption has ended, or meets the rule
+       at 127. In two slices, both ask and the top grants one. The other
+       slice's page, and the requests behind one that waits for it, wait
+       until the first re-encryption ends and the second grant comes.
+   * - A write finds its line's minor at 127
+     - See the rule at 127. If the sequencer is busy, the write first waits
+       for that re-encryption to end. This includes a run of its own page
+       that passed the line early, after which the line was written up to
+       127 again.
+   * - ``rst_n`` during a re-encryption
+     - As for any core reset. Requests that wait are dropped without a
+       response, and the page is left partly re-encrypted, which does not
+       matter because the secure region must be initialized again.
+   * - The initialization command during a re-encryption
+     - The slice stops taking requests, the re-encryption runs to its end,
+       the waiting requests complete under the new major, and the command
+       then clears the slots and writes the counter blocks. ``INIT_BUSY`` is
+       1 throughout.
+   * - A key load during a re-encryption
+     - It waits for the re-encryption and the waiting requests, as in the
+       base.
+   * - A counter-cache miss during a re-encryption
+     - It is served as usual. The page under re-encryption stays in the
+       cache.
+
+Integrity status
+~~~~~~~~~~~~~~~~
+
+In the revision, bits [24:16] of ``SLICE_STATUS`` hold a record of the first
+integrity failure in the slice since you last cleared it.
+
+.. list-table:: ``SLICE_STATUS`` in the revision
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - [7:0]
+     - ``FAIL_COUNT``
+     - RO
+     - 0
+     - As in the base
+   * - 8
+     - ``INIT_BUSY``
+     - RO
+     - 0
+     - As in the base
+   * - 9
+     - ``REENC_BUSY``
+     - RO
+     - 0
+     - From the start of a re-encryption to its end
+   * - 10
+     - ``KEY_PENDING``
+     - RO
+     - 0
+     - As in the base
+   * - 16
+     - ``FAIL_SEEN``
+     - RO, write 1 to clear
+     - 0
+     - 1 once a failure has been recorded. Writing 1 clears bits [24:16].
+   * - [22:17]
+     - ``FAIL_LINE``
+     - RO
+     - 0
+     - Line offset ``addr[5:0]`` of the recorded failure
+   * - [24:23]
+     - ``FAIL_SLOT``
+     - RO
+     - 0
+     - Key slot of the recorded failure
+   * - Others
+     -
+     - RO
+     - 0
+     - Read as 0
+
+A failure is recorded when ``FAIL_COUNT`` counts it while ``FAIL_SEEN`` is
+0. Later failures leave the record as it is and are only counted.
+``FAIL_LINE`` and ``FAIL_SLOT`` read as 0 while ``FAIL_SEEN`` is 0.
+
+* A read whose tag does not match records its own line offset and key slot.
+* A line that fails verification during a re-encryption records its line
+  offset and the key slot of the re-encryption, which is that of the write
+  that started it.
+* A counter block that fails its check records the line offset and key slot
+  of the request whose counter lookup fetched it.
+
+When failures are counted in the same cycle, the read's is recorded first,
+then the counter block's, then the re-encrypted line's. The record holds
+neither the page nor the kind of failure.
+
+To clear the record, write ``SLICE_STATUS`` of slice ``s`` (APB address
+0x4A0 + 0x100*s) with bit 16 = 1. Bits [24:16] become 0, and the other bits
+of the write are ignored. A write with bit 16 = 0 has no effect. A failure
+counted in the same cycle as the clear takes effect is recorded, so it is
+not lost. The top still refuses APB writes to slice registers 0x00 to 0x20.
+``SLICE_STATUS`` lies above them, so the write completes with
+``apb_pslverr`` = 0 and reaches the slice, and writes to the other read-only
+slice registers are still ignored. Like every access to the slice window,
+the clear waits while a key load runs.
+
+A core reset clears the record. An APB reset alone leaves it, but a clear
+that the APB reset cuts short may or may not have taken effect, so read
+``SLICE_STATUS`` again. The initialization command leaves the record and
+``FAIL_COUNT`` as they are, so a failure that led you to initialize the
+region can still be read afterwards.
+
+When you see ``fab_rsp_error`` or a rise of ``FAIL_COUNT``, read
+``SLICE_STATUS`` of the slice. ``FAIL_LINE`` and ``FAIL_SLOT`` name the first
+failing line since your last clear, and the rise of ``FAIL_COUNT`` since the
+clear shows how many failures there have been in all. Clear the record once
+you have logged it.

@@ -681,3 +681,362 @@ Sizes and margins
    * - Top cells
      - about 12,000
      - 4,815 synthesized, 16,249 placed with 9,766 port buffers (run T1)
+
+ECO revision
+------------
+
+The ECO revision adds two functional changes to the frozen base design,
+overflow headroom and integrity status, delivered together as one revised
+design. Both lie inside ``mee_slice`` and add no pin. The re-encryption
+handshake and the register bus already carry all that they need, so the top
+is not changed. The chapters above describe the base, which stays buildable.
+Where the revision differs, this chapter applies, and the chapter "ECO
+revision" of the interface document gives what you see at the ports and
+registers.
+
+Each change may add or move at most 300 cells a slice. The macros, the
+existing pins, the power grid and the clock buffers stay in place, and new
+flops join existing clock leaves and scan chains. Overflow headroom awaits
+the customer's review of the counter-exhaustion analysis below, and
+integrity status the approval of the customer's safety case.
+
+Overflow headroom
+~~~~~~~~~~~~~~~~~
+
+In the base, a page is re-encrypted only when a write finds its line's minor
+at 127, and the slice then takes no lookup until the whole page is done. The
+revision starts earlier on a page that is still being written, and lets other
+requests go on while the sequencer runs.
+
+A write starts the re-encryption of its page when it takes a minor of 124 or
+more while the write tracker holds another data write to the same page. The
+test is made during the write's own lookup, before the write takes its
+tracker entry, and that entry does not count. If it counted, the condition
+would always be true, and every page would be re-encrypted at 124 whether or
+not it is still being written. A page that is written now and then may
+never reach 127, and a re-encryption holds the cipher for thousands of
+cycles, so the early start is kept for pages with another write in flight.
+Writes that take 125, 126 or 127 make the same test, which gives a page that
+passed 124 without a tracked write another chance to start early.
+
+The test has no effect while the sequencer holds a re-encryption (requested,
+granted or running), or while a key load or the initialization command waits
+for the slice to drain. The write then takes its minor as in the base. The
+first case keeps to one re-encryption a slice, and in the other two an early
+start would only lengthen the drain.
+
+When the test succeeds, the write takes its minor under the old counter and
+completes as usual. In the same lookup the cache locks the page's way, which
+is not chosen as a victim until the re-encryption ends, and a miss in that
+set takes one of the other three ways. The sequencer records the page and the
+write's key slot and raises ``reenc_req``. On the grant, the cache takes its
+next turn between lookups for the renewal, which reads the locked block,
+copies it into the sequencer's snapshot and writes the new block (major + 1,
+minors 0). No write to the page takes a minor between the trigger and the
+renewal, so the snapshot holds the counter with which each line was last
+written.
+
+From the trigger until the sequencer has passed its line, a request to the
+page waits before its lookup and takes no counter. The sequencer works
+through the lines from line 0 upwards, and passes a line once both beats of
+its write of the line have been sent, or once it has left a line that failed
+verification. A request to a passed line is looked up under the new counter.
+Its write reaches the controller after the sequencer's write of the line,
+because the controller keeps the order of requests to one address. Its read
+waits for the acknowledgement of that write, whose tracker entry holds the
+line. Reads wait as writes do, because after the renewal the cache holds only
+the new counters while memory still holds the unpassed lines under the old
+ones. Lookups stay in request order, so a request that waits also holds the
+requests behind it, to any page.
+
+The stall test compares the request's page with the locked page and its line
+offset with the sequencer's position. It must see the lock already at the
+lookup that follows the triggering one. If the test is registered ahead of
+the lookup, as the read check is, the lock is loaded when the triggering
+write's minor is selected, a cycle before its counter is delivered.
+
+The sequencer starts its first line once every read looked up before the
+renewal has been sent. The base waits for all unsent reads, which in the
+revision, with lookups going on, could hold the sequencer back indefinitely.
+A read of the page cannot be looked up after the trigger until its line has
+been passed, so only reads looked up before the renewal can still need an
+old counter.
+
+While a re-encryption runs, the sequencer and the slots take the cipher in
+turn, one block each, when both have a block waiting. The counter-block tag
+keeps its priority over both. Under the base's priority for the slots, a
+stream of requests to other pages could hold the sequencer back without
+limit, together with its grant and so the re-encryptions of other slices.
+With turns, the sequencer has at least half of the cipher.
+
+The base's rule at 127 stays as the backstop. A write that finds its line's
+minor at 127 takes no counter and waits before its lookup, with the requests
+behind it. Once the sequencer is free, the write starts the re-encryption of
+its page without the tracker condition, then waits like any request to the
+page until its line is passed, and takes minor 1. If the sequencer is busy,
+with another page or with a run of this page that has already passed the
+line, the write waits for that run to end first. A request to a line that the
+current run has not yet passed never reaches this test, because it waits
+before its lookup.
+
+The tracker's query port gains a user, the trigger's page test, and the
+sequencer's probe can now meet a fetch's probe, which the base never allows.
+Every answer is a cycle old, so each user must take an answer only when the
+port carried its own question in the cycle before. The base's sequencer
+probe checks only that its line has not changed, which is not enough in the
+revision. The page test uses the page comparators that the tracker already
+has, and counts the entries of data writes only.
+
+Fetches now run during a re-encryption, so a failed fetch, a failed
+re-encrypted line and a failed read can all be counted in one cycle, and
+``FAIL_COUNT`` must add all three.
+
+A core reset clears the lock, the sequencer and the limiter with everything
+else, and drops the requests that wait, without a response. The page is left
+partly re-encrypted in memory, which does not matter, since a core reset
+loses the secure region anyway. An APB reset has no effect on a
+re-encryption. The initialization command stops taking requests and waits
+for the drain as in the base, and the drain now includes the rest of the
+re-encryption and the requests that wait for their lines.
+
+.. list-table:: Overflow headroom, expected cost a slice
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Part
+     - Flops
+     - Gates
+   * - Trigger test, page-only hit in the tracker, the lookup's page on the
+       query port and the owner of each answer
+     - 4
+     - 60
+   * - Lock of the page's set and way, victim choice that skips it
+     - 9
+     - 20
+   * - Stall test (20-bit page compare, 6-bit position compare), registered
+       for the slot it was made for
+     - 4
+     - 45
+   * - Renewal as a cache step
+     - 0
+     - 25
+   * - Sequencer start on earlier reads, cipher turns
+     - 5
+     - 15
+   * - Three failures a cycle in ``FAIL_COUNT``, rule at 127 waiting for the
+       sequencer
+     - 0
+     - 10
+   * - Total
+     - 22
+     - 175
+
+About 200 cells are added, which leaves about 100 of the 300 for the cells
+that the placement moves or resizes around them. The sequencer's page and key
+registers are reused for the lock, loaded at the trigger instead of at the
+grant. The count is to be measured by the revision's synthesis.
+
+Counter exhaustion
+~~~~~~~~~~~~~~~~~~
+
+The analysis asks whether a minor can wrap before the sequencer has passed its
+line. It rests on these figures, at ``ROUND_STAGES`` = R:
+
+.. list-table:: Figures for the counter-exhaustion analysis
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Minors left above 124
+     - 3 (125, 126 and 127)
+   * - Line slots
+     - 8, so at most 7 requests besides the triggering write
+   * - Tracker entries held by slot writes
+     - at most 8 of 16, one a slot
+   * - Lookups in progress
+     - 1, lookups are serialized
+   * - Minors taken on an unpassed line after the trigger
+     - 0
+   * - Re-encryption of a page
+     - 64 lines of 10 blocks, 6,400 / R cycles with no competing request,
+       up to 12,800 / R cycles (200 / R a line) beside a full stream
+   * - Slot writes beside the sequencer
+     - one line every 100 / R cycles
+   * - Wait for a grant at ``REENC_LIMIT`` = 1
+     - up to 7 other slices' re-encryptions, 7 x 12,800 / R cycles
+
+Three cases arise.
+
+When the early start is taken, no write to the page takes a minor on a line
+that the sequencer has not passed. The next lookup's stall test already sees
+the lock, and lookups are made one at a time, so none slips past it. The
+writes already looked up (at most 7 besides the triggering one) hold their
+minors and take no more, and the sequencer waits for their tracker entries
+before it reads their lines. Later requests to the page wait before their
+lookup, however long the grant takes. Each unpassed line therefore keeps the
+minor that it had at the trigger, and the three minors above 124 stay
+unused. A lookup that slipped past the lock could take one of them, but the
+pipeline model must show that none does.
+
+When the early start is not taken, because no other write to the page was in
+flight or because the sequencer, a key load or the initialization command
+was busy, writes go on taking minors and the line reaches 127 after three
+more writes. The fourth finds 127 and waits under the rule at 127. A writer
+that waits for each write's completion before it sends the next meets this
+case on every page.
+
+A line that the sequencer passed early can be written again during the same
+re-encryption. Beside a stream of writes to line 0, the sequencer passes a
+line every 200 / R cycles while the slots complete a write every 100 / R, so
+line 0 can take about 63 x 200 / 100 = 126 new minors before the run ends.
+That reaches 124, where the test has no effect because the sequencer is
+busy, and can reach 127. The write that finds 127 waits until the run has
+ended and a new re-encryption of the page has passed its line.
+
+No minor wraps in any case, but the early start alone prevents it only in the
+first. The second and the third rest on the rule at 127, which then stops the
+slice's lookups as the base does, in the third case for the rest of the run,
+a new grant and the new run up to the line. The rule at 127 therefore stays
+in the revision, and the models must reach it by both paths.
+
+Ordering in the revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision lets writes proceed while a page is re-encrypted, which the base
+forbids. The base's ordering rules hold, except the rules on the
+sequencer's start and on a page under re-encryption, which become:
+
+* The sequencer starts its first line only when every read looked up before
+  the renewal has been sent.
+* A page is locked in the cache from its trigger to the end of its
+  re-encryption. A request to the page is looked up only once the sequencer
+  has passed its line, and the lookup right after the trigger already sees
+  the lock. Requests to other pages are looked up as usual.
+
+Three rules are added:
+
+* The sequencer passes a line when both beats of its write have been sent,
+  or when it leaves a line that failed verification.
+* While a re-encryption runs, the sequencer and the slots take the cipher in
+  turn.
+* Each user of the tracker's query port takes only the answer to its own
+  question.
+
+The message model rests on the base's stop of all lookups. Its rule that
+every tracker entry on a line being re-encrypted is older than the
+overflowing write (Sankuru-MEE models, "Rules decided for the models") no
+longer holds. The model must therefore be extended, and pass, before the
+revision's RTL is written. It needs a trigger below the top minor with the
+tracker condition (for example minors 0 to 3 with the trigger at 2), a cache
+set of two ways so that a miss can run beside the locked page, the
+sequencer's position over the page's two lines, requests to both pages
+during a re-encryption, and the initialization command during a stall. The
+extended model must check these properties:
+
+* The base model's properties still hold. No (key, counter, address)
+  encrypts two writes, every read is decrypted with the counter that its data
+  was written with, responses keep request order, no message arrives
+  unexpected and no deadlock occurs.
+* No request takes a counter on a line that the sequencer has not passed,
+  from the trigger to the end of the re-encryption.
+* No minor is incremented beyond the top, by writes of either generation.
+* A write to a passed line reaches the controller after the sequencer's
+  write of that line, and a read of it is sent after that write's
+  acknowledgement.
+* A read looked up before the renewal is sent before the sequencer writes its
+  line.
+* The locked way is never evicted or filled.
+* The re-encryption ends while the other page and the competitor keep
+  sending requests. A deadlock check does not show this, so it needs a
+  liveness property, or bounded traffic with a check that the run has ended.
+* The initialization command during a stall drains and completes.
+* Covers reach a trigger with a tracked write, a write at the trigger minor
+  with none, a trigger that has no effect because the sequencer is busy, a
+  request waiting for an unpassed line, a write and a read to a passed line
+  during the run, and the rule at 127, both after a trigger without effect
+  and by new writes during the run.
+
+The pipeline model must add the trigger, the lock and the renewal as a cache
+step. It must check that the stall test of the lookup after the trigger sees
+the lock, and that the snapshot at the renewal equals the shadow counters.
+Each new counterexample is replayed by +test=protocol_traces, as in the base.
+
+Integrity status
+~~~~~~~~~~~~~~~~
+
+The slice keeps a record of the first integrity failure since the record was
+last cleared, as a flag, the failing line's offset and its key slot, in
+``SLICE_STATUS`` bits [24:16]. The bit layout is in the interface document.
+The record is taken in the cycle in which ``FAIL_COUNT`` counts a failure,
+for the same events, and only while the flag is 0. Later failures are only
+counted.
+
+.. list-table:: Failures that set the record
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Failure
+     - Counted when
+     - Line offset
+     - Key slot
+   * - A read's tag does not match
+     - its last response beat leaves
+     - the read's ``addr[5:0]``
+     - the read's
+   * - A line fails verification during re-encryption
+     - the sequencer leaves the line
+     - the line's
+     - the re-encryption's, which is the starting write's
+   * - A fetched counter block fails its check
+     - the check ends
+     - that of the request whose lookup fetched the block
+     - that request's
+
+A counter block is tagged under slot 4, which the 2-bit field cannot hold,
+and the fetching request's slot says more about the data at risk. When more
+than one failure is counted in one cycle, the read's is recorded first, then
+the counter block's, then the re-encrypted line's. The read's failure is the
+one that the fabric also sees as an error response, which lets software match
+the record to it. A counter block and a re-encrypted line can fail in one
+cycle only in the revision, where fetches run during a re-encryption.
+
+A register-bus write to ``SLICE_STATUS`` with bit 16 set clears bits
+[24:16]. The other bits of the write are ignored, and ``FAIL_COUNT`` is not
+changed. A failure counted in the cycle of the clear is recorded, as if the
+clear came first, so that a failure after a clear is never lost. The top
+already forwards writes to slice registers above 0x20, so the clear needs no
+change in the top.
+
+A core reset clears the record with the other registers. An APB reset leaves
+it. The initialization command leaves it, as it leaves ``FAIL_COUNT``,
+because the failure that led software to initialize the region is the one
+that the record most likely holds. The nine flops join the scan chains, and
+since they hold no key material they are not cleared at the start of shift.
+
+.. list-table:: Integrity status, expected cost a slice
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Part
+     - Flops
+     - Gates
+   * - Flag, line offset and key slot
+     - 9
+     - 0
+   * - Line offset and key slot of the head slot for a read (8 bits, 8 to 1)
+     - 0
+     - 30
+   * - Choice among the three sources, load and clear
+     - 0
+     - 25
+   * - Clear decode and read-back in ``SLICE_STATUS``
+     - 0
+     - 15
+   * - Total
+     - 9
+     - 70
+
+About 80 cells are added. The counter block's source reuses the lookup's
+address and key select, and the re-encrypted line's the sequencer's write
+address and key. The count is to be measured by the revision's synthesis.
