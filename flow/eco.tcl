@@ -82,6 +82,38 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
   }
   if {$level eq "top"} {
     restore_port_buffers $port_buffer
+
+    # Slow the buffer ahead of a slice pin whose hold is thin and setup ample
+    # Flat timing reads hold across a slice edge 4 to 6 ps worse than the top
+    # does through the slice's view, and sign-off read it 3 ps worse than this
+    # stage does before its edits are routed (run T12). A BUFx2 in place of the
+    # port's faster buffer adds about 7 ps at FF and 14 ps at SS, and the port
+    # keeps a buffer of its own.
+    set edge_hold_margin 10
+    set edge_setup_least 20
+    set edge_buffer BUFx2_ASAP7_75t_L
+    set slowed 0
+    foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $edge_hold_margin -group_path_count 1000] {
+      set pin [get_property $path endpoint]
+      set inst [$block findInst [file dirname [get_full_name $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_master} {
+        continue
+      }
+      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$setup < $edge_setup_least || [llength $drivers] != 1} {
+        continue
+      }
+      set driver [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+          || [[$driver getMaster] getName] eq $edge_buffer} {
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster $edge_buffer]
+      incr slowed
+      puts [format "eco: %s slowed, hold %.1f ps, setup %.1f ps" [get_full_name $pin] [get_property $path slack] $setup]
+    }
+    puts "eco: $slowed buffers ahead of slice pins slowed"
   }
 
   # Legalize only new and resized cells

@@ -37,14 +37,29 @@ $(foreach stage,$(TOP_CORNER_STAGES),$(eval $(call top_corner_stage,$(word 1,$(s
 $(TOP_BUILD)/cts/mee_top.def $(TOP_BUILD)/route/mee_top.def $(TOP_BUILD)/eco/mee_top.def: %/mee_top.def: %/mee_top.odb
 $(TOP_BUILD)/route/mee_top.spef: $(TOP_BUILD)/route/mee_top.odb
 
+# Extract the routed top as sign-off does
+# The router's own extraction gives the clock trunk's wires about a quarter
+# less delay than sign-off's, and unevenly from slice to slice (run T12), so
+# the ECO stage balances the slice clock pins and repairs timing on this one.
+EXTRACT_TOOL ?= openroad
+TOP_SIGNOFF_SPEF = $(TOP_BUILD)/route/signoff.spef
+
+$(TOP_SIGNOFF_SPEF): $(TOP_BUILD)/route/mee_top.odb $(LAYOUT_ROOT)/flow/top/extract.tcl $(SLICE_ABSTRACT)
+	@echo "layout: mee_top extraction"
+	@rm -f $@
+	cd $(LAYOUT_ROOT) && env LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(SLICE_ABSTRACT))" \
+	  DEF=$(abspath $(TOP_BUILD)/route/mee_top.def) RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(abspath $@) \
+	  $(EXTRACT_TOOL) -exit -no_splash -no_init flow/top/extract.tcl > $(abspath $(TOP_BUILD)/route)/extract.log 2>&1 \
+	  || { tail -20 $(abspath $(TOP_BUILD)/route)/extract.log; rm -f $@; exit 1; }
+
 # Timing ECO on the routed top
-$(TOP_BUILD)/eco/inputs.sum: layout-force | $(TOP_BUILD)/route/mee_top.odb
+$(TOP_BUILD)/eco/inputs.sum: layout-force | $(TOP_BUILD)/route/mee_top.odb $(TOP_SIGNOFF_SPEF)
 	$(call content_stamp,$@,$(LAYOUT_ROOT)/flow/eco.tcl $(TOP_CORNER_FIXED) \
-	  $(TOP_BUILD)/route/mee_top.odb $(TOP_BUILD)/route/mee_top.spef,$(TOP_CORNER_WORDS))
+	  $(TOP_BUILD)/route/mee_top.odb $(TOP_SIGNOFF_SPEF),$(TOP_CORNER_WORDS))
 
 $(TOP_BUILD)/eco/mee_top.odb: $(TOP_BUILD)/eco/inputs.sum
 	$(call run_stage,mee_top,eco,flow/eco.tcl,$(TOP_CORNER_ENV) LEVEL=top \
-	  INPUT_DB=$(abspath $(TOP_BUILD)/route/mee_top.odb) INPUT_SPEF=$(abspath $(TOP_BUILD)/route/mee_top.spef))
+	  INPUT_DB=$(abspath $(TOP_BUILD)/route/mee_top.odb) INPUT_SPEF=$(abspath $(TOP_SIGNOFF_SPEF)))
 
 $(TOP_BUILD)/eco/routed.png: $(TOP_BUILD)/eco/mee_top.odb
 	cd $(LAYOUT_ROOT) && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_BUILD)/eco/mee_top.def) \

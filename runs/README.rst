@@ -295,6 +295,17 @@ failing test behind it.
      - 273 tile markers of the routing check, all on tile halo edges
      - not run
      - Loose ends of W3
+   * - T12
+     - not committed
+     - top
+     - ECO stage, sign-off slack check alone, flat timing
+     - +3.8 routed, -9.4 after the ECO (flow); +1.5 (sign-off)
+     - 0 routed, -287 after the ECO (flow)
+     - +1.1 routed, +1.0 after the ECO (flow); +5.5 (sign-off)
+     - 0
+     - 0 router violations
+     - 27,760 cells, 82.9%
+     - Top clock latency and the slice clock pins
 
 Records
 -------
@@ -319,3 +330,4 @@ Records
    w3_make_signoff
    t11_top_ir
    l1_loose_ends
+   t12_top_clock

@@ -212,20 +212,55 @@ proc port_score {} {
 proc align_top_registers {candidates limit offset_limit} {
   set block [ord::get_db_block]
   set net [[[$block findInst clk_top_tap] findITerm Y] getNet]
+  set chain {}
   while 1 {
     set loads [net_loads $net]
     if {[llength $loads] != 1 || ![string match clk_top_delay_* [[[lindex $loads 0] getInst] getName]]} {
       break
     }
+    lappend chain [[lindex $loads 0] getInst]
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
+  set best_score [port_score]
+  puts [format "clock align: worse of setup and hold %.1f ps" $best_score]
+  foreach inst $chain {
+    $inst setDoNotTouch 0
+    foreach pin {A Y} {
+      [[$inst findITerm $pin] getNet] setDoNotTouch 0
+    }
+  }
+
+  # Take delay buffers off the end of the chain while that helps
+  # The clock tree stage sets the chain on estimated wires, and routed trunk
+  # wires can come out faster, which leaves the top registers late.
+  while {[llength $chain] > 1} {
+    set last [lindex $chain end]
+    set master [[$last getMaster] getName]
+    set name [$last getName]
+    set place [lmap value [$last getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+    set input [remove_clock_buffer $last]
+    set alignment [clock_alignment]
+    set offset [expr {max(abs([dict get $alignment slow offset]), abs([dict get $alignment fast offset]))}]
+    set score [port_score]
+    if {$offset <= $offset_limit && $score > $best_score} {
+      set best_score $score
+      set chain [lrange $chain 0 end-1]
+      set net $input
+      puts [format "clock align: %s taken out, worse of setup and hold %.1f ps" $name $best_score]
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell $master -net [$input getName] -location $place \
+      -buffer_name $name -net_name $name]
+    lset chain end [$block findInst [get_full_name $buffer]]
+    set net [[[lindex $chain end] findITerm Y] getNet]
+    break
+  }
+
   set first [[net_driver $net] getInst]
   $first setDoNotTouch 0
   $net setDoNotTouch 0
   set location [lmap value [$first getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
   set added {}
-  set best_score [port_score]
-  puts [format "clock align: worse of setup and hold %.1f ps" $best_score]
   for {set count 1} {$count <= $limit} {incr count} {
     set best ""
     foreach master $candidates {
@@ -251,7 +286,7 @@ proc align_top_registers {candidates limit offset_limit} {
     set net [[$inst findITerm Y] getNet]
     puts [format "clock align: %s added, worse of setup and hold %.1f ps" $best $best_score]
   }
-  foreach inst [concat [list $first] $added] {
+  foreach inst [concat $chain $added] {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }

@@ -81,23 +81,23 @@ foreach entry $slice_pins {
   [lindex $entry 0] disconnect
 }
 
-# Find the middle of the top's own clk registers
+# Build the trunk from the port along the north strip
+# The port sits at the middle of the slice pins, so it feeds the first node
+# directly. A root buffer of its own there would only add a stage.
 set register_pins [net_loads $clock_net]
+set trunk_nodes {}
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+trunk_branch $clock_net $root_x $slice_pins clk_trunk
+
+# Tap the top's registers off the pair node nearest their middle
+# Their tree then shares the trunk with the slices up to that node, and its
+# delay scales between corners as theirs does. The tap is a small buffer,
+# since its input loads that half of the trunk alone.
 set sum_x 0
 foreach iterm $register_pins {
   incr sum_x [lindex [[$iterm getInst] getLocation] 0]
 }
 set register_x [expr {$sum_x / double([llength $register_pins])}]
-puts [format "clock trunk: %d top clk sinks around x = %.1f um" [llength $register_pins] [expr {$register_x / $dbu}]]
-
-# Build the trunk from the port along the north strip
-set trunk_nodes {}
-set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set root_net [add_trunk_buffer clk_trunk_root $root_x $clock_net]
-trunk_branch $root_net $root_x $slice_pins clk_trunk
-
-# Tap the top's registers off the pair node nearest their middle
-# Their tree then shares the trunk with the slices up to that node.
 set tap ""
 dict for {name node} $trunk_nodes {
   lassign $node node_net node_x
@@ -107,6 +107,7 @@ dict for {name node} $trunk_nodes {
 }
 lassign $tap tap_node tap_input tap_x
 set top_clock_net [add_trunk_buffer clk_top_tap $tap_x $tap_input]
+[lindex $trunk_cells end] swapMaster [[ord::get_db] findMaster $clock_tap_buffer]
 foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $top_clock_net
@@ -124,6 +125,12 @@ clock_tree_synthesis -clk_nets [list [$top_clock_net getName] [$apb_clock_net ge
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 
 set ::clock_tree_built 1
+
+# Price the trunk as the kept tree is priced
+# The estimate takes the trunk's own layers only for nets of a kept tree.
+# Before, it read the slice pins 74 ps later (run W3), and the delay below was
+# sized on that.
+clock_tree_synthesis -keep_tree
 estimate_parasitics -placement
 report_clock_alignment tree
 
@@ -135,7 +142,7 @@ set alignment [clock_alignment]
 set worst_offset [expr {max(abs([dict get $alignment slow offset]), abs([dict get $alignment fast offset]))}]
 set tree_net $top_clock_net
 for {set count 1} {$count <= $clock_delay_limit} {incr count} {
-  set buffer [insert_buffer -buffer_cell $clock_delay_buffer -net [$tree_net getName] \
+  set buffer [insert_buffer -buffer_cell $clock_top_delay_buffer -net [$tree_net getName] \
     -location [list [expr {$tap_x / double($dbu)}] [expr {$trunk_y / double($dbu)}]] \
     -buffer_name clk_top_delay_$count -net_name clk_top_delay_$count]
   set inst [$block findInst [get_full_name $buffer]]

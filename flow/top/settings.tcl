@@ -58,12 +58,18 @@ set place_density 0.60
 
 # Routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # Clock tree
-set clock_trunk_buffer BUFx12f_ASAP7_75t_L
-set clock_trunk_span 120.0
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_span 140.0
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+# The top registers' delay behind the tap is a chain of large buffers at light
+# load, whose delay falls from SS to FF about as the slices' clock does. A
+# chain of BUFx2 left the top registers 7 ps late at SS and 14 ps early at FF
+# (run T12), and the port paths' window lost the sum of both.
+set clock_top_delay_buffer BUFx12f_ASAP7_75t_L
+set clock_tap_buffer BUFx2_ASAP7_75t_L
 set clock_delay_limit 40
 set hold_buffer_percent 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
