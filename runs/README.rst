@@ -296,7 +296,7 @@ failing test behind it.
      - not run
      - Loose ends of W3
    * - T12
-     - not committed
+     - 5d49d43 and its script (its change on 934c3ff)
      - top
      - ECO stage, sign-off slack check alone, flat timing
      - +3.8 routed, -9.4 after the ECO (flow); +1.5 (sign-off)
