@@ -161,12 +161,14 @@ does not clear the top's key table, which could then load an old key again.
 Open items
 ----------
 
-The slice is signed off. The block is not: in the last whole run (W3) the
-top misses setup and hold on its controller port paths into the slices by a
-few picoseconds, and misses its static drop limit in the outermost rows
-under the north edge's pins. The flat timing script and the scan shift simulations
-cover both levels. The open items and their figures are listed in the
-project's pending list, and the runs in the run table (Runs).
+The slice is signed off on the RTL with the counter-block check (run W4).
+The block is not. On the new slice the top's clock trunk of run T12 meets
+setup at sign-off with +3.2 ps and misses hold at FF by 0.4 ps on ten
+controller response inputs (run T13), and the top's static drop read 1.28%
+and 0.83% after its edge rows were removed (run T11, on the earlier slice).
+A whole run on the final commit has not been made yet. The open items and
+their figures are listed in the project's pending list, and the runs in the
+run table (Runs).
 
 Counter blocks are tagged under the counter key (key slot 4) and checked on
 every fetch. The replay of an older counter block of the same page with its

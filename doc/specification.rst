@@ -643,8 +643,9 @@ Sizes and margins
      - Provided
    * - Cycles a line at R = 1
      - 50
-     - 50.0 (+test=workload, slices 49.98 to 50.04 by a fit over write
-       completions), no margin
+     - 50.00 on every slice (+test=workload at commit e8eef74, the lower edge
+       of the write completions over a 300-line window, error below 0.01),
+       no margin
    * - Hit lookup at the cipher input
      - 6 cycles
      - 5 cycles, macro write in 6
@@ -659,7 +660,8 @@ Sizes and margins
      - 642 ps less setup
    * - Slice utilization
      - 46%
-     - 46.4% at the floorplan, 51.8% placed (run S2)
+     - 46.8% at the floorplan with the outline frozen at 125.82 x 251.64 um
+       (46.0% before the counter-block check), 55.9% routed (run W4)
    * - Channel between slices
      - at most 12 um
      - 10 um
@@ -670,8 +672,9 @@ Sizes and margins
      - within 30 ps
      - +21.3 ps at SS, +12.6 ps at FF (run W3, flat timing)
    * - Static IR drop
-     - 3%
-     - 1% slice and 2% top, to be measured
+     - 3% a rail, 1% slice and 2% top
+     - slice 0.50% (VDD) and 0.53% (VSS) in run W4; top 1.28% and 0.83% in
+       run T11, so at most 1.8% and 1.4% in all
    * - SLVT share of cells
      - at most 28%
      - 7.1% synthesized, 11.0% placed (runs S1, S2)

@@ -306,6 +306,30 @@ failing test behind it.
      - 0 router violations
      - 27,760 cells, 82.9%
      - Top clock latency and the slice clock pins
+   * - W4
+     - fc1318e
+     - both
+     - make signoff from a clean checkout, stopped after the slice's whole
+       sign-off run (SIGNOFF PASS) and the top's layout
+     - slice +10.7 (sign-off)
+     - 0
+     - slice +4.1 (sign-off)
+     - 0
+     - 0 router violations; routing check passed on the slice
+     - slice 73,400 cells, 55.9%
+     - Whole sign-off on the new RTL, stopped after the slice
+   * - T13
+     - 1574e3a
+     - top
+     - ECO stage on W4's slice, sign-off slack check (the whole top run
+       follows in its record)
+     - +3.2 (sign-off)
+     - 0
+     - -0.4 (sign-off, 10 endpoints)
+     - 0
+     - 0 router violations
+     - 28,351 cells, 83.3%
+     - Top of T11 and T12 on the new slice
 
 Records
 -------
@@ -331,3 +355,5 @@ Records
    t11_top_ir
    l1_loose_ends
    t12_top_clock
+   w4_make_signoff
+   t13_top_on_new_slice

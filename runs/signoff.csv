@@ -1,19 +1,20 @@
 name,figure,value
+mee_slice,bench_counter_miss_clean_cycles,196.5
 mee_slice,bench_cycles_per_line,50
-mee_slice,bench_miss_cycles,108
+mee_slice,bench_miss_cycles,170
 mee_slice,bench_reenc_stall_cycles,5486
-mee_slice,cell_area_um2,11412.4
+mee_slice,cell_area_um2,11700.8
 mee_slice,core_area_um2,31525.5
 mee_slice,die_area_um2,31661.3
 mee_slice,excepted_endpoints,0
 mee_slice,exceptions,3
-mee_slice,hold_slack_ns,0.002422
+mee_slice,hold_slack_ns,0.004118
 mee_slice,period_ns,0.909
-mee_slice,power_mw,44.6036
-mee_slice,setup_slack_ns,0.013722
-mee_slice,synth_cells,52385
-mee_slice,timed_endpoints,71245
-mee_slice,wire_length_um,704624
+mee_slice,power_mw,44.8744
+mee_slice,setup_slack_ns,0.010681
+mee_slice,synth_cells,53816
+mee_slice,timed_endpoints,73211
+mee_slice,wire_length_um,725254
 mee_top,bench_cycles_per_line,50
 mee_top,bench_miss_cycles,108
 mee_top,bench_reenc_stall_cycles,5486
