@@ -88,32 +88,51 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
     # does through the slice's view, and sign-off read it 3 ps worse than this
     # stage does before its edits are routed (run T12). A BUFx2 in place of the
     # port's faster buffer adds about 7 ps at FF and 14 ps at SS, and the port
-    # keeps a buffer of its own.
+    # keeps a buffer of its own. A pin whose buffer is a BUFx2 already gets a
+    # second one (runs T14 and T15).
     set edge_hold_margin 10
     set edge_setup_least 20
     set edge_buffer BUFx2_ASAP7_75t_L
     set slowed 0
-    foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $edge_hold_margin -group_path_count 1000] {
-      set pin [get_property $path endpoint]
-      set inst [$block findInst [file dirname [get_full_name $pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_master} {
-        continue
+    set added 0
+
+    # Take a second pass, because a pin whose buffer was slowed can still be short
+    foreach pass {1 2} {
+      foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $edge_hold_margin -group_path_count 20000] {
+        set pin [get_property $path endpoint]
+        set inst [$block findInst [file dirname [get_full_name $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_master} {
+          continue
+        }
+        set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$setup < $edge_setup_least || [llength $drivers] != 1} {
+          continue
+        }
+        set driver [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+          continue
+        }
+
+        # Put a second slow buffer ahead of a pin whose buffer is slow already
+        if {[[$driver getMaster] getName] eq $edge_buffer} {
+          if {[string match *_edge_hold [$driver getName]]} {
+            continue
+          }
+          set slice_pin [$inst findITerm [file tail [get_full_name $pin]]]
+          set location [lmap value [$driver getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+          insert_buffer -buffer_cell $edge_buffer -net [[$slice_pin getNet] getName] -load_pins [list $slice_pin] \
+            -location $location -buffer_name [$driver getName]_edge_hold -net_name [$driver getName]_edge_hold
+          incr added
+          puts [format "eco: %s given a second buffer, hold %.1f ps, setup %.1f ps" [get_full_name $pin] [get_property $path slack] $setup]
+          continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster $edge_buffer]
+        incr slowed
+        puts [format "eco: %s slowed, hold %.1f ps, setup %.1f ps" [get_full_name $pin] [get_property $path slack] $setup]
       }
-      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
-      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      if {$setup < $edge_setup_least || [llength $drivers] != 1} {
-        continue
-      }
-      set driver [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
-      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
-          || [[$driver getMaster] getName] eq $edge_buffer} {
-        continue
-      }
-      $driver swapMaster [[ord::get_db] findMaster $edge_buffer]
-      incr slowed
-      puts [format "eco: %s slowed, hold %.1f ps, setup %.1f ps" [get_full_name $pin] [get_property $path slack] $setup]
     }
-    puts "eco: $slowed buffers ahead of slice pins slowed"
+    puts "eco: $slowed buffers ahead of slice pins slowed, $added added"
   }
 
   # Legalize only new and resized cells

@@ -330,6 +330,28 @@ failing test behind it.
      - 0 router violations
      - 28,351 cells, 83.3%
      - Top of T11 and T12 on the new slice
+   * - T14
+     - the ECO rule of T15 in one pass, on 1574e3a
+     - top
+     - ECO stage on W4's slice, sign-off slack check alone
+     - +2.2 (sign-off)
+     - 0
+     - -0.15 (sign-off, 1 endpoint)
+     - 0
+     - 0 router violations
+     - 29,133 cells, 83.3%
+     - Top of T11 and T12 on the new slice
+   * - T15
+     - committed with its record
+     - top
+     - ECO stage on W4's slice, sign-off slack check alone
+     - +1.9 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - 0 router violations
+     - 30,052 cells, 83.3%
+     - Top of T11 and T12 on the new slice
 
 Records
 -------

@@ -59,8 +59,62 @@ few picoseconds wide. The ECO stage read hold above its 10 ps margin on
 these ten pins, or their setup below 20 ps, so it left them; which of the
 two held was not read from its log.
 
+Hold at the slice edge (T14 and T15)
+------------------------------------
+
+The ten pins that missed were driven by a BUFx2 already, either the port's
+buffer slowed by T12's rule or a hold buffer of the repair, so the rule
+passed them by. It also looked at only the 1,000 worst hold paths, fewer
+than the pins under its margin on the new slice. The ECO stage now looks at
+every such path, puts a second BUFx2 ahead of a pin whose buffer is a BUFx2
+already, and takes a second pass, so that a pin whose buffer it slowed in
+the first pass gets the second buffer if it is still short. Both runs
+rebuilt T13's top at four threads (its layout up to the ECO stage is the
+same) and ran sign-off's slack check alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO rule
+     - Buffers slowed, added
+     - Sign-off setup at SS
+     - Sign-off hold at FF
+     - Cells, SLVT share
+   * - T13
+     - T12's rule
+     - 699, 0
+     - +3.2 ps
+     - -0.4 ps (10 endpoints)
+     - 28,351, 16.2%
+   * - T14
+     - every path, second buffer, one pass
+     - 1,020, 782
+     - +2.2 ps
+     - -0.15 ps (1 endpoint, ``u_slice6/ctl_rsp_data[21]``, slowed
+       with 4.1 ps of hold as the stage read it)
+     - 29,133, 14.5%
+   * - T15
+     - the same in two passes
+     - 1,020, 1,701
+     - +1.9 ps
+     - +3.5 ps
+     - 30,052, 14.0%
+
+.. code-block:: text
+
+   FAIL  slack        39 of 40 items passed, 294 s
+           fail pending/*: nothing fails under the pending row mee_top:slack: remove the row
+   figures: period_ns=0.909 setup_slack_ns=0.001897 hold_slack_ns=0.003452
+
+T15 meets setup and hold at sign-off, with 1.9 ps of setup and 3.5 ps of
+hold to spare, both thin. The slice clk pin spread after its ECO stage reads
+9.8 ps at SS and 4.6 ps at FF on sign-off's extraction.
+
 Not checked
 -----------
 
-Only the slack check ran. Flat timing, the ir check with the new slice's
-power, routing, LVS, drc and the own checks have not seen T13's layout.
+T14 and T15 ran the slack check alone. A full sign-off run of the top
+(without the drc check) was started on T13's layout beside them. Flat
+timing, the own checks that read the top's layout, and the drc check have
+not seen T15's layout.
