@@ -116,7 +116,10 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
 
         # Put a second slow buffer ahead of a pin whose buffer is slow already
         if {[[$driver getMaster] getName] eq $edge_buffer} {
-          if {[string match *_edge_hold [$driver getName]]} {
+          # Handshake inputs reach clock-gate enables inside the slice, whose
+          # check the slice's timing view leaves out, so their setup reads
+          # about 24 ps better here than in flat timing (run T15)
+          if {[string match *_edge_hold [$driver getName]] || [string match *_ready [get_full_name $pin]]} {
             continue
           }
           set slice_pin [$inst findITerm [file tail [get_full_name $pin]]]
