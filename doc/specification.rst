@@ -673,8 +673,8 @@ Sizes and margins
      - +21.3 ps at SS, +12.6 ps at FF (run W3, flat timing)
    * - Static IR drop
      - 3% a rail, 1% slice and 2% top
-     - slice 0.50% (VDD) and 0.53% (VSS) in run W4; top 1.28% and 0.83% in
-       run T11, so at most 1.8% and 1.4% in all
+     - slice 0.50% (VDD) and 0.53% (VSS) in run W4; top 1.30% and 0.84% in
+       run T13, so at most 1.80% and 1.37% in all
    * - SLVT share of cells
      - at most 28%
      - 7.1% synthesized, 11.0% placed (runs S1, S2)

@@ -331,7 +331,7 @@ failing test behind it.
      - 28,351 cells, 83.3%
      - Top of T11 and T12 on the new slice
    * - T14
-     - the ECO rule of T15 in one pass, on 1574e3a
+     - ddd99b5's rule in one pass, on 1574e3a
      - top
      - ECO stage on W4's slice, sign-off slack check alone
      - +2.2 (sign-off)
@@ -342,7 +342,7 @@ failing test behind it.
      - 29,133 cells, 83.3%
      - Top of T11 and T12 on the new slice
    * - T15
-     - committed with its record
+     - ddd99b5 (its change on 1574e3a)
      - top
      - ECO stage on W4's slice, sign-off slack check alone
      - +1.9 (sign-off)

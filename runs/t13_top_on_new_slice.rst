@@ -100,6 +100,12 @@ same) and ran sign-off's slack check alone.
      - +1.9 ps
      - +3.5 ps
      - 30,052, 14.0%
+   * - T16
+     - the same, with no second buffer at ``*_ready`` pins
+     - 1,020, 1,690
+     - +1.9 ps
+     - +1.8 ps
+     - about 30,040
 
 .. code-block:: text
 
@@ -111,10 +117,89 @@ T15 meets setup and hold at sign-off, with 1.9 ps of setup and 3.5 ps of
 hold to spare, both thin. The slice clk pin spread after its ECO stage reads
 9.8 ps at SS and 4.6 ps at FF on sign-off's extraction.
 
+Flat timing on T15 then failed functional setup at SS by 16.0 ps, from
+``ctl_req_ready[3]`` to the enable of a clock gate in ``u_slice3``
+(``clone_10_u_ctl_request_u_pin_gate_u_icg/ENA``), a pin that the stage had
+given a second buffer with 22.4 ps of setup as it read it through the
+slice's timing view. The view leaves out the clock gate's enable check, so a
+handshake input reads about 24 ps more setup at the top than in flat
+timing. T16 gives the ``*_ready`` pins no second buffer. It passes sign-off's
+slack check with +1.9 ps of setup and +1.8 ps of hold.
+
+.. code-block:: text
+
+   miss: setup slack -16.0 ps across a block edge
+   FLAT FAIL (func SS): 2 misses
+   clk_pin_spread_ps                  5.2 limit 10
+
+Flat timing on T16 reads both levels' sign-off parasitics, with every loaded
+driver annotated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Slice clk pin spread
+     - Verdict
+   * - func SS
+     - -15.3 ps, ``ctl_rsp_tag[203]`` into ``u_slice3``
+     - +17.3 ps
+     - 5.2 ps
+     - FAIL
+   * - func FF
+     - +130.0 ps
+     - +4.1 ps
+     - 6.8 ps
+     - PASS
+   * - shift SS
+     - +675.3 ps
+     - +22.0 ps
+     - 
+     - PASS
+   * - shift FF
+     - +789.6 ps
+     - +6.3 ps
+     - 
+     - PASS
+
+The clock pins' spread now passes at both corners (W3: 13.6 and 12.8 ps).
+The functional setup miss is of the same kind as T15's: a controller
+response input that the stage gave a second buffer with about 20 ps of
+setup as the slice's view showed it. Flat timing reads setup at the slice's
+inputs about 24 ps worse than the top does through the view, so the stage's
+20 ps floor for slowing a pin is too low by about that much. Raising the
+floor, or taking the view's difference into the stage's reading, is the
+next change; it has not been run.
+
+Sign-off of T13 without drc
+---------------------------
+
+Sign-off ran every check on T13's top except drc and record, at eight
+threads, in 70 minutes beside T14 to T16, with the slice's W4 report in
+place for the slice power:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL mee_top (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
+   figures: synth_cells=5793 die_area_um2=3.0828e+05 power_mw=362.67 setup_slack_ns=0.003203 hold_slack_ns=-0.000445
+
+Routing, LVS, gate simulation, crossings, equivalence, clocks, mutants and
+coverage passed, and ir passed with 1.30% on VDD (9.1 mV at
+``clkbuf_leaf_18_clk_top_tap_clock``, 457.7 um, 273.0 um) and 0.84% on VSS
+(5.9 mV at the supply pins of ``u_slice7``), read by ``scripts/ir_rows.py``.
+
+Own checks on T15 and T16
+-------------------------
+
+On T15's sign-off layout the channel, pin-side (both levels), cell-mix
+(both levels) and slice floorplan checks, the scan shift simulations of both
+levels, the reset simulations and the assertion check passed.
+
 Not checked
 -----------
 
-T14 and T15 ran the slack check alone. A full sign-off run of the top
-(without the drc check) was started on T13's layout beside them. Flat
-timing, the own checks that read the top's layout, and the drc check have
-not seen T15's layout.
+The drc check has not seen the top's new grid or T13 to T16. T14 to T16
+ran sign-off's slack check alone, so routing and LVS were read on T13, whose
+ECO stage made fewer edits.
