@@ -12,9 +12,9 @@ the interface and then reviewed again in the same way, by a reviewer who had
 only the requirements and those two documents (C1 to C7).
 
 The last column names the testbench run (``+test=...``) or the flow run that
-covers each row. Every testbench run named here passes at commit 2e3fcf5,
-except the miss ``+test=counter_tamper``, which fails as listed. The runs
-marked "not built yet" do not exist yet.
+covers each row. Every testbench run named here passes at commit e8eef74's
+RTL with the testbench of run W4. The runs marked "not built yet" do not
+exist yet.
 
 First review
 ------------
@@ -308,10 +308,12 @@ of cipher inputs were found sound.
        drains is made effective and then cleared by the command, so traffic
        afterwards runs under a zero key.
      - serious
-     - Fixed: a slice holds a key load until its command has ended. The
-       interface forbids ``CTR_BASE`` and ``INIT_PAGES`` writes while any
-       slice shows ``INIT_BUSY``, which the RTL does not enforce.
-     - +test=ordering (initialization during traffic)
+     - Fixed: a slice holds a key load until its command has ended, and the
+       command no longer clears the load's staged words, which the first fix
+       still did (found by the testbench, fixed in e8eef74). The interface
+       forbids ``CTR_BASE`` and ``INIT_PAGES`` writes while any slice shows
+       ``INIT_BUSY``, which the RTL does not enforce.
+     - +test=counter_tamper (a key load during the initialization command)
    * - C5
      - With a deterministic tag, two written-back versions of one page with
        equal hashes would give away an equation in ``H``. With only 56 hash

@@ -162,13 +162,13 @@ Open items
 ----------
 
 The slice is signed off on the RTL with the counter-block check (run W4).
-The block is not. On the new slice the top's clock trunk of run T12 meets
-setup at sign-off with +3.2 ps and misses hold at FF by 0.4 ps on ten
-controller response inputs (run T13), and the top's static drop read 1.28%
-and 0.83% after its edge rows were removed (run T11, on the earlier slice).
-A whole run on the final commit has not been made yet. The open items and
-their figures are listed in the project's pending list, and the runs in the
-run table (Runs).
+The block is not. On the new slice the top meets setup and hold at sign-off
+with +1.9 ps and +1.8 ps (run T16), 27 of its sign-off checks pass without
+the drc check (run T13), and its static drop reads 1.30% and 0.84% (T13).
+Flat timing still misses functional setup at SS by 15.3 ps across a slice
+edge (T16), and no whole run has been made on the final commit. The open
+items and their figures are listed in the project's pending list, and the
+runs in the run table (Runs).
 
 Counter blocks are tagged under the counter key (key slot 4) and checked on
 every fetch. The replay of an older counter block of the same page with its

@@ -352,6 +352,18 @@ failing test behind it.
      - 0 router violations
      - 30,052 cells, 83.3%
      - Top of T11 and T12 on the new slice
+   * - T16
+     - af6a83d (its change on 1574e3a)
+     - top
+     - ECO stage on W4's slice, sign-off slack check, own checks and flat
+       timing (func SS fails)
+     - +1.9 (sign-off), -15.3 (flat, func SS)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0 router violations
+     - about 30,040 cells, 83.3%
+     - Top of T11 and T12 on the new slice
 
 Records
 -------
