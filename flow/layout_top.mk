@@ -35,7 +35,6 @@ endef
 $(foreach stage,$(TOP_CORNER_STAGES),$(eval $(call top_corner_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
 $(TOP_BUILD)/cts/mee_top.def $(TOP_BUILD)/route/mee_top.def $(TOP_BUILD)/eco/mee_top.def: %/mee_top.def: %/mee_top.odb
-$(TOP_BUILD)/route/mee_top.spef: $(TOP_BUILD)/route/mee_top.odb
 
 # Extract the routed top as sign-off does
 # The router's own extraction gives the clock trunk's wires about a quarter
