@@ -7,6 +7,7 @@ include flow/common.mk
 -include flow/layout.mk
 include flow/layout_top.mk
 include flow/checks.mk
+include flow/eco_checks.mk
 include tools/tools.mk
 include model/model.mk
 include flow/signoff.mk
