@@ -710,7 +710,9 @@ In the first cycle with ``scan_en`` = 1, before anything shifts, the key
 tables, the round-key and cipher state registers, the hash key, hash state,
 line buffers, tag masks, the re-encryption snapshot and line buffers, the hash
 input buffer, and every register-bus and APB stage that carries key words are
-cleared. A shift therefore never unloads key material.
+cleared. A shift therefore never unloads key material. Every register
+holds shifted data after a scan test, so assert both resets before the block
+is used again.
 
 Performance
 -----------
@@ -898,9 +900,12 @@ integrity failure in the slice since you last cleared it.
      - 0
      - Read as 0
 
-A failure is recorded when ``FAIL_COUNT`` counts it while ``FAIL_SEEN`` is
-0. Later failures leave the record as it is and are only counted.
-``FAIL_LINE`` and ``FAIL_SLOT`` read as 0 while ``FAIL_SEEN`` is 0.
+A failure is recorded in the cycle in which ``FAIL_COUNT`` counts it, or
+would count it if it had not stopped at 255, while ``FAIL_SEEN`` is 0. Later
+failures leave the record as it is and are only counted. After a core reset
+or a clear, ``FAIL_LINE`` and ``FAIL_SLOT`` read as 0 until a failure is
+recorded. A scan shift loads the nine bits with shifted data, which the core
+reset after the scan test clears.
 
 * A read whose tag does not match records its own line offset and key slot.
 * A line that fails verification during a re-encryption records its line

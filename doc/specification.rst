@@ -972,8 +972,8 @@ The slice keeps a record of the first integrity failure since the record was
 last cleared, as a flag, the failing line's offset and its key slot, in
 ``SLICE_STATUS`` bits [24:16]. The bit layout is in the interface document.
 The record is taken in the cycle in which ``FAIL_COUNT`` counts a failure,
-for the same events, and only while the flag is 0. Later failures are only
-counted.
+for the same events, and only while the flag is 0. A count that has stopped
+at 255 does not stop the record. Later failures are only counted.
 
 .. list-table:: Failures that set the record
    :header-rows: 1
