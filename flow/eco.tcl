@@ -73,7 +73,7 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
   }
   set_opt_config -area_per_period 10
   if {[dict get $before wns_ps] < 0} {
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   }
   if {$eco_hold_repair && [dict get $before hold_wns_ps] < 0} {
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
@@ -82,6 +82,47 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
   }
   if {$level eq "top"} {
     restore_port_buffers $port_buffer
+    set edge_hold_margin 10
+
+    # Take out the hold buffer ahead of a slice pin that misses setup
+    # The layout's hold repair buffered port paths before the top registers
+    # were aligned with the slices, which moved their window towards setup
+    # (run T19: -0.05 ps behind a BUFx4 from that repair, with the top's hold
+    # at +5 ps). The buffer stays where hold would fall below 5 ps, which
+    # sign-off reads about 3 ps worse once routed (run T12).
+    set removal_hold_least 5
+    set taken_out 0
+    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_margin -group_path_count 1000] {
+      set pin [get_property $path endpoint]
+      set inst [$block findInst [file dirname [get_full_name $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_master} {
+        continue
+      }
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        continue
+      }
+      set driver [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+      if {$driver eq "NULL" || ![string match hold* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set name [$driver getName]
+      set master [[$driver getMaster] getName]
+      set location [lmap value [$driver getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+      set loads [net_loads [[$driver findITerm Y] getNet]]
+      set input [remove_clock_buffer $driver]
+      set hold [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $pin] 0] slack]
+      if {$hold < $removal_hold_least} {
+        insert_buffer -buffer_cell $master -net [$input getName] -load_pins $loads -location $location \
+          -buffer_name $name -net_name $name
+        puts [format "eco: %s keeps %s, hold %.1f ps without it" [get_full_name $pin] $name $hold]
+        continue
+      }
+      incr taken_out
+      puts [format "eco: %s loses %s, setup %.1f ps, hold %.1f ps without it" \
+        [get_full_name $pin] $name [get_property $path slack] $hold]
+    }
+    puts "eco: $taken_out hold buffers ahead of slice pins taken out"
 
     # Slow the buffer ahead of a slice pin whose hold is thin and setup ample
     # Flat timing reads hold across a slice edge 4 to 6 ps worse than the top
@@ -90,11 +131,19 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
     # port's faster buffer adds about 7 ps at FF and 14 ps at SS, and the port
     # keeps a buffer of its own. A pin whose buffer is a BUFx2 already gets a
     # second one (runs T14 and T15).
-    set edge_hold_margin 10
+    # Flat timing reads setup at a slice input about 17 ps worse than sign-off
+    # does through the slice's view, since its port budgets count from the mean
+    # of every register, the slices' too, which lies about 15 ps after the top
+    # registers' mean (run T16: +1.9 ps at sign-off, -15.3 ps flat, on one
+    # path). So an edit stands only where this stage reads at least
+    # edge_setup_after of setup at the pin once it is made, and is undone
+    # otherwise.
     set edge_setup_least 20
+    set edge_setup_after 22
     set edge_buffer BUFx2_ASAP7_75t_L
     set slowed 0
     set added 0
+    set undone 0
 
     # Take a second pass, because a pin whose buffer was slowed can still be short
     foreach pass {1 2} {
@@ -124,18 +173,37 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
           }
           set slice_pin [$inst findITerm [file tail [get_full_name $pin]]]
           set location [lmap value [$driver getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
-          insert_buffer -buffer_cell $edge_buffer -net [[$slice_pin getNet] getName] -load_pins [list $slice_pin] \
-            -location $location -buffer_name [$driver getName]_edge_hold -net_name [$driver getName]_edge_hold
+          set buffer [insert_buffer -buffer_cell $edge_buffer -net [[$slice_pin getNet] getName] -load_pins [list $slice_pin] \
+            -location $location -buffer_name [$driver getName]_edge_hold -net_name [$driver getName]_edge_hold]
+          set after [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+          if {$after < $edge_setup_after} {
+            remove_clock_buffer [$block findInst [get_full_name $buffer]]
+            incr undone
+            puts [format "eco: %s kept as it was, hold %.1f ps, setup %.1f ps, %.1f ps with a second buffer" \
+              [get_full_name $pin] [get_property $path slack] $setup $after]
+            continue
+          }
           incr added
-          puts [format "eco: %s given a second buffer, hold %.1f ps, setup %.1f ps" [get_full_name $pin] [get_property $path slack] $setup]
+          puts [format "eco: %s given a second buffer, hold %.1f ps, setup %.1f ps, %.1f ps after" \
+            [get_full_name $pin] [get_property $path slack] $setup $after]
           continue
         }
+        set master [$driver getMaster]
         $driver swapMaster [[ord::get_db] findMaster $edge_buffer]
+        set after [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+        if {$after < $edge_setup_after} {
+          $driver swapMaster $master
+          incr undone
+          puts [format "eco: %s kept as it was, hold %.1f ps, setup %.1f ps, %.1f ps slowed" \
+            [get_full_name $pin] [get_property $path slack] $setup $after]
+          continue
+        }
         incr slowed
-        puts [format "eco: %s slowed, hold %.1f ps, setup %.1f ps" [get_full_name $pin] [get_property $path slack] $setup]
+        puts [format "eco: %s slowed, hold %.1f ps, setup %.1f ps, %.1f ps after" \
+          [get_full_name $pin] [get_property $path slack] $setup $after]
       }
     }
-    puts "eco: $slowed buffers ahead of slice pins slowed, $added added"
+    puts "eco: $slowed buffers ahead of slice pins slowed, $added added, $undone edits undone for setup"
   }
 
   # Legalize only new and resized cells

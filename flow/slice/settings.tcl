@@ -77,4 +77,5 @@ set clock_layers M4-M6
 # Timing ECO on the routed database
 set eco_hold_repair 1
 set eco_hold_margin 5
+set eco_setup_margin 0
 set eco_top_layer M6

@@ -204,11 +204,11 @@ proc port_score {} {
 }
 
 # Delay the top's register tree again after the slice pins have moved
-# Adds cells between the delay chain and the top tree while the worse of
-# setup and hold improves and the top registers stay within the offset limit
-# of the slices' mean at both corners. Port paths start at a top register,
-# so this moves the whole window of every port path. Returns the cells it
-# added.
+# Adds cells between the delay chain and the top tree until the top
+# registers lie within the offset limit of the slices' mean at both corners,
+# and then while the worse of setup and hold improves within it. Port paths
+# start at a top register, so this moves the whole window of every port
+# path. Returns the cells it added.
 proc align_top_registers {candidates limit offset_limit} {
   set block [ord::get_db_block]
   set net [[[$block findInst clk_top_tap] findITerm Y] getNet]
@@ -261,8 +261,16 @@ proc align_top_registers {candidates limit offset_limit} {
   $net setDoNotTouch 0
   set location [lmap value [$first getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
   set added {}
+  set alignment [clock_alignment]
+  set best_offset [expr {max(abs([dict get $alignment slow offset]), abs([dict get $alignment fast offset]))}]
   for {set count 1} {$count <= $limit} {incr count} {
     set best ""
+
+    # Bring the top registers back within the limit first, whatever the score
+    # Flat timing counts the port budgets from the mean of every register, so
+    # top registers left early by the pins' balance shift the whole port
+    # window away from what sign-off reads through the slice's view (run T17).
+    set outside [expr {$best_offset > $offset_limit}]
     foreach master $candidates {
       set buffer [insert_buffer -buffer_cell $master -net [$net getName] -location $location \
         -buffer_name clk_top_align_$count -net_name clk_top_align_$count]
@@ -270,7 +278,8 @@ proc align_top_registers {candidates limit offset_limit} {
       set alignment [clock_alignment]
       set offset [expr {max(abs([dict get $alignment slow offset]), abs([dict get $alignment fast offset]))}]
       set score [port_score]
-      if {$offset <= $offset_limit && $score > $best_score} {
+      if {$outside ? $offset < $best_offset : $offset <= $offset_limit && $score > $best_score} {
+        set best_offset $offset
         set best_score $score
         set best $master
       }

@@ -88,9 +88,13 @@ set bump_pitch 50.0
 # whose setup and hold share one window (run T8), so the top leaves it out.
 set eco_hold_repair 0
 set eco_hold_margin 0
+
+# Repair setup to a small margin, since sign-off read one port path at
+# -0.04 ps after this stage had left it at -0.6 ps (run T18)
+set eco_setup_margin 3
 set eco_top_layer M7
 set clock_leaf_masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_leaf_delay_limit 2
 set clock_align_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 set clock_align_limit 3
-set clock_align_offset_limit 20
+set clock_align_offset_limit 4
