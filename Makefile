@@ -4,6 +4,7 @@
 .DELETE_ON_ERROR:
 
 include flow/common.mk
+include flow/eco_rtl.mk
 -include flow/layout.mk
 include flow/layout_top.mk
 include flow/checks.mk
