@@ -984,7 +984,9 @@ at 255 does not stop the record. Later failures are only counted.
      - Line offset
      - Key slot
    * - A read's tag does not match
-     - its last response beat leaves
+     - its last response beat enters the fabric port's output stage, which
+       can be cycles before it leaves the port while ``fab_rsp_ready`` is
+       low
      - the read's ``addr[5:0]``
      - the read's
    * - A line fails verification during re-encryption
