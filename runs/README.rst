@@ -364,6 +364,50 @@ failing test behind it.
      - 0 router violations
      - about 30,040 cells, 83.3%
      - Top of T11 and T12 on the new slice
+   * - T17
+     - edge edits undone below 22 ps of setup, on 1574e3a
+     - top
+     - ECO stage on T16's routed top, no sign-off
+     - -4.5 (stage)
+     - -215.5 (stage)
+     - -5.3 (stage)
+     - 0
+     - 0 router violations
+     - 4,027 edits
+     - Top registers at the slices' mean
+   * - T18
+     - top registers aligned first, on 1574e3a
+     - top
+     - ECO stage, sign-off slack check alone, flat timing func SS and FF
+     - -0.04 (sign-off), +5.0 (flat, func SS)
+     - 0
+     - +5.1 (sign-off), +6.7 (flat, edge)
+     - 0
+     - 0 router violations
+     - 1,170 edits
+     - Top registers at the slices' mean
+   * - T19
+     - setup repaired to 3 ps, on 1574e3a
+     - top
+     - ECO stage, sign-off slack check alone
+     - -0.05 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 router violations
+     - 388 edits
+     - Top registers at the slices' mean
+   * - T21
+     - df9aa01 (its ECO stage on 1574e3a)
+     - top
+     - ECO stage, sign-off slack check alone, flat timing func SS and FF
+     - +0.2 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 router violations
+     - 422 edits
+     - Top registers at the slices' mean
 
 Records
 -------
@@ -391,3 +435,4 @@ Records
    t12_top_clock
    w4_make_signoff
    t13_top_on_new_slice
+   t17_port_reference
