@@ -735,13 +735,14 @@ every 28 cycles under the same conditions. Two cases are slower:
 ECO revision
 ------------
 
-The ECO revision changes two things that you see. A page is re-encrypted
-earlier, while the slice goes on serving other requests, and
-``SLICE_STATUS`` records the first integrity failure. The rest of this
-document holds for the revision, except where this chapter says otherwise.
-The first change awaits the customer's
-review of its counter-exhaustion analysis (Sankuru-MEE specification, "ECO
-revision"), and the second the approval of the customer's safety case.
+The ECO revision changes two things that you see. A page that is still being
+written is re-encrypted earlier, and requests to the lines that are already
+re-encrypted go ahead before the rest of the page is done. ``SLICE_STATUS``
+records the first integrity failure. The rest of this document holds for the
+revision, except where this chapter says otherwise. The first change awaits
+the customer's review of its counter-exhaustion analysis (Sankuru-MEE
+specification, "ECO revision"), and the second the approval of the
+customer's safety case.
 
 Re-encryption in the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -750,30 +751,38 @@ A slice starts to re-encrypt a page when a write takes a minor counter of 124
 or more while another write to the same page has taken its counter and has
 not yet been acknowledged by the controller. The write itself completes as
 usual under the old counter. No re-encryption starts this way while the
-slice already has one requested or running, or while a key load or the
+slice already holds one, requested or running, or while a key load or the
 initialization command waits. ``SLICE_STATUS.REENC_BUSY`` is 1 from the start
 until the re-encryption ends, and ``REENC_PAGES`` counts it at its end.
 
-From the start, a read or write of the page waits in its line slot, without
-a counter, until the sequencer has passed its line. After the grant the
-sequencer takes the lines in order from line 0, and passes a line once it
-has sent the line's write to the controller, or left a line that fails
-verification. A request to a passed line then uses the new major. A write
-takes minor 1 if it is the line's first since the pass, and reaches the
-controller after the sequencer's write of the line. A read is sent after the
-sequencer's write has been acknowledged, and returns the data that the line
-held before. Requests to other pages go on during the re-encryption, but the
-slice still handles requests in order, so a request that waits holds all
-that follow it, and ``fab_req_ready`` falls once all eight slots are held.
-At the controller port, the sequencer's reads and writes of the page are
-interleaved with the traffic of the other requests.
+From the start until the grant, the slice takes no request into its lookup,
+as the base does at 127. Every request that has not yet taken its counter
+waits in its line slot. After the grant the sequencer takes the lines in
+order from line 0, and passes a line once it has sent both beats of the
+line's write to the controller, or has left a line that fails verification.
+A read or write of a passed line then goes ahead under the new major:
 
-The sequencer and the requests take the cipher in turn. At ``ROUND_STAGES``
-= 1 a re-encryption takes 6,400 cycles when no request competes, and up to
-12,800 cycles beside a full stream of requests, which then get one line every
-100 cycles. A grant can be held twice as long as in the base, so with
-``REENC_LIMIT`` = 1 a slice can wait up to 7 x 12,800 cycles (about 81
-microseconds) for its grant, plus the controller's latency.
+* A write takes minor 1 if it is the line's first write since the pass, and
+  reaches the controller after the sequencer's write of the line.
+* A read is sent after the sequencer's write of the line has been
+  acknowledged, and returns the data last written. A line that was never
+  written returns zeros after the controller has been read, because the
+  sequencer wrote it as encrypted zeros.
+
+Every other request, to a line not yet passed or to another page, waits in
+its slot until its line is passed or the re-encryption ends. The slice
+handles requests in order, so a request that waits holds all that follow it,
+and ``fab_req_ready`` falls once all eight slots are held. At the controller
+port, the sequencer's reads and writes of the page are interleaved with the
+requests to passed lines.
+
+The sequencer and the requests take the cipher in turn. At ``ROUND_STAGES`` =
+1 a re-encryption takes 6,400 cycles when no request competes, and up to
+12,800 cycles beside a full stream of requests to passed lines, which then
+get one line every 100 cycles. A grant can be held twice as long as in the
+base, so with ``REENC_LIMIT`` = 1 a slice can wait up to 7 x 12,800 cycles
+(about 81 microseconds) for its grant, plus the controller's latency, and
+takes no request into its lookup meanwhile.
 
 The rule at 127 stays. A write that finds its line's minor at 127 takes no
 counter and waits, with all requests behind it. Once the slice's sequencer
@@ -794,14 +803,18 @@ other rows hold.
    * - Case
      - Outcome
    * - A write takes minor 124 or more while another write to its page is in
-       flight
+       flight, and no re-encryption, key load or initialization command is
+       held
      - It completes under the old counter, and the page's re-encryption
-       starts.
+       starts. The requests behind it wait as described above.
    * - A write takes minor 124 or more with no other write to its page in
        flight
      - It completes under the old counter and nothing starts. A later write
        to the page that takes 125 or more with another in flight starts the
        re-encryption, and a write that finds 127 meets the rule at 127.
+   * - A write takes minor 124 or more while the slice holds a re-encryption
+     - It completes and nothing starts. Such a write can only be to a passed
+       line of the page under re-encryption.
    * - A write to a line that the sequencer has passed
      - It goes ahead under the new major, with minor 1 if it is the line's
        first since the pass, and reaches the controller after the
@@ -814,36 +827,40 @@ other rows hold.
      - A read of a passed line goes ahead and is sent once the sequencer's
        write of the line has been acknowledged. A read of a line not yet
        passed waits as a write does. Either returns the data last written.
-       A line never written returns zeros after the controller has been
-       read, because the sequencer wrote it as encrypted zeros. A read of
-       another page waits only when it is behind a request that waits.
+   * - A request to another page during a re-encryption
+     - It waits in its slot, with the requests behind it, until the
+       re-encryption ends, and is then served as usual. Requests ahead of the
+       triggering write complete normally.
    * - Two pages reach 124 together, ``REENC_LIMIT`` = 1
-     - In one slice, the write looked up first starts its page. The other
-       page's write completes without a start, and that page starts from a
-       later write once the first re-encryption has ended, or meets the rule
-       at 127. In two slices, both ask and the top grants one. The other
-       slice's page, and the requests behind one that waits for it, wait
-       until the first re-encryption ends and the second grant comes.
+     - In one slice, the write looked up first starts its page, and the
+       other page's write waits for its lookup until that re-encryption has
+       ended. Its own test then usually finds no other write to its page in
+       flight, so it completes without a start, and its page starts from a
+       later write with another in flight, or meets the rule at 127. In two
+       slices, both ask and the top grants one. The other slice takes no
+       request into its lookup until the first re-encryption ends and its own
+       grant comes.
    * - A write finds its line's minor at 127
-     - See the rule at 127. If the sequencer is busy, the write first waits
-       for that re-encryption to end. This includes a run of its own page
-       that passed the line early, after which the line was written up to
-       127 again.
-   * - ``rst_n`` during a re-encryption
+     - See the rule at 127. If a re-encryption of its page is running, which
+       passed the line early, after which the line was written up to 127
+       again, the write first waits for that re-encryption to end.
+   * - ``rst_n`` during a re-encryption, or while requests wait for their
+       lines
      - As for any core reset. Requests that wait are dropped without a
        response, and the page is left partly re-encrypted, which does not
        matter because the secure region must be initialized again.
    * - The initialization command during a re-encryption
-     - The slice stops taking requests, the re-encryption runs to its end,
-       the waiting requests complete under the new major, and the command
-       then clears the slots and writes the counter blocks. ``INIT_BUSY`` is
-       1 throughout.
+     - The slice stops taking requests, and no further re-encryption starts
+       early. The re-encryption runs to its end, the waiting requests
+       complete, those to the page under the new major, and the command then
+       clears the slots and writes the counter blocks. ``INIT_BUSY`` is 1
+       throughout.
    * - A key load during a re-encryption
      - It waits for the re-encryption and the waiting requests, as in the
-       base.
+       base, and no further re-encryption starts early while it waits.
    * - A counter-cache miss during a re-encryption
-     - It is served as usual. The page under re-encryption stays in the
-       cache.
+     - It cannot happen. Only requests to the page under re-encryption are
+       looked up, and that page stays in the cache until the end.
 
 Integrity status
 ~~~~~~~~~~~~~~~~

@@ -708,99 +708,110 @@ Overflow headroom
 
 In the base, a page is re-encrypted only when a write finds its line's minor
 at 127, and the slice then takes no lookup until the whole page is done. The
-revision starts earlier on a page that is still being written, and lets other
-requests go on while the sequencer runs.
+revision starts the re-encryption earlier on a page that is still being
+written, and lets requests to the lines that the sequencer has already
+rewritten go ahead while it works through the rest of the page. All other
+requests wait as in the base. No counter-cache miss, eviction or fetch can
+therefore happen during a re-encryption, and the cache needs no lock on the
+page's way.
 
 A write starts the re-encryption of its page when it takes a minor of 124 or
 more while the write tracker holds another data write to the same page. The
-test is made during the write's own lookup, before the write takes its
-tracker entry, and that entry does not count. If it counted, the condition
-would always be true, and every page would be re-encrypted at 124 whether or
-not it is still being written. A page that is written now and then may
-never reach 127, and a re-encryption holds the cipher for thousands of
-cycles, so the early start is kept for pages with another write in flight.
-Writes that take 125, 126 or 127 make the same test, which gives a page that
-passed 124 without a tracked write another chance to start early.
+write's own entry does not count. If it did, the condition would always hold,
+and every line that reached 124 would start its page whether or not the page
+is still being written. Writes that take 125, 126 or 127 make the same test,
+which gives a page that passed 124 with no other write in flight another
+chance to start early.
 
-The test has no effect while the sequencer holds a re-encryption (requested,
-granted or running), or while a key load or the initialization command waits
-for the slice to drain. The write then takes its minor as in the base. The
-first case keeps to one re-encryption a slice, and in the other two an early
-start would only lengthen the drain.
+The test is made inside the write's own lookup and costs no cycle. In cycle 4
+of the lookup (see "Counter cache") the lookup's line address is put on the
+tracker's query port, and in cycle 5 the tracker answers whether a valid
+entry with a data address holds the page. The write takes its own entry at
+the end of cycle 5, after the answer. In cycle 5 the cache also compares the
+minor that it found with 123.
 
-When the test succeeds, the write takes its minor under the old counter and
-completes as usual. In the same lookup the cache locks the page's way, which
-is not chosen as a victim until the re-encryption ends, and a miss in that
-set takes one of the other three ways. The sequencer records the page and the
-write's key slot and raises ``reenc_req``. On the grant, the cache takes its
-next turn between lookups for the renewal, which reads the locked block,
-copies it into the sequencer's snapshot and writes the new block (major + 1,
-minors 0). No write to the page takes a minor between the trigger and the
-renewal, so the snapshot holds the counter with which each line was last
-written.
+The test has no effect while the slice holds a re-encryption, from a trigger
+or a write at 127 to the end of its run, or while a key load or the
+initialization command waits for the slice to drain. The write then takes
+its minor as in the base. The first case keeps to one re-encryption a slice.
+In the other two an early start would only lengthen the drain.
 
-From the trigger until the sequencer has passed its line, a request to the
-page waits before its lookup and takes no counter. The sequencer works
-through the lines from line 0 upwards, and passes a line once both beats of
-its write of the line have been sent, or once it has left a line that failed
-verification. A request to a passed line is looked up under the new counter.
-Its write reaches the controller after the sequencer's write of the line,
-because the controller keeps the order of requests to one address. Its read
-waits for the acknowledgement of that write, whose tracker entry holds the
-line. Reads wait as writes do, because after the renewal the cache holds only
-the new counters while memory still holds the unpassed lines under the old
-ones. Lookups stay in request order, so a request that waits also holds the
-requests behind it, to any page.
+When the test succeeds, the write takes its minor under the old counter,
+takes its tracker entry and completes as usual. The cache then stops as it
+does for a write at 127 and takes no further lookup. The sequencer records
+the page and the write's key slot and raises ``reenc_req``. The cache keeps
+the key slot from the lookup, because by the grant the lookup pointer has
+moved on to the next slot. In the first cycle after the trigger the cache
+reads the page's counter block again, so that the snapshot taken at the
+renewal holds the triggering write's own minor. On the grant the cache
+writes the new block (major + 1, minors 0) as in the base.
 
-The stall test compares the request's page with the locked page and its line
-offset with the sequencer's position. It must see the lock already at the
-lookup that follows the triggering one. If the test is registered ahead of
-the lookup, as the read check is, the lock is loaded when the triggering
-write's minor is selected, a cycle before its counter is delivered.
+From the trigger to the renewal no request is looked up. From the renewal to
+the end of the re-encryption, a request is looked up only if it addresses
+the page under re-encryption and its line offset is below the sequencer's
+position, the count of lines passed. The sequencer passes a line once both
+beats of its write of the line have been sent, or once it has left a line
+that failed verification. Every other request waits before its lookup, and
+because lookups stay in request order it holds the requests behind it, to
+any page. Only the page under re-encryption is looked up, and it always
+hits, so it stays in its way without a lock. The cache's own request page
+register holds that page from the trigger to the end of the run, and the
+stall test compares the request with it.
 
-The sequencer starts its first line once every read looked up before the
-renewal has been sent. The base waits for all unsent reads, which in the
-revision, with lookups going on, could hold the sequencer back indefinitely.
-A read of the page cannot be looked up after the trigger until its line has
-been passed, so only reads looked up before the renewal can still need an
-old counter.
+The stall test is registered a cycle ahead of the lookup start, for the slot
+at the lookup pointer, and only in a cycle in which the cache is idle and
+that slot waits for its lookup. The lookup pointer moves only when a lookup
+delivers, so a lookup always starts on the registered test of its own slot.
+The sequencer's position only grows during a run, so a position one cycle
+old never admits a line early. The cache is not idle in the cycle of the
+renewal, in which the position of the previous run (64) is still shown.
 
-While a re-encryption runs, the sequencer and the slots take the cipher in
-turn, one block each, when both have a block waiting. The counter-block tag
-keeps its priority over both. Under the base's priority for the slots, a
-stream of requests to other pages could hold the sequencer back without
-limit, together with its grant and so the re-encryptions of other slices.
-With turns, the sequencer has at least half of the cipher.
+A write to a passed line is looked up under the new counter, with minor 1 if
+it is the line's first write since the pass. It reaches the controller after
+the sequencer's write of the line, because it is looked up only after both
+beats of that write have been sent, and its own beats leave at least 50 / R
+cycles later. A read of a passed line waits for the tracker entry of the
+sequencer's write, which counts as older than every read, and is sent after
+that write's acknowledgement. The controller keeps the order of requests to
+one address, so the read would return the rewritten data even without that
+wait. A line that was never written returns zeros after the controller has
+been read, because the sequencer wrote it as encrypted zeros.
+
+While the sequencer and a slot both have a block waiting, they take the
+cipher in turn, one block each. The counter-block tag keeps its priority
+over both, although no fetch happens during a run. In the base the slots
+always go first, which is safe there because nothing is looked up during a
+run and the slots drain. In the revision a stream of writes to passed lines
+could hold the sequencer back without limit, and with it its grant and the
+re-encryptions of other slices. With turns the sequencer has at least half
+of the cipher. Beside a full stream, a line of the run then takes
+200 / R cycles, during which the slots complete two lines. The hash is then
+busy for 2 x 20 cycles for the slots and 2 x 20 for the sequencer's old and
+new ciphertext, 80 cycles in every 200 / R (40% at R = 1 and 80% at R = 2),
+so the slots' priority on the hash cannot hold the sequencer back either.
 
 The base's rule at 127 stays as the backstop. A write that finds its line's
-minor at 127 takes no counter and waits before its lookup, with the requests
-behind it. Once the sequencer is free, the write starts the re-encryption of
-its page without the tracker condition, then waits like any request to the
-page until its line is passed, and takes minor 1. If the sequencer is busy,
-with another page or with a run of this page that has already passed the
-line, the write waits for that run to end first. A request to a line that the
-current run has not yet passed never reaches this test, because it waits
-before its lookup.
+minor at 127 takes no counter and the cache stops with it, as in the base.
+If a run is in progress, it can only be a run of the same page that has
+passed the write's line, since no other request is looked up, and the write
+waits for it to end before the sequencer asks for a new grant. After the
+renewal the write waits like any request to the page until its line is
+passed, and then takes minor 1.
 
-The tracker's query port gains a user, the trigger's page test, and the
-sequencer's probe can now meet a fetch's probe, which the base never allows.
-Every answer is a cycle old, so each user must take an answer only when the
-port carried its own question in the cycle before. The base's sequencer
-probe checks only that its line has not changed, which is not enough in the
-revision. The page test uses the page comparators that the tracker already
-has, and counts the entries of data writes only.
+The sequencer starts its first line once every read looked up before the
+renewal has been sent, as in the base. Nothing is looked up between the
+renewal and the first pass, so these are the only reads that can still need
+an old counter. ``FAIL_COUNT`` still counts at most two failures a cycle,
+a read's and a fetched block's or a re-encrypted line's, because no fetch
+happens during a run.
 
-Fetches now run during a re-encryption, so a failed fetch, a failed
-re-encrypted line and a failed read can all be counted in one cycle, and
-``FAIL_COUNT`` must add all three.
-
-A core reset clears the lock, the sequencer and the limiter with everything
-else, and drops the requests that wait, without a response. The page is left
-partly re-encrypted in memory, which does not matter, since a core reset
-loses the secure region anyway. An APB reset has no effect on a
-re-encryption. The initialization command stops taking requests and waits
-for the drain as in the base, and the drain now includes the rest of the
-re-encryption and the requests that wait for their lines.
+A core reset clears the cache's run flag, the registered stall test, the
+sequencer and the limiter with everything else, and drops the requests that
+wait, without a response. The page is left partly re-encrypted in memory,
+which does not matter, since a core reset loses the secure region anyway.
+An APB reset has no effect on a re-encryption. A key load and the
+initialization command stop taking requests as in the base, and their drain
+now includes the rest of the run and the requests that wait for their lines.
 
 .. list-table:: Overflow headroom, expected cost a slice
    :header-rows: 1
@@ -809,41 +820,52 @@ re-encryption and the requests that wait for their lines.
    * - Part
      - Flops
      - Gates
-   * - Trigger test, page-only hit in the tracker, the lookup's page on the
-       query port and the owner of each answer
-     - 4
-     - 60
-   * - Lock of the page's set and way, victim choice that skips it
-     - 9
-     - 20
-   * - Stall test (20-bit page compare, 6-bit position compare), registered
-       for the slot it was made for
-     - 4
-     - 45
-   * - Renewal as a cache step
+   * - Trigger test: found minor at least 123, no run held, no drain, stop
+       after the write
      - 0
-     - 25
-   * - Sequencer start on earlier reads, cipher turns
+     - 7
+   * - Page-only answer of the tracker, from the page part of each entry's
+       compare
+     - 1
+     - 54
+   * - Lookup address on the tracker's query port in cycle 4
+     - 0
      - 5
-     - 15
-   * - Three failures a cycle in ``FAIL_COUNT``, rule at 127 waiting for the
-       sequencer
-     - 0
-     - 10
+   * - Stall test: 20-bit page compare, 6-bit position compare, registered,
+       run flag
+     - 2
+     - 41
+   * - Read of the block after the trigger, renewal without a run state
+     - 1
+     - 4
+   * - Key slot of the triggering write
+     - 2
+     - 2
+   * - Cipher turns
+     - 1
+     - 4
    * - Total
-     - 22
-     - 175
+     - 7
+     - 117
 
-About 200 cells are added, which leaves about 100 of the 300 for the cells
-that the placement moves or resizes around them. The sequencer's page and key
-registers are reused for the lock, loaded at the trigger instead of at the
-grant. The count is to be measured by the revision's synthesis.
+About 125 cells are added, which leaves about 175 of the 300 for the cells
+that the placement moves or resizes around them. The lookup start, which
+drives the tag macros, and the slot select of the cipher input, which steers
+a 128-bit multiplexer, each gain one gate and may need a stronger driver.
+In the routed base slice the page compare of a tracker entry does not exist
+as one net, because synthesis merged the page and line bits of each entry's
+27-bit compare. The page bits of every entry are covered by 5 to 11 nets
+that depend on page bits alone, which are AND trees of the compare's XNOR
+outputs and OR trees of its XOR outputs. The page match of an entry is
+rebuilt from them with 2 to 4 cells, where a new 21-bit compare would take
+about 28 cells an entry, 450 in all. The count is to be measured by the
+revision's synthesis.
 
 Counter exhaustion
 ~~~~~~~~~~~~~~~~~~
 
-The analysis asks whether a minor can wrap before the sequencer has passed its
-line. It rests on these figures, at ``ROUND_STAGES`` = R:
+The analysis asks whether a minor can wrap before the sequencer has passed
+its line. It rests on these figures, at ``ROUND_STAGES`` = R:
 
 .. list-table:: Figures for the counter-exhaustion analysis
    :header-rows: 1
@@ -853,117 +875,235 @@ line. It rests on these figures, at ``ROUND_STAGES`` = R:
      - Figure
    * - Minors left above 124
      - 3 (125, 126 and 127)
+   * - Where a minor is taken
+     - at the write's lookup, one lookup at a time, with the test at 127
+       in the same lookup
    * - Line slots
-     - 8, so at most 7 requests besides the triggering write
-   * - Tracker entries held by slot writes
-     - at most 8 of 16, one a slot
-   * - Lookups in progress
-     - 1, lookups are serialized
-   * - Minors taken on an unpassed line after the trigger
+     - 8, so at most 7 writes besides the triggering one hold counters of
+       the page at the trigger
+   * - Minors taken on a line of the page after the trigger, under the old
+       major
      - 0
    * - Re-encryption of a page
      - 64 lines of 10 blocks, 6,400 / R cycles with no competing request,
-       up to 12,800 / R cycles (200 / R a line) beside a full stream
+       up to 12,800 / R cycles (200 / R a line) beside a full stream to
+       passed lines
    * - Slot writes beside the sequencer
-     - one line every 100 / R cycles
+     - one line every 100 / R cycles while the sequencer has a block
+       waiting
+   * - Controller latency of the sequencer's reads
+     - 150 cycles, hidden by its second line buffer while a line's cipher
+       work takes longer
    * - Wait for a grant at ``REENC_LIMIT`` = 1
      - up to 7 other slices' re-encryptions, 7 x 12,800 / R cycles
 
 Three cases arise.
 
-When the early start is taken, no write to the page takes a minor on a line
-that the sequencer has not passed. The next lookup's stall test already sees
-the lock, and lookups are made one at a time, so none slips past it. The
-writes already looked up (at most 7 besides the triggering one) hold their
-minors and take no more, and the sequencer waits for their tracker entries
-before it reads their lines. Later requests to the page wait before their
-lookup, however long the grant takes. Each unpassed line therefore keeps the
-minor that it had at the trigger, and the three minors above 124 stay
-unused. A lookup that slipped past the lock could take one of them, but the
-pipeline model must show that none does.
+When the early start is taken, the writes already looked up hold the minors
+they took, at most 127, and take no more. Nothing is looked up until the
+renewal, however long the grant takes, and afterwards only requests to
+passed lines, which take minors under the new major. No line of the page
+takes a minor under the old major after the trigger, so the minors above
+the trigger's stay unused. At most 8 writes hold counters of the page at the
+trigger, and none takes one after it.
 
 When the early start is not taken, because no other write to the page was in
-flight or because the sequencer, a key load or the initialization command
-was busy, writes go on taking minors and the line reaches 127 after three
-more writes. The fourth finds 127 and waits under the rule at 127. A writer
-that waits for each write's completion before it sends the next meets this
-case on every page.
+flight or because a re-encryption, a key load or the initialization command
+was held, writes go on taking minors one lookup at a time. The line takes
+125, 126 and 127, and the fourth write finds 127 and meets the rule at 127.
+A writer that waits for each write's completion before it sends the next
+meets this case on every page.
 
-A line that the sequencer passed early can be written again during the same
-re-encryption. Beside a stream of writes to line 0, the sequencer passes a
-line every 200 / R cycles while the slots complete a write every 100 / R, so
-line 0 can take about 63 x 200 / 100 = 126 new minors before the run ends.
-That reaches 124, where the test has no effect because the sequencer is
-busy, and can reach 127. The write that finds 127 waits until the run has
-ended and a new re-encryption of the page has passed its line.
+A line that the sequencer has passed can be written again during the same
+run. Beside a full stream of writes to line 0, line 0 is passed after about
+200 / R cycles, and the other 63 lines take up to 12,600 / R cycles, during
+which line 0 can take 126 minors, one every 100 / R cycles. It can therefore
+reach 124, where the test has no effect because a run is held, and with the
+drain of the run's acknowledgements it can reach 127. At R = 2 a line's
+cipher work beside the stream (100 cycles) is shorter than the read latency,
+so the sequencer can wait for its reads while the slots use the idle cipher,
+and line 0 reaches 127 sooner. The write that finds 127 waits for the end of
+the run, a new grant and the new run up to line 0. Fewer writes, or lines
+never written (five blocks each), make the run shorter and the count lower.
 
-No minor wraps in any case, but the early start alone prevents it only in the
-first. The second and the third rest on the rule at 127, which then stops the
-slice's lookups as the base does, in the third case for the rest of the run,
-a new grant and the new run up to the line. The rule at 127 therefore stays
-in the revision, and the models must reach it by both paths.
+No minor wraps in any case, because every minor is taken at the lookup, one
+lookup at a time, and the rule at 127 holds every write that finds 127. The
+early start avoids the wait at 127 only in the first case. The second and
+the third rest on the rule at 127, which then stops the slice's lookups as
+in the base, in the third case for the rest of the run, a new grant and the
+new run up to the line. The rule at 127 therefore stays in the revision, and
+the message model reaches it by both paths.
 
 Ordering in the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revision lets writes proceed while a page is re-encrypted, which the base
-forbids. The base's ordering rules hold, except the rules on the
-sequencer's start and on a page under re-encryption, which become:
+The base's ordering rules hold, except the last one, on a page under
+re-encryption, which becomes:
 
-* The sequencer starts its first line only when every read looked up before
-  the renewal has been sent.
-* A page is locked in the cache from its trigger to the end of its
-  re-encryption. A request to the page is looked up only once the sequencer
-  has passed its line, and the lookup right after the trigger already sees
-  the lock. Requests to other pages are looked up as usual.
+* From a trigger, or a write at 127, to the renewal, no request is looked
+  up. From the renewal to the end of the re-encryption, only a request to a
+  line of the page that the sequencer has passed is looked up. Lookups stay
+  in request order.
 
 Three rules are added:
 
-* The sequencer passes a line when both beats of its write have been sent,
-  or when it leaves a line that failed verification.
-* While a re-encryption runs, the sequencer and the slots take the cipher in
-  turn.
-* Each user of the tracker's query port takes only the answer to its own
-  question.
+* The sequencer passes a line once both beats of its write of the line have
+  been sent, or once it has left a line that failed verification.
+* While the sequencer and a slot both have a block waiting, they take the
+  cipher in turn.
+* The trigger's page question takes the tracker's query port in cycle 4 of
+  the lookup, behind the fetch and sequencer questions and ahead of the read
+  check. Its answer is used only when no re-encryption is held, when neither
+  of the other two questions is asked. The read check takes no answer in the
+  cycle after, as after any other question.
 
-The message model rests on the base's stop of all lookups. Its rule that
-every tracker entry on a line being re-encrypted is older than the
-overflowing write (Sankuru-MEE models, "Rules decided for the models") no
-longer holds. The model must therefore be extended, and pass, before the
-revision's RTL is written. It needs a trigger below the top minor with the
-tracker condition (for example minors 0 to 3 with the trigger at 2), a cache
-set of two ways so that a miss can run beside the locked page, the
-sequencer's position over the page's two lines, requests to both pages
-during a re-encryption, and the initialization command during a stall. The
-extended model must check these properties:
+Model of the revision
+~~~~~~~~~~~~~~~~~~~~~
 
-* The base model's properties still hold. No (key, counter, address)
-  encrypts two writes, every read is decrypted with the counter that its data
-  was written with, responses keep request order, no message arrives
-  unexpected and no deadlock occurs.
-* No request takes a counter on a line that the sequencer has not passed,
-  from the trigger to the end of the re-encryption.
-* No minor is incremented beyond the top, by writes of either generation.
-* A write to a passed line reaches the controller after the sequencer's
-  write of that line, and a read of it is sent after that write's
-  acknowledgement.
-* A read looked up before the renewal is sent before the sequencer writes its
-  line.
-* The locked way is never evicted or filled.
-* The re-encryption ends while the other page and the competitor keep
-  sending requests. A deadlock check does not show this, so it needs a
-  liveness property, or bounded traffic with a check that the run has ended.
-* The initialization command during a stall drains and completes.
-* Covers reach a trigger with a tracked write, a write at the trigger minor
-  with none, a trigger that has no effect because the sequencer is busy, a
-  request waiting for an unpassed line, a write and a read to a passed line
-  during the run, and the rule at 127, both after a trigger without effect
-  and by new writes during the run.
+The revision's message model (``model/murphi/protocol_eco.m``, run by ``make
+model``) extends the base's message model with the trigger below the top minor
+and its tracker condition, the sequencer's position over the page's lines, the
+stall test, the cipher turns, the rule at the top minor during a run, the
+initialization command during a stall and a core reset during a stall. The
+base model runs unchanged. The model, its sizes and its properties are
+described in Sankuru-MEE models, "Message model of the revision". The last run
+of ``make model`` explored 3,230,656 states of the model in 51 s on a busy
+machine, and 13,389,048 states of its second size (five requests, minors 0 to
+2, trigger at 1) in 99 s, with no error and every cover reached. The model
+leaves out the cycle-level parts of the revision, key loads, integrity
+failures, back-pressure, the hash and the controller port, and counts the
+cipher in lines. It found no counterexample against the rules of this chapter.
+The counterexamples below come from planted bugs, each a slip that the RTL
+could make.
 
-The pipeline model must add the trigger, the lock and the renewal as a cache
-step. It must check that the stall test of the lookup after the trigger sees
-the lock, and that the snapshot at the renewal equals the shadow counters.
-Each new counterexample is replayed by +test=protocol_traces, as in the base.
+The pipeline model is not yet extended for the revision. It must add the
+trigger's step from cycle 5 to the overflow state after the write, the read
+of the block in the first cycle after the trigger, the registered stall test
+and the renewal, and check that the snapshot at the renewal equals the
+shadow counters and that the stall test never admits a line that the
+sequencer has not passed.
+
+These rules were decided for the revision's model, and are not stated in the
+interface document:
+
+#. The trigger's tracker question is answered before the write takes its own
+   entry, and counts entries of data writes only. The sequencer's own write
+   entries cannot answer it, because none is left when no run is held.
+#. A write that meets the top minor during a run waits with the cache
+   stopped, and the sequencer asks for a new grant when the run ends.
+#. The sequencer waits, before its first line, for every read looked up
+   before the renewal, and makes no other read check before its writes.
+   Reads looked up during a run are of passed lines, which it does not write
+   again in that run.
+#. The sequencer's writes take no tracker entry in the model. A read of a
+   passed line is sent after the sequencer's write in the model, and the
+   controller keeps the order of one address, which is all that the read
+   needs. The RTL's entry adds a wait that the model leaves out.
+#. Only a request looked up during a run competes for the cipher in the
+   model, and the model counts the cipher in lines, not blocks. Earlier
+   pads would only delay a request, which the free order of the rules
+   already covers.
+#. A core reset is allowed once a model run. A reset that is always enabled
+   from a stall would hide a deadlock in the stall, since a state with an
+   enabled rule is not a deadlock. Every state before the reset is reached
+   again after it, where the deadlock and liveness checks see it without
+   the reset.
+
+Each planted bug below gives a counterexample in ``make model-bugs``, and
+each trace is a testbench case for ``+test=protocol_traces``. In the traces,
+P is the page that is re-encrypted, and a write's counter is given as
+(major, minor) at the model's size, minors 0 to 3 with the trigger at 2.
+
+Stall test ignores the position
+  Two writes to line 1 of P take (0, 1) and (0, 2) with the first still in
+  the tracker, so the second starts the re-encryption. Right after the
+  renewal a read of line 0 of P, which was never written, is looked up
+  before the sequencer has passed any line. It takes (1, 0) and reads line 0
+  as memory holds it, under (0, 0), so it would fail. This is why the stall
+  test compares the line offset with the sequencer's position, not only the
+  page. Testbench case: an early start on line 1, then a read and a write of
+  line 63 of the page at once.
+
+Stall test ignores the page
+  Two writes to line 1 of P start the re-encryption, and a read of line 0 of
+  the other page waits behind them. Once the sequencer has passed line 0 of
+  P, the read is looked up because its offset is below the position,
+  misses, and evicts P from the one-way cache during the run. In the design
+  the victim could be P's own way, which the revision does not lock. This is
+  why the stall test compares the page too, and why no other page is looked
+  up during a run. Testbench case: an early start, then reads of line 0 of
+  four other pages of the same cache set, which must wait for the end of the
+  run.
+
+Lookups go on between the trigger and the grant
+  Two writes to line 0 of P start the re-encryption, and a read of line 0 is
+  looked up before the grant and takes (0, 2) from the block that the
+  renewal replaces. With the direct check removed, a third write to line 0
+  takes (0, 3) and starts a second re-encryption while the first is held. In
+  the design that write's minor would be missing from the snapshot, which
+  copies the block read after the trigger, and a miss could evict P before
+  the renewal. This is why the cache stops at the trigger, as it does at 127.
+  Testbench case: writes to one line at 123, 124 and 125 back to back, with
+  the grant held off by another slice.
+
+Sequencer passes a line at its read
+  Two writes to line 0 of P take (0, 1) and (0, 2) and start the
+  re-encryption. With the pass counted when the sequencer sends its read of
+  line 0, a read of line 0 is looked up next and takes (1, 0) while memory
+  still holds the line under (0, 2), so it would fail. With the direct check
+  removed, a write to line 0 takes (1, 1) and reaches the controller before
+  the sequencer's write under (1, 0), which would then overwrite it. This is
+  why a line is passed only once both beats of the sequencer's write have
+  been sent. Testbench case: an early start with a slow controller, and a
+  read and a write of line 0 offered as soon as the sequencer has read it.
+
+Sequencer starts before older reads are sent
+  A write to line 0 of P takes (0, 1), a write to line 1 takes (0, 1), and a
+  read of line 1 takes (0, 1) and waits for the second write. A later write
+  to line 0 takes (0, 2) while the write to line 1 is still in the tracker,
+  and starts the re-encryption. The sequencer starts at once, rewrites line 1
+  under (1, 0) after the write's acknowledgement, and the read, sent
+  afterwards, finds data under (1, 0) for its counter (0, 1). The base's wait
+  for older reads stays. Testbench case: a write to line 1, a read of line 1
+  and a write to line 0 that starts the re-encryption, with the read held by
+  a slow acknowledgement, where the read must return the written data.
+
+Sequencer reads past a write taken before the trigger
+  Two writes to line 0 of P take (0, 1) and (0, 2), and the second starts the
+  re-encryption. The sequencer reads line 0 before either write has been
+  sent, so memory still holds the line under (0, 0) while the snapshot holds
+  (0, 2). This is R3 of the Sankuru-MEE design review, which the early start
+  meets in every run, since a tracked write to the page is its condition.
+  Testbench case: an early start whose tracked write is to line 0 and is
+  still in the pad loop when the grant comes.
+
+Write at the top minor takes a counter
+  Writes to line 0 of P, each looked up after the one before has been
+  acknowledged, take (0, 1), (0, 2) and (0, 3) with no other write of the
+  page in flight, so nothing starts early. The fourth finds the top minor and
+  takes one beyond it. This is why the rule at 127 stays as the backstop.
+  Testbench case: writes to one line up to 127 and one more, each sent after
+  the previous completion.
+
+Slots keep their priority on the cipher
+  Two writes to line 0 of P start the re-encryption. After the sequencer has
+  passed line 0, two reads of line 0 are looked up and take the cipher one
+  after the other while the sequencer waits for it to write line 1. With
+  more requests the sequencer would wait without limit. This is why the
+  sequencer and the slots take turns. Testbench case: an early start followed
+  by a stream of writes to line 0, where the re-encryption must end within
+  12,800 cycles at R = 1.
+
+Two further changes were tried in the model. With the trigger left active
+while the initialization command waits, the model gives no error, and only
+the cover of a write at the trigger minor during the drain is no longer
+reached. The test is still turned off during a drain, only to shorten the
+drain. With the write's own entry counted by the trigger's test, the model
+gives no error either, but every write at the trigger minor starts its page,
+and the covers of a write at the trigger minor with no other write tracked
+and of the rule at the top minor outside a run are no longer reached. This
+confirmed that the own entry must not count, since the tracker condition
+would otherwise have no effect.
 
 Integrity status
 ~~~~~~~~~~~~~~~~
@@ -1003,8 +1143,9 @@ and the fetching request's slot says more about the data at risk. When more
 than one failure is counted in one cycle, the read's is recorded first, then
 the counter block's, then the re-encrypted line's. The read's failure is the
 one that the fabric also sees as an error response, which lets software match
-the record to it. A counter block and a re-encrypted line can fail in one
-cycle only in the revision, where fetches run during a re-encryption.
+the record to it. A counter block and a re-encrypted line never fail in one
+cycle, because no fetch runs during a re-encryption, in the revision as in
+the base.
 
 A register-bus write to ``SLICE_STATUS`` with bit 16 set clears bits
 [24:16]. The other bits of the write are ignored, and ``FAIL_COUNT`` is not

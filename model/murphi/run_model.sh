@@ -25,7 +25,7 @@ if [ -n "$plant" ]; then
   model=$out/$name.m
   sed -f "$plant" "$source" > "$model"
   if cmp -s "$source" "$model"; then
-    echo "$name: FAILED, the bug did not apply to $source"
+    echo "$name: FAILED, $plant did not apply to $source"
     exit 1
   fi
   echo "$name: $(sed -n '1s/^# //p' "$plant")"
