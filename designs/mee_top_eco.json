@@ -68,18 +68,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=miss +seed=1",
-      "+test=overflow +seed=1",
-      "+test=reenc_lines +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=resets +seed=1",
-      "+test=apb +seed=1",
-      "+test=integrity +seed=1",
-      "+test=ordering +seed=1",
-      "+test=counter_tamper +seed=1",
-      "+test=protocol_traces +seed=1"
+      "+test=workload +seed=1 +revision=eco",
+      "+test=backpressure +seed=1 +revision=eco",
+      "+test=miss +seed=1 +revision=eco",
+      "+test=overflow +seed=1 +revision=eco",
+      "+test=reenc_lines +seed=1 +revision=eco",
+      "+test=core_reset +seed=1 +revision=eco",
+      "+test=resets +seed=1 +revision=eco",
+      "+test=apb +seed=1 +revision=eco",
+      "+test=integrity +seed=1 +revision=eco",
+      "+test=ordering +seed=1 +revision=eco",
+      "+test=counter_tamper +seed=1 +revision=eco",
+      "+test=protocol_traces +seed=1 +revision=eco"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,18 @@ SLICE_WRITE_LINES = 0x2A
 SLICE_CTR_MISSES = 0x2B
 SLICE_REENC_PAGES = 0x2C
 
+# Design revisions. The ECO revision adds the integrity status record in SLICE_STATUS bits [24:16].
+REVISION_BASE = "base"
+REVISION_ECO = "eco"
+REVISIONS = (REVISION_BASE, REVISION_ECO)
+
+STATUS_FAIL_SEEN = 1 << 16
+
+# Failure sources, in the order in which the record takes failures counted in one cycle
+FAILURE_READ = 0
+FAILURE_COUNTER_BLOCK = 1
+FAILURE_REENCRYPTION = 2
+
 
 class PadReuseError(Exception):
     pass
@@ -262,8 +274,11 @@ class Dram:
 
 
 class Slice:
-    def __init__(self, slice_number):
+    def __init__(self, slice_number, revision=REVISION_BASE):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
         self.slice_number = slice_number
+        self.revision = revision
         self.dram = Dram()
         self.controller_log = []
         self.pad_uses = set()
@@ -276,6 +291,7 @@ class Slice:
         self.ctr_base = 0
         self.init_pages = 0
         self.fail_count = 0
+        self.fail_record = None
         self.read_lines = 0
         self.write_lines = 0
         self.reenc_pages = 0
@@ -306,10 +322,10 @@ class Slice:
         self.dram.write(counter_address(self.ctr_base, page), block, self.counter_tag(page, block))
 
     # Every access fetches the block and checks it, as the slice does for a page that is not cached
-    def _fetch_counters(self, page):
+    def _fetch_counters(self, page, offset, slot):
         block, tag = self.dram.read(counter_address(self.ctr_base, page))
         if self.counter_tag(page, block) != tag:
-            self._count_failure()
+            self._count_failure(FAILURE_COUNTER_BLOCK, offset, slot)
             return None
         return unpack_counter_block(block)
 
@@ -323,8 +339,25 @@ class Slice:
         self.pad_uses.add(use)
         return seal_line(key, hash_key, plaintext, major, minor, address, self.slice_number)
 
-    def _count_failure(self):
-        self.fail_count = min(self.fail_count + 1, 255)
+    def _count_failure(self, source, offset, slot):
+        self.count_cycle([(source, offset, slot)])
+
+    # One clock cycle of FAIL_COUNT and the record: a clear acts first, then the failures in source order
+    def count_cycle(self, failures=(), clear=False):
+        eco = self.revision == REVISION_ECO
+        if clear and eco:
+            self.fail_record = None
+        for _, offset, slot in sorted(failures, key=lambda failure: failure[0]):
+            self.fail_count = min(self.fail_count + 1, 255)
+            if eco and self.fail_record is None:
+                self.fail_record = (offset & 63, slot & 3)
+
+    # SLICE_STATUS bits [24:16]: FAIL_SEEN, FAIL_LINE and FAIL_SLOT
+    def status_record(self):
+        if self.fail_record is None:
+            return 0
+        offset, slot = self.fail_record
+        return STATUS_FAIL_SEEN | (offset << 17) | (slot << 23)
 
     # Fabric requests
 
@@ -334,7 +367,7 @@ class Slice:
         self.write_lines = (self.write_lines + 1) & 0xFFFFFFFF
 
         # Refuse the write when its page's block fails, leaving the line and the counters as they are
-        fetched = self._fetch_counters(page)
+        fetched = self._fetch_counters(page, offset, slot)
         if fetched is None:
             return None
         major, minors = fetched
@@ -353,7 +386,7 @@ class Slice:
         address &= MASK26
         page, offset = address >> 6, address & 63
         self.read_lines = (self.read_lines + 1) & 0xFFFFFFFF
-        fetched = self._fetch_counters(page)
+        fetched = self._fetch_counters(page, offset, slot)
         if fetched is None:
             return ReadResult(0, True, False)
         major, minors = fetched
@@ -363,7 +396,7 @@ class Slice:
         ciphertext, tag = self.dram.read(data_address(address))
         plaintext = open_line(key, hash_key, ciphertext, tag, major, minors[offset], address, self.slice_number)
         if plaintext is None:
-            self._count_failure()
+            self._count_failure(FAILURE_READ, offset, slot)
             return ReadResult(0, True, True)
         return ReadResult(plaintext, False, True)
 
@@ -382,8 +415,8 @@ class Slice:
                 plaintext = open_line(key, hash_key, ciphertext, tag, old_major, old_minors[offset], address,
                                       self.slice_number)
                 if plaintext is None:
-                    # Leave the old line, which fails every later read
-                    self._count_failure()
+                    # Leave the old line, which fails every later read, and record the re-encryption's slot
+                    self._count_failure(FAILURE_REENCRYPTION, offset, slot)
                     continue
             ciphertext, tag = self._seal(slot, plaintext, new_major, 0, address)
             self.dram.write(data_address(address), ciphertext, tag)
@@ -405,6 +438,9 @@ class Slice:
             self.ctr_base = value & 0x3F
         elif register == SLICE_INIT_PAGES:
             self.init_pages = value & 0x1FFFFF
+        elif register == SLICE_STATUS:
+            if value & STATUS_FAIL_SEEN:
+                self.count_cycle(clear=True)
 
     def register_read(self, register):
         if register == SLICE_CTR_BASE:
@@ -412,7 +448,7 @@ class Slice:
         if register == SLICE_INIT_PAGES:
             return self.init_pages
         if register == SLICE_STATUS:
-            return self.fail_count
+            return self.fail_count | self.status_record()
         if register == SLICE_READ_LINES:
             return self.read_lines
         if register == SLICE_WRITE_LINES:
@@ -425,8 +461,9 @@ class Slice:
 
 
 class Block:
-    def __init__(self):
-        self.slices = [Slice(number) for number in range(SLICES)]
+    def __init__(self, revision=REVISION_BASE):
+        self.revision = revision
+        self.slices = [Slice(number, revision) for number in range(SLICES)]
         self.core_reset()
 
     def core_reset(self):
@@ -437,6 +474,10 @@ class Block:
         self.init_pages = 0
         for slice_model in self.slices:
             slice_model.core_reset()
+
+    # An APB reset clears only the bridge's pclk side, which holds no register of the model
+    def apb_reset(self):
+        pass
 
     # APB port, returning (read data, pslverr)
 

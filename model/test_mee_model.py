@@ -22,8 +22,9 @@ def pattern(seed):
     return value
 
 
-def fresh_block(init_pages=64):
-    block = mee.Block()
+def fresh_block(init_pages=64, revision=mee.REVISION_BASE, slice_class=mee.Slice):
+    block = mee.Block(revision)
+    block.slices = [slice_class(number, revision) for number in range(mee.SLICES)]
     block.load_key(4, COUNTER_KEY, COUNTER_HASH_KEY)
     assert block.initialize(init_pages) is False
     block.load_key(0, KEY, HASH_KEY)
@@ -476,6 +477,199 @@ def test_counter_region_follows_ctr_base():
     # Check that the blocks at the old base fail once CTR_BASE moves
     block.apb_write(mee.REGISTER_CTR_BASE, 0x16)
     assert block.read(3, 0x45, 0) == mee.ReadResult(0, True, False)
+
+
+# Integrity status (ECO revision)
+
+def slice_status(block, slice_number):
+    value, error = block.apb_read(mee.SLICE_WINDOW_BASE + 0x100 * slice_number + 4 * mee.SLICE_STATUS)
+    assert error is False
+    return value
+
+
+def clear_record(block, slice_number, value=mee.STATUS_FAIL_SEEN):
+    assert block.apb_write(mee.SLICE_WINDOW_BASE + 0x100 * slice_number + 4 * mee.SLICE_STATUS, value) is False
+
+
+def record_fields(value):
+    return (value >> 16) & 1, (value >> 17) & 63, (value >> 23) & 3
+
+
+def test_status_record_layout_worked_by_hand():
+    # Bits [24:16] of slot 3, line 43 (101011) and the flag are 1_1101_0111 by the interface's bit table
+    block = fresh_block(revision=mee.REVISION_ECO)
+    block.write(3, 0x2EB, 0, pattern(1))
+    assert block.read(3, 0x2EB, 3) == mee.ReadResult(0, True, True)
+    assert slice_status(block, 3) == 0x01D70001
+    assert slice_status(block, 2) == 0
+
+
+def check_record_sources(block):
+    # Read whose tag does not match: its own line offset and slot
+    block.write(0, 0x12A, 0, pattern(2))
+    assert block.read(0, 0x12A, 2).error
+    assert record_fields(slice_status(block, 0)) == (1, 0x2A, 2)
+
+    # Re-encryption: the failing line's offset and the slot of the write that overflowed, not the line's own
+    block.write(1, 0x183, 0, pattern(3))
+    block.write(1, 0x1B9, 1, pattern(4))
+    overflow_page(block, 1, 0x180, 1)
+    assert record_fields(slice_status(block, 1)) == (1, 3, 1)
+    assert block.slices[1].fail_count == 1
+
+    # Counter block of a write and of a read: the fetching request's offset and slot
+    for number, (address, slot, is_write) in zip((2, 4), ((0x21F, 1, True), (0x230, 3, False))):
+        block.write(number, address, 0, pattern(5))
+        tamper_counter_block(block.slices[number], address >> 6, "tag")
+        if is_write:
+            assert block.write(number, address, slot, pattern(6)) is None
+        else:
+            assert block.read(number, address, slot) == mee.ReadResult(0, True, False)
+        assert record_fields(slice_status(block, number)) == (1, address & 63, slot)
+
+
+def check_first_failure_kept(block):
+    block.write(5, 0x301, 0, pattern(7))
+    block.write(5, 0x302, 0, pattern(8))
+    assert block.read(5, 0x301, 1).error
+    assert block.read(5, 0x302, 2).error
+    tamper_counter_block(block.slices[5], 0x300 >> 6, "minor")
+    assert block.write(5, 0x33E, 3, pattern(9)) is None
+    assert slice_status(block, 5) == 3 | (1 << 16) | (1 << 17) | (1 << 23)
+
+
+def check_clear(block):
+    slice_model = block.slices[6]
+    block.write(6, 0x40, 0, pattern(1))
+    block.write(6, 0x41, 0, pattern(2))
+    for _ in range(2):
+        assert block.read(6, 0x40, 1).error
+    before = (slice_model.ctr_base, slice_model.init_pages, slice_model.keys, slice_model.read_lines)
+
+    # Check that a write without bit 16 changes nothing, and that bit 16 clears only bits [24:16]
+    clear_record(block, 6, 0xFFFEFFFF)
+    assert slice_status(block, 6) == 2 | (1 << 16) | (1 << 23)
+    clear_record(block, 6, 0xFFFFFFFF)
+    assert slice_status(block, 6) == 2
+    assert (slice_model.ctr_base, slice_model.init_pages, slice_model.keys, slice_model.read_lines) == before
+
+    # Check that the next failure is recorded
+    assert block.read(6, 0x41, 3).error
+    assert slice_status(block, 6) == 3 | (1 << 16) | (1 << 17) | (3 << 23)
+
+
+def check_clear_cycle(block):
+    # A failure counted in the cycle of the clear is kept, whether or not the flag was set
+    slice_model = block.slices[7]
+    slice_model.count_cycle([(mee.FAILURE_READ, 9, 1)])
+    slice_model.count_cycle([(mee.FAILURE_COUNTER_BLOCK, 33, 2)], clear=True)
+    assert record_fields(slice_status(block, 7)) == (1, 33, 2)
+    clear_record(block, 7)
+    slice_model.count_cycle([(mee.FAILURE_REENCRYPTION, 62, 3)], clear=True)
+    assert record_fields(slice_status(block, 7)) == (1, 62, 3)
+    assert slice_model.fail_count == 3
+
+
+def check_cycle_order(block):
+    import itertools
+
+    failures = [(mee.FAILURE_READ, 11, 1), (mee.FAILURE_COUNTER_BLOCK, 22, 2), (mee.FAILURE_REENCRYPTION, 44, 3)]
+    for count in (2, 3):
+        for chosen in itertools.permutations(failures, count):
+            slice_model = block.slices[4]
+            clear_record(block, 4)
+            fails_before = slice_model.fail_count
+            slice_model.count_cycle(list(chosen))
+            first = min(chosen)
+            assert record_fields(slice_status(block, 4)) == (1, first[1], first[2]), chosen
+            assert slice_model.fail_count == fails_before + count
+
+
+def test_record_sources():
+    check_record_sources(fresh_block(revision=mee.REVISION_ECO))
+
+
+def test_record_keeps_the_first_failure():
+    check_first_failure_kept(fresh_block(revision=mee.REVISION_ECO))
+
+
+def test_record_clear():
+    check_clear(fresh_block(revision=mee.REVISION_ECO))
+
+
+def test_failure_in_the_clear_cycle_is_recorded():
+    check_clear_cycle(fresh_block(revision=mee.REVISION_ECO))
+
+
+def test_failures_in_one_cycle_recorded_in_source_order():
+    check_cycle_order(fresh_block(revision=mee.REVISION_ECO))
+
+
+def test_record_across_resets_and_initialization():
+    block = fresh_block(revision=mee.REVISION_ECO)
+    block.write(2, 0x77, 0, pattern(3))
+    assert block.read(2, 0x77, 1).error
+    recorded = slice_status(block, 2)
+    assert recorded == 1 | (1 << 16) | (0x37 << 17) | (1 << 23)
+    block.apb_reset()
+    assert slice_status(block, 2) == recorded
+    block.load_key(4, COUNTER_KEY ^ 8, COUNTER_HASH_KEY)
+    assert block.initialize(8) is False
+    assert slice_status(block, 2) == recorded
+    block.core_reset()
+    assert slice_status(block, 2) == 0
+
+
+def test_base_revision_has_no_record():
+    block = fresh_block()
+    block.write(0, 0x12A, 0, pattern(2))
+    assert block.read(0, 0x12A, 2).error
+    assert slice_status(block, 0) == 1
+    clear_record(block, 0, 0xFFFFFFFF)
+    assert slice_status(block, 0) == 1
+    block.slices[0].count_cycle([(mee.FAILURE_READ, 5, 1)], clear=True)
+    assert slice_status(block, 0) == 2
+
+
+# Wrong records, each of which the checks above must reject
+class ClearAfterFailureSlice(mee.Slice):
+    def count_cycle(self, failures=(), clear=False):
+        super().count_cycle(failures)
+        if clear:
+            self.fail_record = None
+
+
+class CounterBlockFirstSlice(mee.Slice):
+    def count_cycle(self, failures=(), clear=False):
+        rank = {mee.FAILURE_COUNTER_BLOCK: 0, mee.FAILURE_READ: 1, mee.FAILURE_REENCRYPTION: 2}
+        super().count_cycle([(rank[source], offset, slot) for source, offset, slot in failures], clear)
+
+
+class LastFailureSlice(mee.Slice):
+    def count_cycle(self, failures=(), clear=False):
+        if failures:
+            self.fail_record = None
+        super().count_cycle(failures, clear)
+
+
+class LineSlotSlice(mee.Slice):
+    def _reencrypt(self, page, slot, old_major, old_minors):
+        super()._reencrypt(page, 0, old_major, old_minors)
+
+
+def test_record_checks_fail_on_wrong_models():
+    cases = [
+        (ClearAfterFailureSlice, check_clear_cycle),
+        (CounterBlockFirstSlice, check_cycle_order),
+        (LastFailureSlice, check_first_failure_kept),
+        (LineSlotSlice, check_record_sources),
+    ]
+    for slice_class, check in cases:
+        try:
+            check(fresh_block(revision=mee.REVISION_ECO, slice_class=slice_class))
+        except AssertionError:
+            continue
+        raise AssertionError(f"{check.__name__} passes on {slice_class.__name__}")
 
 
 def test_vector_files_are_current():
