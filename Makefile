@@ -12,6 +12,7 @@ include flow/eco_checks.mk
 include tools/tools.mk
 include model/model.mk
 include flow/signoff.mk
+include flow/views.mk
 
 .PHONY: all
 all: synth-slice synth-top
