@@ -9,6 +9,7 @@ include flow/eco_rtl.mk
 include flow/layout_top.mk
 include flow/checks.mk
 include flow/eco_checks.mk
+include flow/eco_layout.mk
 include tools/tools.mk
 include model/model.mk
 include flow/signoff.mk

@@ -26,10 +26,41 @@ Building the revision
      - Builds the patched testbench on the patched RTL in Verilator and runs
        the patched ``runs.txt``, with logs under ``build/eco/bench/logs/``.
        ``ECO_BENCH_RUNS=FILE`` runs another list.
+   * - ``make eco-layout-slice``
+     - Edits the base's final slice database with the revision's logic and
+       routes the change, into ``build/eco/mee_slice/layout/``
+   * - ``make eco-gds-slice``
+     - Streams that layout to ``build/eco/mee_slice/gds/mee_slice.gds``
+   * - ``make eco-extent``
+     - Counts the cells that the edit added, removed, moved or resized, and
+       fails above 300 or on a changed macro, pin, grid shape or clock cell
 
 The stages are redone when the content of the base files or of the patches
 changes, and not after a mere touch. ``designs/mee_slice_eco.json`` and
 ``designs/mee_top_eco.json`` name the patched copies in ``build/eco/``.
+
+Layout of the revision
+----------------------
+
+The revised slice is not laid out again. ``scripts/eco_patch.py`` compares
+the routed base netlist with the synthesized revision by simulation, and
+writes a patch: the cells that the revision's new and changed registers need,
+each input tied to a base net of the same function where the base has one.
+It simulates the base with the patch before it writes it, and fails unless
+every register's next state then matches the revision.
+``flow/slice/eco_integrity_status.tcl`` applies the patch to the base's
+``build/mee_slice/eco/mee_slice.odb``, removes the gates left without loads,
+clocks the new flops from an ungated leaf beside them, stitches them into a
+scan chain between two neighbours on the plain scan enable, and legalizes
+and routes only what changed. It then repairs the new logic on the router's
+extraction, with every base cell held, and writes ``scan_chains.txt`` with
+the new flops in place.
+
+The stage needs the base's final database, netlist and extraction. Where
+they were copied in from another build, keep make from rebuilding the base
+with ``make -o build/mee_slice/eco/mee_slice.odb eco-layout-slice``. The
+revision is checked with ``signoff run signoff/mee_slice_eco.toml``, whose
+``[frozen]`` table compares the layout with the base.
 
 Writing a patch
 ---------------

@@ -86,7 +86,7 @@ index c4f33e2..049ff49 100644
 +  logic         record_load;
 +  logic         record_seen;
 +  logic [5:0]   record_line;
-+  logic [1:0]   record_key;
++  logic [1:0]   record_slot;
    logic [31:0]  read_lines;
    logic [31:0]  write_lines;
    logic [31:0]  ctr_misses;
@@ -103,15 +103,15 @@ index c4f33e2..049ff49 100644
 +    if (!rst_n) begin
 +      record_seen <= 1'b0;
 +      record_line <= '0;
-+      record_key <= '0;
++      record_slot <= '0;
 +    end else if (record_load) begin
 +      record_seen <= 1'b1;
 +      record_line <= fail_line;
-+      record_key <= fail_key;
++      record_slot <= fail_key;
 +    end else if (record_clear) begin
 +      record_seen <= 1'b0;
 +      record_line <= '0;
-+      record_key <= '0;
++      record_slot <= '0;
 +    end
 +  end
 +
@@ -121,7 +121,7 @@ index c4f33e2..049ff49 100644
        CTR_BASE: read_value = {26'd0, ctr_base};
        INIT_PAGES: read_value = {11'd0, init_pages};
 -      STATUS: read_value = {21'd0, load_pending, reenc_busy, init_busy, fail_count};
-+      STATUS: read_value = {7'd0, record_key, record_line, record_seen, 5'd0, load_pending, reenc_busy, init_busy, fail_count};
++      STATUS: read_value = {7'd0, record_slot, record_line, record_seen, 5'd0, load_pending, reenc_busy, init_busy, fail_count};
        READ_LINES: read_value = read_lines;
        WRITE_LINES: read_value = write_lines;
        CTR_MISSES: read_value = ctr_misses;
