@@ -9,7 +9,9 @@ Changes to the architecture made since are listed as A1 to A7. A second
 review of the same kind, worked on paper with nothing run, gave S1 to S5. The
 fix of S5, the counter-block check, was written into the specification and
 the interface and then reviewed again in the same way, by a reviewer who had
-only the requirements and those two documents (C1 to C7).
+only the requirements and those two documents (C1 to C7). The chapters of the
+ECO revision in the specification and the interface were reviewed in the same
+way, with the base chapters that they rely on (E1 to E18).
 
 The last column names the testbench run (``+test=...``) or the flow run that
 covers each row. Every testbench run named here passes at commit e8eef74's
@@ -336,3 +338,196 @@ of cipher inputs were found sound.
      - minor
      - Fixed in the documents.
      - Document only
+
+Review of the ECO revision
+--------------------------
+
+The reviewer worked cases through overflow headroom, counter exhaustion,
+ordering and the model of the revision, and integrity status. Each finding was
+then checked against the base RTL, the sketch of the overflow-headroom RTL
+and the integrity-status patch before the documents were changed. Two
+findings were wrong in part (E9 and E11), and the documents now say what
+the RTL does. The revision's RTL for overflow headroom is not written yet,
+so most rows name the revision's testbench as the cover to come. The
+revision's +test=integrity, named below, passes on the sources patched for
+integrity status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix and status
+     - Covered by
+   * - E1
+     - Whether a write at 124 starts its page depends on when another
+       write's tracker entry is freed, or when a key load or the
+       initialization command reaches the slice, against the write's
+       lookup. No port shows either, yet the interface stated the rule as
+       if it were fixed.
+     - high
+     - Fixed in the interface. The outcome is given at the ports for a
+       write's interval, from its first ``fab_req`` beat to its first
+       ``ctl_req`` beat: a start when an older write to the page is
+       acknowledged after the interval and nothing else is in progress, no
+       start when every older write has completed before it, and a free
+       outcome otherwise, which a testbench must accept.
+     - To be covered by the revision's testbench
+   * - E2
+     - "The first cycle after the trigger" read as cycle 6, the cycle of the
+       minor's write-back, so the re-read could return the old word, the
+       snapshot would miss the triggering write's minor and the sequencer
+       would fail and leave its line.
+     - high
+     - Fixed. In the base RTL the write is registered into the macros at the
+       end of cycle 5 with the counter and stored in cycle 6, and the base
+       table now says so. The re-read is registered at the end of cycle 6,
+       the next macro access, and the grant comes no sooner than cycle 11.
+     - Pipeline model of the revision (``make model``), with a re-read
+       missing and one at the write's edge as planted bugs
+   * - E3
+     - With a stopped cache counted as idle, or a registered stall test kept
+       through cycles that are not idle, the previous run's position (64)
+       admits an unpassed line just after the renewal.
+     - high
+     - Fixed. A stopped cache is not idle up to and including the renewal
+       cycle, and the test is registered as a stall in every cycle in which
+       it is not computed. The position stays reset at the renewal, where
+       the RTL resets it, which is safe under these two rules.
+     - Pipeline model of the revision, with both slips as planted bugs
+   * - E4
+     - A key load during a run waits for a request in a slot whose line is
+       not yet passed. Read literally, the slice takes no lookup after word
+       5, so the drain never ends.
+     - high
+     - Fixed in both documents and in the base text. A load or the
+       initialization command stops only the intake into the line slots, as
+       the RTL does, and every request already in a slot is drained. The
+       message model of the revision now has a key load.
+     - Message model of the revision (``make model``), with the literal
+       reading as a planted bug, which deadlocks; a directed key load with
+       waiting requests to be covered by the revision's testbench
+   * - E5
+     - The end of a re-encryption was not defined. Whether the sequencer's
+       last tracker entry can start a second run, and when other pages
+       resume, depend on it.
+     - high
+     - Fixed in both documents. A run ends once line 63 is passed and every
+       write of the run is acknowledged, as the base sequencer does.
+       ``REENC_BUSY``, ``REENC_PAGES``, the grant and the waiting requests
+       follow from it, and the sequencer's writes never answer the trigger
+       test.
+     - Message model of the revision; to be covered by the revision's
+       testbench
+   * - E6
+     - A failure counted during the APB write that clears the record may or
+       may not stay recorded, and the interface decided only the core cycle
+       of the clear, which no port shows.
+     - high
+     - Fixed in the interface. A failure seen at ``fab_rsp`` before the
+       write's setup phase is cleared, one counted after ``apb_pready`` is
+       recorded, and between them the outcome is free. Software compares
+       ``FAIL_COUNT`` before and after the clear.
+     - +test=integrity on the revision (failure in the cycle of the clear)
+   * - E7
+     - At R = 2 the run is set by the sequencer's two line buffers, at least
+       96 cycles a line, not by the cipher, so 3,200 cycles, the 80% hash
+       load and the bound of 6,400 beside a stream do not hold.
+     - medium
+     - Fixed in the documents. The run length is derived from both bounds,
+       6,400 cycles at R = 1 and about 6,150 at R = 2, and the figures
+       beside a stream and the grant wait at R = 2 are marked to be
+       measured.
+     - +test=overflow with ``ROUND_STAGES`` = 2 on the revision, not built
+       yet
+   * - E8
+     - A key load can wait for the re-encryptions of all eight slices one
+       after the other, far longer than the "several microseconds" stated.
+     - medium
+     - Fixed in the interface's base text, since the bound holds for both
+       revisions: about 54,000 cycles with one re-encryption a slice and up
+       to about 430,000 with one for every line slot, with ``apb_pready``
+       low throughout.
+     - Reasoned, not tested
+   * - E9
+     - The record would take a failed re-encrypted line's offset from the
+       sequencer's last write, line 4 where line 5 failed.
+     - medium
+     - Not a fault of the RTL. The sequencer's write address is formed from
+       the line index of the buffer being written or left, so in the cycle
+       of the failure it names the failing line, and the integrity patch
+       needs no change. The specification now says so.
+     - +test=integrity on the revision (line 1 fails after line 0 is
+       rewritten, and line 1 must be recorded). It passes on the patch and
+       fails with the source moved to the line before.
+   * - E10
+     - The registered stall test would add a cycle to every lookup, so a hit
+       would reach the cipher in 6 cycles, the limit.
+     - medium
+     - Fixed in the specification. Outside a run the test is not used and
+       the hit latency stays at 5 cycles. During a run a passed line takes
+       6 cycles.
+     - +test=workload on the revision; the run case to be covered by the
+       revision's testbench
+   * - E11
+     - The cost table had a 6-bit position compare for a position of 0 to
+       64, no row for the position counter, and none for a write at 127
+       during a run.
+     - medium
+     - Fixed in part. The compare is against the 7-bit position. The
+       counter is the sequencer's line pointer, which the base already has,
+       and a write at 127 during a run takes the base's stop, so both rows
+       add no cell and the total stays at about 125 cells.
+     - The revision's synthesis
+   * - E12
+     - "The read's is recorded first, then the counter block's" reads as if
+       later failures overwrite the first.
+     - low
+     - Fixed in both documents: only one failure is recorded, chosen in that
+       order.
+     - +test=integrity on the revision (read and counter block in one
+       cycle)
+   * - E13
+     - With ``fab_rsp_ready`` low, ``FAIL_SEEN`` and ``FAIL_COUNT`` show a
+       read's failure before ``fab_rsp_error`` is seen, which only the
+       specification said.
+     - low
+     - Fixed in the interface, with the two-cycle distance when the port
+       takes responses at once.
+     - +test=integrity on the revision (read held)
+   * - E14
+     - A read of a passed line that failed verification is sent at once and
+       fails, which the interface did not say.
+     - low
+     - Fixed in the interface.
+     - To be covered by the revision's testbench
+   * - E15
+     - With ``FAIL_COUNT`` at 255 the advice to count failures since the
+       clear gives 0.
+     - low
+     - Fixed in the interface.
+     - Document only
+   * - E16
+     - "Usually" in the row of two pages at 124 is no outcome that a
+       verifier can check.
+     - low
+     - Fixed in the interface: the waiting write is tested under the general
+       rule, with the end of the first run in its interval.
+     - To be covered by the revision's testbench
+   * - E17
+     - The revision adds 16 flops a slice to the chains, and the chain
+       lengths that the scan shift simulation needs were not restated.
+     - low
+     - Fixed in the specification: two new flops join each chain, 1,847
+       and 1,848 flops a slice.
+     - Scan shift simulation of the revision, to be run on its layout
+   * - E18
+     - A correct design can exceed the 12,800 cycles of the trace "Slots keep
+       their priority on the cipher", which leave out the first read and the
+       last acknowledgement.
+     - low
+     - Fixed in the specification: 13,200 cycles from the sequencer's first
+       read to its last acknowledgement at a 150-cycle controller.
+     - +test=protocol_traces on the revision, to be written

@@ -449,9 +449,14 @@ when every slice has acknowledged the copy. A key load completes in the
 background and ``STATUS.LOAD_BUSY`` shows it. During a key load, reads of the
 top registers are answered at once, and every access that needs the slice
 register bus (the slice window and the writes that are copied into the slices)
-waits until the load has finished. A key load waits for each slice to drain,
-which can include a whole re-encryption (over 6,400 cycles), so such an access
-can wait for several microseconds.
+waits until the load has finished. A key load waits for every slice to drain.
+A slice's drain includes the re-encryption that it holds and one more for
+each write in its line slots that finds minor 127, up to eight in all, and
+with ``REENC_LIMIT`` = 1 the re-encryptions of all slices run one after the
+other. At ``ROUND_STAGES`` = 1 such an access therefore waits about 8 x 6,700
+= 54,000 cycles (49 microseconds) when every slice holds one re-encryption,
+and up to about 64 x 6,700 = 430,000 cycles (390 microseconds), with
+``apb_pready`` low throughout.
 
 APB writes to slice registers 0x00 to 0x20 (the key slots and
 ``SLICE_COMMAND``) are refused with ``apb_pslverr`` = 1 and have no effect. Keys
@@ -534,11 +539,13 @@ Key loading
 You write the six words of a slot into the top's key table, then write
 ``COMMAND`` with ``LOAD`` = 1 and the slot number. The top sends the six words
 to every slice. Each slice holds the new words apart until word 5 arrives,
-then stops taking new requests into its lookup and waits until no line in
-flight and no re-encryption uses any key. It then makes the slot take effect
-in one cycle and acknowledges word 5. Lines accepted before the load use the
-old key in full, and lines behind it use the new key in full. A line is never
-encrypted or checked with a mix of the two.
+then stops taking new requests. ``fab_req_ready`` falls, after the second
+beat of a write that has started, and a request that waits in the port's
+input buffer is not taken into a line slot. The slice waits until every
+request already in a slot has completed and no re-encryption uses any key,
+then makes the slot take effect in one cycle and acknowledges word 5. Requests in a slot
+when word 5 arrives use the old key in full, and requests behind them use the
+new key in full. A line is never encrypted or checked with a mix of the two.
 
 Lines written under the old key fail a read under the new key, so reload a
 slot only after the initialization command, with a new key.
@@ -748,12 +755,52 @@ Re-encryption in the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A slice starts to re-encrypt a page when a write takes a minor counter of 124
-or more while another write to the same page has taken its counter and has
+or more while an older write to the same page has taken its counter and has
 not yet been acknowledged by the controller. The write itself completes as
 usual under the old counter. No re-encryption starts this way while the
 slice already holds one, requested or running, or while a key load or the
-initialization command waits. ``SLICE_STATUS.REENC_BUSY`` is 1 from the start
-until the re-encryption ends, and ``REENC_PAGES`` counts it at its end.
+initialization command waits. The slice's own re-encryption writes never
+count as the older write.
+
+The slice makes this test at the write's counter lookup, which no port
+shows. For a write W that takes 124 or more, W's interval runs from the
+acceptance of its first beat at ``fab_req`` to the first beat of its own write
+at ``ctl_req``. A re-encryption is in progress from the first beat of the
+write that starts it at ``fab_req`` until it ends, a key load from its
+``COMMAND`` write until ``STATUS.LOAD_BUSY`` falls, and the initialization
+command from its ``COMMAND`` write until ``INIT_BUSY`` falls in the slice. The
+ports fix the outcome as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - When
+   * - W starts a re-encryption of its page
+     - An older write to the page is acknowledged at ``ctl_rsp`` only after
+       W's first beat at ``ctl_req``, and no re-encryption, key load or
+       initialization command is in progress at any time in W's interval.
+   * - Nothing starts
+     - Every older write to the page has completed at ``fab_rsp`` before W's
+       first beat is accepted, or a re-encryption is in progress for the
+       whole of W's interval.
+   * - Either
+     - In every other case, for example when an older write's
+       acknowledgement, the end of a re-encryption, a key load or the
+       initialization command falls within W's interval.
+
+Where either outcome is allowed, a testbench must accept both, tell them
+apart by the sequencer's reads of the page at ``ctl_req``, and check the data
+as usual.
+
+A re-encryption ends once the sequencer has passed line 63 and the
+controller has acknowledged every write of the re-encryption. At the ports
+that is the acknowledgement at ``ctl_rsp`` of its last write, unless line 63
+fails verification after that acknowledgement, in which case it ends once
+line 63 has been checked. ``SLICE_STATUS.REENC_BUSY`` is 1 from the start
+until the end, and at the end ``REENC_PAGES`` counts the re-encryption, the
+grant is released and the requests that wait for the end are taken into the
+lookup again.
 
 From the start until the grant, the slice takes no request into its lookup,
 as the base does at 127. Every request that has not yet taken its counter
@@ -782,7 +829,18 @@ The sequencer and the requests take the cipher in turn. At ``ROUND_STAGES`` =
 get one line every 100 cycles. A grant can be held twice as long as in the
 base, so with ``REENC_LIMIT`` = 1 a slice can wait up to 7 x 12,800 cycles
 (about 81 microseconds) for its grant, plus the controller's latency, and
-takes no request into its lookup meanwhile.
+takes no request into its lookup meanwhile. At ``ROUND_STAGES`` = 2 the
+sequencer's two line buffers set its pace, at least 96 cycles a line with a
+150-cycle controller, so a re-encryption takes about 6,150 cycles even when
+no request competes. The figure beside a stream, and with it the grant wait,
+is to be measured at ``ROUND_STAGES`` = 2.
+
+The wait of a key load given in "APB port and top registers" holds in the
+revision. An early start makes it more likely that several slices hold a
+re-encryption when a load arrives, so expect the figure for one
+re-encryption in every slice more often. ``apb_pready`` stays low for that
+long on every access that needs the slice register bus, the clear of the
+integrity record included.
 
 The rule at 127 stays. A write that finds its line's minor at 127 takes no
 counter and waits, with all requests behind it. Once the slice's sequencer
@@ -802,12 +860,13 @@ other rows hold.
 
    * - Case
      - Outcome
-   * - A write takes minor 124 or more while another write to its page is in
-       flight, and no re-encryption, key load or initialization command is
+   * - A write takes minor 124 or more while an older write to its page is
+       in flight, and no re-encryption, key load or initialization command is
        held
      - It completes under the old counter, and the page's re-encryption
-       starts. The requests behind it wait as described above.
-   * - A write takes minor 124 or more with no other write to its page in
+       starts. The requests behind it wait as described above. The ports
+       leave the outcome free in the cases given above.
+   * - A write takes minor 124 or more with no older write to its page in
        flight
      - It completes under the old counter and nothing starts. A later write
        to the page that takes 125 or more with another in flight starts the
@@ -826,7 +885,10 @@ other rows hold.
    * - A read of the page during a re-encryption
      - A read of a passed line goes ahead and is sent once the sequencer's
        write of the line has been acknowledged. A read of a line not yet
-       passed waits as a write does. Either returns the data last written.
+       passed waits as a write does. Either returns the data last written,
+       except a read of a line that the sequencer left after it failed
+       verification. That line is not written, so the read is sent at once
+       and fails, as every read of the line does until it is written again.
    * - A request to another page during a re-encryption
      - It waits in its slot, with the requests behind it, until the
        re-encryption ends, and is then served as usual. Requests ahead of the
@@ -834,12 +896,12 @@ other rows hold.
    * - Two pages reach 124 together, ``REENC_LIMIT`` = 1
      - In one slice, the write looked up first starts its page, and the
        other page's write waits for its lookup until that re-encryption has
-       ended. Its own test then usually finds no other write to its page in
-       flight, so it completes without a start, and its page starts from a
-       later write with another in flight, or meets the rule at 127. In two
-       slices, both ask and the top grants one. The other slice takes no
-       request into its lookup until the first re-encryption ends and its own
-       grant comes.
+       ended. It is then looked up and tested under the same rule as any
+       write, with the end of that re-encryption within its interval. If it
+       completes without a start, its page starts from a later write or
+       meets the rule at 127. In two slices, both ask and the top grants one.
+       The other slice takes no request into its lookup until the first
+       re-encryption ends and its own grant comes.
    * - A write finds its line's minor at 127
      - See the rule at 127. If a re-encryption of its page is running, which
        passed the line early, after which the line was written up to 127
@@ -856,8 +918,13 @@ other rows hold.
        clears the slots and writes the counter blocks. ``INIT_BUSY`` is 1
        throughout.
    * - A key load during a re-encryption
-     - It waits for the re-encryption and the waiting requests, as in the
-       base, and no further re-encryption starts early while it waits.
+     - The slice takes no new request into its line slots from word 5 on,
+       and every request already in a slot completes under the old key. A
+       request that waits for a line not yet passed goes ahead when the
+       line is passed, and a request to another page after the re-encryption
+       ends, in request order. A write at 127 among them starts one more
+       re-encryption, which the load also waits for. No re-encryption starts
+       early while the load waits.
    * - A counter-cache miss during a re-encryption
      - It cannot happen. Only requests to the page under re-encryption are
        looked up, and that page stays in the cache until the end.
@@ -931,15 +998,35 @@ reset after the scan test clears.
 * A counter block that fails its check records the line offset and key slot
   of the request whose counter lookup fetched it.
 
-When failures are counted in the same cycle, the read's is recorded first,
-then the counter block's, then the re-encrypted line's. The record holds
-neither the page nor the kind of failure.
+When failures are counted in the same cycle, the read's is recorded. If no
+read failed, the counter block's is recorded, and otherwise the re-encrypted
+line's. The record holds neither the page nor the kind of failure.
+
+A read's failure is counted and recorded when its last response beat enters
+the fabric port's output stage. With ``fab_rsp_ready`` at 1 from the read's
+first beat on, that is two cycles before the last beat appears at
+``fab_rsp``. While ``fab_rsp_ready`` is 0 it can be many cycles earlier, so
+``FAIL_COUNT`` and the record can show the read in ``SLICE_STATUS`` before
+``fab_rsp_error`` is seen at the port.
 
 To clear the record, write ``SLICE_STATUS`` of slice ``s`` (APB address
 0x4A0 + 0x100*s) with bit 16 = 1. Bits [24:16] become 0, and the other bits
 of the write are ignored. A write with bit 16 = 0 has no effect. A failure
 counted in the same cycle as the clear takes effect is recorded, so it is
-not lost. The top still refuses APB writes to slice registers 0x00 to 0x20.
+not lost, and one counted before that cycle is cleared with the record. The
+clear takes effect in a core cycle between the start of the APB write's
+setup phase and its ``apb_pready``, which no port shows more closely. At the
+ports:
+
+* A failure whose error response appears at ``fab_rsp`` before the setup
+  phase starts is always cleared.
+* A failure counted after ``apb_pready`` is always recorded, unless an
+  earlier one since the clear already is. For a read with ``fab_rsp_ready``
+  at 1, that is one whose last beat appears at ``fab_rsp`` more than two
+  cycles after ``apb_pready``.
+* A failure counted between the two may or may not remain recorded.
+
+The top still refuses APB writes to slice registers 0x00 to 0x20.
 ``SLICE_STATUS`` lies above them, so the write completes with
 ``apb_pslverr`` = 0 and reaches the slice, and writes to the other read-only
 slice registers are still ignored. Like every access to the slice window,
@@ -954,5 +1041,9 @@ region can still be read afterwards.
 When you see ``fab_rsp_error`` or a rise of ``FAIL_COUNT``, read
 ``SLICE_STATUS`` of the slice. ``FAIL_LINE`` and ``FAIL_SLOT`` name the first
 failing line since your last clear, and the rise of ``FAIL_COUNT`` since the
-clear shows how many failures there have been in all. Clear the record once
-you have logged it.
+clear shows how many failures there have been in all, as long as
+``FAIL_COUNT`` stays below 255. At 255 it has stopped, and only a core reset
+returns it to 0. Clear the record once you have logged it, and read
+``SLICE_STATUS`` again after the clear. If ``FAIL_COUNT`` has risen since
+your last read and ``FAIL_SEEN`` is 0, the failures counted in between were
+cleared with the record before you could log them.

@@ -155,8 +155,10 @@ cycles:
      - The pad input is registered at the cipher, with the minor incremented
        for a write.
    * - 6
-     - For a write, the word (or both words) holding the new minor is written
-       back whole and the entry is marked dirty.
+     - For a write, the macros store the word (or both words) holding the new
+       minor, which was registered into them whole at the end of cycle 5
+       together with the counter at the cipher, and the entry is marked
+       dirty. The next lookup can start in this cycle.
 
 The macros have no write mask, which is why cycle 4 keeps the whole words.
 The macros read in 218 ps, or 240 ps with the 10% derate that their
@@ -341,8 +343,9 @@ on. It counts in ``FAIL_COUNT``. Writing it back re-encrypted with its tag
 inverted would not be safe, because an attacker who inverts the stored tag
 again then holds a valid line of forged data.
 
-When the last line is done, the grant is released and the waiting write
-proceeds with minor 1.
+When the last line is done and the controller has acknowledged every write
+of the page, the grant is released and the waiting write proceeds with
+minor 1.
 
 The top grants at most ``REENC_LIMIT`` re-encryptions at once, round-robin,
 treating 0 as 1.
@@ -351,9 +354,10 @@ Keys and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A key load reaches every slice as six words on the register bus. The slice
-holds the words apart until word 5 arrives, stops taking requests into its
-lookup, and waits until no line in flight and no re-encryption uses any key.
-It then makes the slot take effect in one cycle, so a line never mixes keys.
+holds the words apart until word 5 arrives, then stops taking new requests
+from the fabric port into its line slots. It waits until every request
+already in a slot has completed and no re-encryption uses any key, and then
+makes the slot take effect in one cycle, so a line never mixes keys.
 
 The initialization command clears the four data key slots, in the top and in
 every slice, and invalidates the counter cache without write-back. The sequencer
@@ -703,6 +707,31 @@ flops join existing clock leaves and scan chains. Overflow headroom awaits
 the customer's review of the counter-exhaustion analysis below, and
 integrity status the approval of the customer's safety case.
 
+The revision adds 16 scan flops a slice, 7 for overflow headroom and 9 for
+integrity status. Two join each of the slice's eight chains, so the chains
+stay balanced and the scan shift simulations of the revision expect these
+lengths:
+
+.. list-table:: Chain lengths in the revision, scan flops
+   :header-rows: 1
+
+   * - Chain
+     - Slice
+     - Block
+   * - 0 to 6
+     - 1,847
+     - 14,776
+   * - 7
+     - 1,848
+     - 14,784
+   * - 8 and 9 (top)
+     - 
+     - 1,304 and 80, as in the base
+
+The flop count is to be confirmed by the revision's synthesis. With another
+count, the new flops are spread so that no two chains of a slice differ by
+more than one flop.
+
 Overflow headroom
 ~~~~~~~~~~~~~~~~~
 
@@ -716,12 +745,12 @@ therefore happen during a re-encryption, and the cache needs no lock on the
 page's way.
 
 A write starts the re-encryption of its page when it takes a minor of 124 or
-more while the write tracker holds another data write to the same page. The
-write's own entry does not count. If it did, the condition would always hold,
-and every line that reached 124 would start its page whether or not the page
-is still being written. Writes that take 125, 126 or 127 make the same test,
-which gives a page that passed 124 with no other write in flight another
-chance to start early.
+more while the write tracker holds another data write to the same page, which
+can only be an older one. The write's own entry does not count. If it did, the
+condition would always hold, and every line that reached 124 would start its
+page whether or not the page is still being written. Writes that take 125, 126
+or 127 make the same test, which gives a page that passed 124 with no other
+write in flight another chance to start early.
 
 The test is made inside the write's own lookup and costs no cycle. In cycle 4
 of the lookup (see "Counter cache") the lookup's line address is put on the
@@ -734,17 +763,29 @@ The test has no effect while the slice holds a re-encryption, from a trigger
 or a write at 127 to the end of its run, or while a key load or the
 initialization command waits for the slice to drain. The write then takes
 its minor as in the base. The first case keeps to one re-encryption a slice.
-In the other two an early start would only lengthen the drain.
+In the other two an early start would only lengthen the drain. The
+sequencer's own writes never answer the test, because the end of a run
+waits for the acknowledgement of every one of them, which frees its tracker
+entry.
 
 When the test succeeds, the write takes its minor under the old counter,
 takes its tracker entry and completes as usual. The cache then stops as it
 does for a write at 127 and takes no further lookup. The sequencer records
 the page and the write's key slot and raises ``reenc_req``. The cache keeps
 the key slot from the lookup, because by the grant the lookup pointer has
-moved on to the next slot. In the first cycle after the trigger the cache
-reads the page's counter block again, so that the snapshot taken at the
-renewal holds the triggering write's own minor. On the grant the cache
-writes the new block (major + 1, minors 0) as in the base.
+moved on to the next slot.
+
+The renewal copies the data macros' read register into the snapshot, as in
+the base. After a trigger that register still holds the words read in cycle
+3, without the triggering write's minor. The cache therefore registers a
+read of the page's block into the data macros at the end of cycle 6, the
+first cycle after the trigger. This read is the first macro access after the
+write of the new minor, which was registered at the end of cycle 5, so it
+returns that minor, and its words appear in cycle 7. The grant reaches the
+cache no sooner than cycle 11, because the request and the grant cross four
+registers on their way, so the snapshot always holds the re-read words. The
+cache makes the same read after a write at 127, which writes nothing. On the
+grant the cache writes the new block (major + 1, minors 0) as in the base.
 
 From the trigger to the renewal no request is looked up. From the renewal to
 the end of the re-encryption, a request is looked up only if it addresses
@@ -758,13 +799,32 @@ hits, so it stays in its way without a lock. The cache's own request page
 register holds that page from the trigger to the end of the run, and the
 stall test compares the request with it.
 
-The stall test is registered a cycle ahead of the lookup start, for the slot
-at the lookup pointer, and only in a cycle in which the cache is idle and
-that slot waits for its lookup. The lookup pointer moves only when a lookup
-delivers, so a lookup always starts on the registered test of its own slot.
-The sequencer's position only grows during a run, so a position one cycle
-old never admits a line early. The cache is not idle in the cycle of the
-renewal, in which the position of the previous run (64) is still shown.
+A run ends in the sequencer's release cycle, which follows the later of two
+events: the pass of line 63, and the controller's acknowledgement of the last
+write of the run. A run whose line 63 failed verification therefore still
+waits for the acknowledgements of its earlier writes. In the release cycle
+``REENC_PAGES`` counts and the grant is released. From the next cycle
+``REENC_BUSY`` reads 0, the stall test is no longer used and every waiting
+request is looked up in request order.
+
+The stall test is registered at the end of every cycle. It is computed, for
+the slot at the lookup pointer, only in a cycle in which the cache is idle
+and that slot waits for its lookup, and it is registered as a stall in every
+other cycle. The cache is not idle while a lookup, a miss or a stop is in
+progress, and a stop lasts from the trigger, or a write at 127, up to and
+including the cycle of the renewal. The lookup pointer moves only when a
+lookup delivers, so a lookup always starts on a test registered for its own
+slot. The sequencer's position is set to 0 at the renewal, with the
+snapshot, and only grows during a run, so a position one cycle old never
+admits a line early. In the renewal cycle the position of the previous run
+(64) is still shown, but the cache is stopped and the test registered in
+that cycle is a stall.
+
+Outside a run the registered test is not used, and a lookup starts when its
+request enters its slot, as in the base, so a hit still reaches the cipher
+input in 5 cycles. During a run a lookup starts in the cycle after its test
+is registered, so a request to a passed line that finds the cache idle
+reaches the cipher input in 6 cycles, the limit that the requirements set.
 
 A write to a passed line is looked up under the new counter, with minor 1 if
 it is the line's first write since the pass. It reaches the controller after
@@ -777,18 +837,23 @@ one address, so the read would return the rewritten data even without that
 wait. A line that was never written returns zeros after the controller has
 been read, because the sequencer wrote it as encrypted zeros.
 
-While the sequencer and a slot both have a block waiting, they take the
-cipher in turn, one block each. The counter-block tag keeps its priority
-over both, although no fetch happens during a run. In the base the slots
-always go first, which is safe there because nothing is looked up during a
-run and the slots drain. In the revision a stream of writes to passed lines
-could hold the sequencer back without limit, and with it its grant and the
-re-encryptions of other slices. With turns the sequencer has at least half
-of the cipher. Beside a full stream, a line of the run then takes
-200 / R cycles, during which the slots complete two lines. The hash is then
-busy for 2 x 20 cycles for the slots and 2 x 20 for the sequencer's old and
-new ciphertext, 80 cycles in every 200 / R (40% at R = 1 and 80% at R = 2),
-so the slots' priority on the hash cannot hold the sequencer back either.
+While the sequencer and a slot both have a block waiting, they take the cipher
+in turn, one block each. The counter-block tag keeps its priority over both,
+although no fetch happens during a run. In the base the slots always go first,
+which is safe there because nothing is looked up during a run and the slots
+drain. In the revision a stream of writes to passed lines could hold the
+sequencer back without limit, and with it its grant and the re-encryptions of
+other slices. With turns the sequencer has at least half of the cipher. At R =
+1, beside a full stream, a line of the run then takes 200 cycles, during which
+the slots complete two lines. The hash is then busy for 2 x 20 cycles for the
+slots and 2 x 20 for the sequencer's old and new ciphertext, 40% of the time,
+so the slots' priority on the hash cannot hold the sequencer back either. At R
+= 2 the sequencer's two line buffers, not the cipher, set its pace (see
+"Counter exhaustion"). While it waits for its reads the slots take the idle
+cipher, and the eight slots alone can then load the hash to 20 cycles in every
+28, or 71%, which leaves less than a third of it for the sequencer's 40 cycles
+a line. The length of a run and the hash load at R = 2 are to be measured by
++test=overflow run with ``ROUND_STAGES`` = 2 on the revision.
 
 The base's rule at 127 stays as the backstop. A write that finds its line's
 minor at 127 takes no counter and the cache stops with it, as in the base.
@@ -809,9 +874,16 @@ A core reset clears the cache's run flag, the registered stall test, the
 sequencer and the limiter with everything else, and drops the requests that
 wait, without a response. The page is left partly re-encrypted in memory,
 which does not matter, since a core reset loses the secure region anyway.
-An APB reset has no effect on a re-encryption. A key load and the
-initialization command stop taking requests as in the base, and their drain
-now includes the rest of the run and the requests that wait for their lines.
+An APB reset has no effect on a re-encryption.
+
+A key load and the initialization command stop taking requests from the
+fabric port into the line slots, as in the base, and turn the trigger test
+off. Every request already in a slot is drained with the rest of the run. A
+request that waits for a line that the sequencer has not passed is looked
+up when the line is passed, and a request to another page after the run
+ends, in request order, so the drain always ends. A write at 127 among them
+starts one more re-encryption, which the drain also includes. Requests
+behind word 5 of the load, or behind the command, wait in the fabric port.
 
 .. list-table:: Overflow headroom, expected cost a slice
    :header-rows: 1
@@ -831,10 +903,20 @@ now includes the rest of the run and the requests that wait for their lines.
    * - Lookup address on the tracker's query port in cycle 4
      - 0
      - 5
-   * - Stall test: 20-bit page compare, 6-bit position compare, registered,
-       run flag
+   * - Stall test: 20-bit page compare, line offset against the 7-bit
+       position, registered, run flag
      - 2
      - 41
+   * - Position: the sequencer's count of lines passed (0 to 64), which the
+       base already keeps and sends out as its line pointer
+     - 0
+     - 0
+   * - Write at 127 during a run: the base's stop at 127 holds the write and
+       leaves its slot without a counter, so the write looks up again after
+       the next renewal, and the sequencer takes the stop as a new request
+       after its release
+     - 0
+     - 0
    * - Read of the block after the trigger, renewal without a run state
      - 1
      - 4
@@ -884,18 +966,24 @@ its line. It rests on these figures, at ``ROUND_STAGES`` = R:
    * - Minors taken on a line of the page after the trigger, under the old
        major
      - 0
-   * - Re-encryption of a page
-     - 64 lines of 10 blocks, 6,400 / R cycles with no competing request,
-       up to 12,800 / R cycles (200 / R a line) beside a full stream to
-       passed lines
+   * - Controller latency of the sequencer's reads
+     - 150 cycles. Each of the two line buffers holds its line for the read,
+       the verification hash (20 cycles), the re-tag hash (20) and two
+       beats, at least 192 cycles, so a line takes at least 96 cycles.
+   * - Re-encryption of a page, no competing request
+     - 64 lines of 10 blocks at max(100 / R, 96) cycles a line: 6,400
+       cycles at R = 1, where the cipher sets the pace, and about 6,150 at
+       R = 2, where the line buffers do, each plus the first read
+   * - Re-encryption of a page beside a full stream to passed lines
+     - 200 cycles a line at R = 1, 12,800 cycles. At R = 2 at least 100
+       cycles a line, 6,400 cycles, with the upper bound to be measured by
+       +test=overflow run with ``ROUND_STAGES`` = 2 on the revision
    * - Slot writes beside the sequencer
      - one line every 100 / R cycles while the sequencer has a block
        waiting
-   * - Controller latency of the sequencer's reads
-     - 150 cycles, hidden by its second line buffer while a line's cipher
-       work takes longer
    * - Wait for a grant at ``REENC_LIMIT`` = 1
-     - up to 7 other slices' re-encryptions, 7 x 12,800 / R cycles
+     - up to 7 other slices' re-encryptions, 7 x 12,800 cycles at R = 1,
+       and 7 times the measured figure at R = 2
 
 Three cases arise.
 
@@ -915,9 +1003,9 @@ A writer that waits for each write's completion before it sends the next
 meets this case on every page.
 
 A line that the sequencer has passed can be written again during the same
-run. Beside a full stream of writes to line 0, line 0 is passed after about
-200 / R cycles, and the other 63 lines take up to 12,600 / R cycles, during
-which line 0 can take 126 minors, one every 100 / R cycles. It can therefore
+run. At R = 1, beside a full stream of writes to line 0, line 0 is passed
+after about 200 cycles, and the other 63 lines take up to 12,600 cycles,
+during which line 0 can take 126 minors, one every 100 cycles. It can therefore
 reach 124, where the test has no effect because a run is held, and with the
 drain of the run's acknowledgements it can reach 127. At R = 2 a line's
 cipher work beside the stream (100 cycles) is shorter than the read latency,
@@ -945,10 +1033,16 @@ re-encryption, which becomes:
   line of the page that the sequencer has passed is looked up. Lookups stay
   in request order.
 
-Three rules are added:
+Five rules are added:
 
 * The sequencer passes a line once both beats of its write of the line have
   been sent, or once it has left a line that failed verification.
+* A run ends once line 63 has been passed and every write of the run has
+  been acknowledged. Only then are other pages looked up and the trigger
+  test used again.
+* A key load or the initialization command drains every request already in
+  a line slot, including those that wait for their lines, and takes no new
+  one until the load has taken effect or the command has ended.
 * While the sequencer and a slot both have a block waiting, they take the
   cipher in turn.
 * The trigger's page question takes the tracker's query port in cycle 4 of
@@ -964,31 +1058,40 @@ The revision's message model (``model/murphi/protocol_eco.m``, run by ``make
 model``) extends the base's message model with the trigger below the top minor
 and its tracker condition, the sequencer's position over the page's lines, the
 stall test, the cipher turns, the rule at the top minor during a run, the
-initialization command during a stall and a core reset during a stall. The
-base model runs unchanged. The model, its sizes and its properties are
-described in Sankuru-MEE models, "Message model of the revision". The last run
-of ``make model`` explored 3,230,656 states of the model in 51 s on a busy
-machine, and 13,389,048 states of its second size (five requests, minors 0 to
-2, trigger at 1) in 99 s, with no error and every cover reached. The model
-leaves out the cycle-level parts of the revision, key loads, integrity
+initialization command during a stall, a key load of another slot at any point
+and a core reset during a stall. The base model runs unchanged. The model, its
+sizes and its properties are described in Sankuru-MEE models, "Message model
+of the revision". The last run of ``make model`` explored 8,780,700 states of
+the model in 166 s on a busy machine, and 13,389,048 states of its second size
+(five requests, minors 0 to 2, trigger at 1, without the initialization
+command, the key load and the reset) in 93 s, with no error and every cover
+reached. The model leaves out the cycle-level parts of the revision, integrity
 failures, back-pressure, the hash and the controller port, and counts the
-cipher in lines. It found no counterexample against the rules of this chapter.
-The counterexamples below come from planted bugs, each a slip that the RTL
-could make.
+cipher in lines. Its key load changes no key, since only the drain matters for
+the order of requests. The model ends a run once every write of the run has
+been acknowledged, as the design does, and it found no counterexample against
+the rules of this chapter.
 
-The pipeline model is not yet extended for the revision. It must add the
-trigger's step from cycle 5 to the overflow state after the write, the read
-of the block in the first cycle after the trigger, the registered stall test
-and the renewal, and check that the snapshot at the renewal equals the
-shadow counters and that the stall test never admits a line that the
-sequencer has not passed.
+The revision's pipeline model (``model/murphi/cache_pipeline_eco.m``, also run
+by ``make model``) extends the base's pipeline model with the trigger's step
+from cycle 5 to the stop after the write, the re-read of the block after the
+write of the new minor, the renewal's snapshot from the macros' read
+register, the sequencer's position, set to 0 at the renewal, the registered
+stall test and the rule at the top minor during a run. It checks that the
+snapshot at the renewal equals the sequential counters, that no lookup
+starts between a stop and its renewal or on a line that the sequencer has
+not passed, and that no lookup misses during a run. Its size and limits are
+described in Sankuru-MEE models, "Pipeline model of the revision". The same
+run explored 9,868,078 states of it in 127 s, with no error and every cover
+reached, so it found no counterexample either.
 
 These rules were decided for the revision's model, and are not stated in the
 interface document:
 
 #. The trigger's tracker question is answered before the write takes its own
    entry, and counts entries of data writes only. The sequencer's own write
-   entries cannot answer it, because none is left when no run is held.
+   entries cannot answer it, because a run ends only once all of its writes
+   have been acknowledged, so none is left when no run is held.
 #. A write that meets the top minor during a run waits with the cache
    stopped, and the sequencer asks for a new grant when the run ends.
 #. The sequencer waits, before its first line, for every read looked up
@@ -1008,11 +1111,21 @@ interface document:
    enabled rule is not a deadlock. Every state before the reset is reached
    again after it, where the deadlock and liveness checks see it without
    the reset.
+#. A key load of another slot is allowed once between initializations, in
+   any state. It stops the fabric requests and the trigger, takes effect
+   once every request in a slot has completed, and changes no key.
+#. In the pipeline model the tracker's page answer is a free input whenever
+   a data write is tracked, and the grant comes only after the re-read, as
+   in the design. The model writes the minor in cycle 6 and re-reads in
+   cycle 7, a cycle later than the design on both counts, so the two
+   accesses keep their order.
 
-Each planted bug below gives a counterexample in ``make model-bugs``, and
-each trace is a testbench case for ``+test=protocol_traces``. In the traces,
+Each planted bug below is a slip that the RTL could make and gives a
+counterexample in ``make model-bugs``, and each trace is a testbench case for
+``+test=protocol_traces``. In the traces,
 P is the page that is re-encrypted, and a write's counter is given as
-(major, minor) at the model's size, minors 0 to 3 with the trigger at 2.
+(major, minor) at the model's size, minors 0 to 3 with the trigger at 2 in the
+message model and 0 to 2 with the trigger at 1 in the pipeline model.
 
 Stall test ignores the position
   Two writes to line 1 of P take (0, 1) and (0, 2) with the first still in
@@ -1091,8 +1204,69 @@ Slots keep their priority on the cipher
   after the other while the sequencer waits for it to write line 1. With
   more requests the sequencer would wait without limit. This is why the
   sequencer and the slots take turns. Testbench case: an early start followed
-  by a stream of writes to line 0, where the re-encryption must end within
-  12,800 cycles at R = 1.
+  by a stream of writes to line 0, where the run must end within 13,200
+  cycles at R = 1 with a 150-cycle controller, counted from the sequencer's
+  first read of the page at ``ctl_req`` to the acknowledgement of its last
+  write. Of these, 12,800 are the cipher's turns, 150 the first read, 150
+  the last acknowledgement and 100 the last line's hash and beats.
+
+Key load stops the lookups
+  Two reads wait in their slots for their lookups when a key load of
+  another slot arrives. With the lookups stopped, instead of the intake into
+  the line slots, neither read can take its counter, the drain never ends
+  and the load never takes effect, so the slice deadlocks. During a run the
+  same happens to a request that waits for its line. This is why a key load
+  stops only the intake, in the base as in the revision. Testbench case: a
+  key load of an unused slot while a re-encryption is held, with a read
+  waiting for a line not yet passed and one to another page, which must
+  both complete before the load takes effect.
+
+Renewal without the re-read (pipeline model)
+  Two writes to line 0 of P take (0, 1) and (0, 2), and the second starts
+  the re-encryption with the first still tracked. Without the re-read the
+  macros' read register still holds the words of the second write's cycle 3,
+  with minor 1 for line 0, and the renewal copies them into the snapshot. In
+  the design the sequencer would then check line 0 under (0, 1) while memory
+  holds it under (0, 2), fail it and leave it, so the second write's data
+  would be lost. This is why the block is read again after the trigger.
+  Testbench case: two writes to one line back to back, the second taking
+  124, and a read of the line after the run, which must return the second
+  write's data.
+
+Re-read at the edge of the write (pipeline model)
+  A write to line 1 of P takes (0, 1), and a write to line 0 takes (0, 1)
+  with the first still tracked, which starts the re-encryption. The block is
+  read at the same edge as the write of line 0's new minor, so the read
+  returns the old word, and the snapshot holds (0, 0) for line 0. In the
+  design the sequencer would then take line 0 for never written and write it
+  as encrypted zeros over the write's data. This is why the re-read is the
+  macro access after the write. Testbench case: a write to one line of a
+  page, then the first write to another line of it, taking 124, and a read
+  of that line after the run.
+
+Stall test kept while it is not computed (pipeline model)
+  Two writes to line 0 of P start the re-encryption, and reads of lines 0
+  and 1 wait behind them. Once line 0 is passed, the read of line 0 is
+  admitted, and the registered test keeps its value through that read's
+  lookup. The read of line 1 then starts on the old test in the first idle
+  cycle, before line 1 is passed, and takes (1, 0) while memory holds the
+  line under its old counter, so it would fail. This is why the test is a
+  stall in every cycle in which it is not computed. Testbench case: an early
+  start, then reads of lines 0 and 1 back to back, offered while line 1 is
+  still to be passed.
+
+Stopped cache counted as idle (pipeline model)
+  A run of P ends with both lines passed. Writes to line 1 of another page Q
+  then reach the top minor, and the cache stops for Q. The stall test is
+  computed while the cache is stopped, against the last run's position,
+  which still shows every line passed, and it admits the waiting write in
+  the cycle after the renewal, before the sequencer has passed any line of
+  Q. The write takes (1, 1), and in the design the sequencer's write of the
+  line under (1, 0) would later overwrite its data. This is why a stopped
+  cache is not idle up to and including the renewal cycle. Testbench case: a
+  run of one page, then writes to one line of another page up to 127 and one
+  more, where the last write must reach the controller after the
+  sequencer's write of its line.
 
 Two further changes were tried in the model. With the trigger left active
 while the initialization command waits, the model gives no error, and only
@@ -1131,21 +1305,21 @@ at 255 does not stop the record. Later failures are only counted.
      - the read's
    * - A line fails verification during re-encryption
      - the sequencer leaves the line
-     - the line's
+     - the line's own
      - the re-encryption's, which is the starting write's
    * - A fetched counter block fails its check
      - the check ends
      - that of the request whose lookup fetched the block
      - that request's
 
-A counter block is tagged under slot 4, which the 2-bit field cannot hold,
-and the fetching request's slot says more about the data at risk. When more
-than one failure is counted in one cycle, the read's is recorded first, then
-the counter block's, then the re-encrypted line's. The read's failure is the
-one that the fabric also sees as an error response, which lets software match
-the record to it. A counter block and a re-encrypted line never fail in one
-cycle, because no fetch runs during a re-encryption, in the revision as in
-the base.
+A counter block is tagged under slot 4, which the 2-bit field cannot hold, and
+the fetching request's slot says more about the data at risk. When more than
+one failure is counted in one cycle, the read's is recorded. If no read
+failed, the counter block's is recorded, and otherwise the re-encrypted
+line's. The read's failure is the one that the fabric also sees as an error
+response, which lets software match the record to it. A counter block and a
+re-encrypted line never fail in one cycle, because no fetch runs during a
+re-encryption, in the revision as in the base.
 
 A register-bus write to ``SLICE_STATUS`` with bit 16 set clears bits
 [24:16]. The other bits of the write are ignored, and ``FAIL_COUNT`` is not
@@ -1185,4 +1359,8 @@ since they hold no key material they are not cleared at the start of shift.
 
 About 80 cells are added. The counter block's source reuses the lookup's
 address and key select, and the re-encrypted line's the sequencer's write
-address and key. The count is to be measured by the revision's synthesis.
+address and key. The sequencer's write address is formed from the line
+index held with the buffer at the head of the sequencer, the line that is
+written or left in that cycle, so a line that fails records its own offset
+even though it is never written. The count is to be measured by the
+revision's synthesis.

@@ -3,7 +3,7 @@
 MODEL_BUILD = build/model
 MODEL_THREADS = 4
 MODEL_TIMEOUT = 300
-MURPHI_MODELS = model/murphi/protocol.m model/murphi/cache_pipeline.m model/murphi/protocol_eco.m
+MURPHI_MODELS = model/murphi/protocol.m model/murphi/cache_pipeline.m model/murphi/protocol_eco.m model/murphi/cache_pipeline_eco.m
 MURPHI_VARIANTS = $(sort $(wildcard model/murphi/variants/*.sed))
 MURPHI_BUGS = $(sort $(wildcard model/murphi/bugs/*.sed))
 

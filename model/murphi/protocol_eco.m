@@ -125,8 +125,10 @@ var
   seq_turn: boolean;
   seq_waits: wait_count_t;
 
-  -- initialization command waiting for the slice to drain, and the one core reset
+  -- initialization command or key load waiting for the slice to drain, and the one core reset
   init_pending: boolean;
+  load_pending: boolean;
+  load_ready: boolean;
   reset_ready: boolean;
 
   -- re-encryption limiter with a limit of 1 and one competing slice
@@ -490,6 +492,8 @@ begin
   undefine seq_turn;
   undefine seq_waits;
   init_pending := false;
+  load_pending := false;
+  load_ready := true;
   slice_req := false;
   slice_gnt := false;
   competitor := COMPETITOR_IDLE;
@@ -508,7 +512,7 @@ end;
 
 ruleset address: address_t; write: boolean do
   rule "fabric request"
-    slot_count < SLOTS & issued < REQUESTS & !init_pending
+    slot_count < SLOTS & issued < REQUESTS & !init_pending & !load_pending
   ==>
   begin
     issued := issued + 1;
@@ -605,7 +609,7 @@ ruleset index: slot_index_t do
           trigger_result := TRIGGER_NO_WRITE;
         elsif run_active then
           trigger_result := TRIGGER_BUSY;
-        elsif init_pending then
+        elsif init_pending | load_pending then
           trigger_result := TRIGGER_DRAIN;
         else
           trigger_result := TRIGGER_TAKEN;
@@ -919,18 +923,37 @@ end;
 -- Initialization command during a stall
 
 rule "initialization command arrives"
-  !init_pending & reenc_held()
+  !init_pending & !load_pending & reenc_held()
 ==>
 begin
   init_pending := true;
 end;
 
 rule "initialization command"
-  (issued = REQUESTS | init_pending) & slot_count = 0 & ctl_count = 0 & seq_state = SEQ_IDLE
-  & lookup_state = LOOKUP & competitor = COMPETITOR_IDLE
+  (issued = REQUESTS | init_pending) & !load_pending & slot_count = 0 & ctl_count = 0
+  & seq_state = SEQ_IDLE & lookup_state = LOOKUP & competitor = COMPETITOR_IDLE
 ==>
 begin
   initialize();
+end;
+
+-- Key load of another slot, once between initializations. Requests already in
+-- their slots drain, those that wait for their lines included, and the fabric
+-- waits. The model's own key is not changed, since only the drain matters here.
+rule "key load arrives"
+  !load_pending & load_ready & !init_pending
+==>
+begin
+  load_pending := true;
+  load_ready := false;
+end;
+
+rule "key load takes effect"
+  load_pending & slot_count = 0 & ctl_count = 0 & seq_state = SEQ_IDLE
+  & lookup_state = LOOKUP
+==>
+begin
+  load_pending := false;
 end;
 
 -- Core reset during a stall. The controller and the other slices share the
@@ -1053,3 +1076,15 @@ cover "a write meets the top minor with no run held"
 
 cover "the initialization command waits for a run"
   init_pending & run_active;
+
+cover "a key load waits for a request that waits for its line"
+  load_pending & run_active & next_lookup() < SLOTS
+  & page_of(slots[next_lookup()].address) = seq_page
+  & offset_of(slots[next_lookup()].address) >= seq_passed;
+
+cover "a key load waits for a request to the other page behind a run"
+  load_pending & run_active & next_lookup() < SLOTS
+  & page_of(slots[next_lookup()].address) != seq_page;
+
+cover "requests are taken again after a key load"
+  !load_ready & !load_pending & slot_count > 0;
