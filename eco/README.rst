@@ -62,6 +62,19 @@ with ``make -o build/mee_slice/eco/mee_slice.odb eco-layout-slice``. The
 revision is checked with ``signoff run signoff/mee_slice_eco.toml``, whose
 ``[frozen]`` table compares the layout with the base.
 
+Overflow headroom
+-----------------
+
+``rtl/overflow_headroom.patch`` holds the RTL of the second change, made on
+the tree that ``rtl/integrity_status.patch`` leaves. It is not yet listed in
+``series``, because the revision that ``series`` builds is the one that the
+layout stage and ``signoff/mee_slice_eco.toml`` sign off, and this change has
+neither its tests nor its layout script yet. Its RTL also predates the
+review fixes E1 to E18 of the design review, of which E2 to E5 and E10
+change its logic. Once those land, it goes into ``series`` after
+``rtl/integrity_status.patch``, and the layout needs a second stage that
+starts from the integrity-status layout.
+
 Writing a patch
 ---------------
 
