@@ -216,9 +216,11 @@ endef
 .PHONY: signoff signoff-own
 
 # The slice's sign-off run needs only the slice, so it runs beside the top's
-# layout. Once both are done, the top's run goes beside the own checks, and
-# flat timing, which reads the top run's parasitics, follows the top's run.
+# layout. Once both are done, the top's run goes beside the own checks. The
+# checks that read the top run's final layout or parasitics follow that run,
+# since the run empties its folder first (run W5 read it too early).
 SLICE_PART_RESULT = $(OWN_CHECKS)/signoff_slice_part.txt
+TOP_RUN_PARTS = flat-timing channels-top pin-sides-top cell-mix-top
 
 signoff: synth-slice eco-slice gds-slice views-slice
 	@mkdir -p $(OWN_CHECKS); rm -f $(SLICE_PART_RESULT)
@@ -228,8 +230,8 @@ signoff: synth-slice eco-slice gds-slice views-slice
 	wait; \
 	[ $$layout -eq 0 ] || { echo "FAIL  the top's layout (exit $$layout)"; exit 1; }; \
 	[ -f $(SLICE_PART_RESULT) ] || { echo "FAIL  the slice's sign-off run left no result"; exit 1; }; \
-	( $(call run_parts,signoff-run-mee_top flat-timing,$(OWN_CHECKS)/signoff_top_part.txt) ) > $(OWN_CHECKS)/signoff_top_part.log 2>&1 & \
-	status=0; ( $(call run_parts,$(filter-out flat-timing,$(OWN_PARTS)),$(OWN_CHECKS)/signoff_rest.txt) ) || status=1; \
+	( $(call run_parts,signoff-run-mee_top $(TOP_RUN_PARTS),$(OWN_CHECKS)/signoff_top_part.txt) ) > $(OWN_CHECKS)/signoff_top_part.log 2>&1 & \
+	status=0; ( $(call run_parts,$(filter-out $(TOP_RUN_PARTS),$(OWN_PARTS)),$(OWN_CHECKS)/signoff_rest.txt) ) || status=1; \
 	wait; cat $(OWN_CHECKS)/signoff_top_part.log; \
 	[ -s $(OWN_CHECKS)/signoff_top_part.txt ] || echo "FAIL  the top's sign-off run left no result" > $(OWN_CHECKS)/signoff_top_part.txt; \
 	cat $(SLICE_PART_RESULT) $(OWN_CHECKS)/signoff_top_part.txt $(OWN_CHECKS)/signoff_rest.txt > $(OWN_CHECKS)/signoff_summary.txt; \
