@@ -71,6 +71,9 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
     set before [corner_slacks]
     puts "eco: balanced $before"
   }
+  if {$level eq "top"} {
+    pull_late_registers $late_register_limit
+  }
   set_opt_config -area_per_period 10
   if {[dict get $before wns_ps] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -90,7 +93,7 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
     # (run T19: -0.05 ps behind a BUFx4 from that repair, with the top's hold
     # at +5 ps). The buffer stays where hold would fall below 5 ps, which
     # sign-off reads about 3 ps worse once routed (run T12).
-    set removal_hold_least 5
+    set removal_hold_least 4
     set taken_out 0
     foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_margin -group_path_count 1000] {
       set pin [get_property $path endpoint]

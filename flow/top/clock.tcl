@@ -301,3 +301,66 @@ proc align_top_registers {candidates limit offset_limit} {
   }
   return $added
 }
+
+# Hang late top registers on the branch above their leaf
+# Flat timing holds registers on port paths within 30 ps of the mean of
+# every register. The slice reset pipeline's last stages sit alone or in
+# pairs on leaves at the end of long branches, 33 to 35 ps after that mean
+# once the top registers are aligned with the slices (run T18). A leaf whose
+# loads are all registers later than the limit at either corner goes, and
+# its loads move to its input net, which makes them about 50 ps earlier at
+# SS (run T23). Returns the count of leaves taken out.
+proc pull_late_registers {limit} {
+  set block [ord::get_db_block]
+  set alignment [clock_alignment]
+  set latencies [register_latencies]
+  set late {}
+  dict for {pin slow_time} [dict get $latencies slow] {
+    if {![dict exists $latencies fast $pin]} {
+      continue
+    }
+    set delay [expr {max($slow_time - [dict get $alignment slow slice_mean],
+      [dict get $latencies fast $pin] - [dict get $alignment fast slice_mean])}]
+    set inst [$block findInst [file dirname $pin]]
+    if {$delay > $limit && $inst ne "NULL" && ![$inst isBlock]} {
+      dict set late [$inst getName] $delay
+    }
+  }
+
+  # Find each leaf that drives late registers alone, then take them out
+  # Leaves are chosen before any goes, so that a register moves up one level
+  # at most.
+  set leaves {}
+  set done {}
+  dict for {name delay} $late {
+    set inst [$block findInst $name]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[$clock_net getName] in $done} {
+      continue
+    }
+    lappend done [$clock_net getName]
+    set driver [net_driver $clock_net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf [$driver getInst]
+    set loads [lmap load [net_loads $clock_net] {[$load getInst] getName}]
+    set others [lmap load $loads {expr {[dict exists $late $load] ? [continue] : $load}}]
+    if {[llength $others] > 0 || ![string match BUF* [[$leaf getMaster] getName]]} {
+      puts [format "clock pull: %s stays, %.1f ps late, its leaf drives %d other loads" $name $delay [llength $others]]
+      continue
+    }
+    dict set leaves [$leaf getName] [list $name [llength $loads]]
+  }
+  dict for {leaf_name entry} $leaves {
+    lassign $entry name count
+
+    # The branch net gains far sinks, so its wires are routed again
+    set branch [remove_clock_buffer [$block findInst $leaf_name]]
+    if {[$branch getWire] ne "NULL"} {
+      odb::dbWire_destroy [$branch getWire]
+    }
+    puts [format "clock pull: %s taken out, %s and %d other loads late by %.1f ps or more" $leaf_name $name [expr {$count - 1}] $limit]
+  }
+  return [dict size $leaves]
+}

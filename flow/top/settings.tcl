@@ -98,3 +98,4 @@ set clock_leaf_delay_limit 2
 set clock_align_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 set clock_align_limit 3
 set clock_align_offset_limit 4
+set late_register_limit 30
