@@ -17,6 +17,7 @@ COUNTER_KEY_SLOT = 4
 COUNTER_BLOCK_INDEX = 5
 LINES_PER_PAGE = 64
 MINOR_LIMIT = 127
+TRIGGER_MINOR = 124
 GF64_REDUCTION = 0x1B
 
 BLOCK_ID = 0x4D454531
@@ -38,7 +39,8 @@ SLICE_WRITE_LINES = 0x2A
 SLICE_CTR_MISSES = 0x2B
 SLICE_REENC_PAGES = 0x2C
 
-# Design revisions. The ECO revision adds the integrity status record in SLICE_STATUS bits [24:16].
+# Design revisions. The ECO revision adds the integrity status record in SLICE_STATUS bits [24:16] and starts
+# the re-encryption of a page that is still being written at minor 124.
 REVISION_BASE = "base"
 REVISION_ECO = "eco"
 REVISIONS = (REVISION_BASE, REVISION_ECO)
@@ -261,6 +263,16 @@ class ReadResult:
     accessed: bool
 
 
+# A re-encryption in progress: the snapshot taken at the renewal and the count of lines passed
+@dataclass
+class Reencryption:
+    page: int
+    slot: int
+    old_major: int
+    old_minors: list
+    position: int = 0
+
+
 class Dram:
     # Locations that were never written read as zeros
     def __init__(self):
@@ -295,13 +307,19 @@ class Slice:
         self.read_lines = 0
         self.write_lines = 0
         self.reenc_pages = 0
+        self.tracked = []
+        self.run = None
+        self.draining = False
 
     # Keys and configuration
 
     def load_key(self, slot, key, hash_key):
         self.keys[slot] = (key & MASK128, hash_key & MASK64)
 
+    # The command lets the re-encryption and every line in flight finish first
     def initialize(self):
+        self.finish_reencryption()
+        self.tracked = []
         for slot in range(DATA_KEY_SLOTS):
             self.keys[slot] = (0, 0)
             self.key_words[slot] = [0] * 6
@@ -361,10 +379,12 @@ class Slice:
 
     # Fabric requests
 
-    def write(self, address, slot, plaintext):
+    # With acknowledge False the write stays in the write tracker until acknowledge() takes it out
+    def write(self, address, slot, plaintext, acknowledge=True):
         address &= MASK26
         page, offset = address >> 6, address & 63
         self.write_lines = (self.write_lines + 1) & 0xFFFFFFFF
+        self._wait_for_line(page, offset)
 
         # Refuse the write when its page's block fails, leaving the line and the counters as they are
         fetched = self._fetch_counters(page, offset, slot)
@@ -372,20 +392,43 @@ class Slice:
             return None
         major, minors = fetched
         if minors[offset] == MINOR_LIMIT:
+            # A run of the page that passed the line ends before the new one starts
+            self.finish_reencryption()
             self._reencrypt(page, slot, major, minors)
+            self._wait_for_line(page, offset)
             major, minors = self.counters(page)
         minors[offset] += 1
         self.write_counters(page, major, minors)
+
+        # Ask the tracker before the write takes its own entry
+        trigger = self.revision == REVISION_ECO and minors[offset] >= TRIGGER_MINOR and self._trigger_allowed() \
+            and self._page_tracked(page)
+
         ciphertext, tag = self._seal(slot, plaintext & MASK512, major, minors[offset], address)
         self.dram.write(data_address(address), ciphertext, tag)
         record = ControllerWrite(data_address(address), ciphertext, tag, major, minors[offset])
         self.controller_log.append(record)
+        if not acknowledge:
+            self.tracked.append(record)
+        if trigger:
+            self._reencrypt(page, slot, *self.counters(page))
         return record
+
+    def acknowledge(self, record):
+        self.tracked = [entry for entry in self.tracked if entry is not record]
+
+    # The test has no effect while a re-encryption is held or a key load or the command waits for the drain
+    def _trigger_allowed(self):
+        return self.run is None and not self.draining
+
+    def _page_tracked(self, page):
+        return any(entry.address >> 6 == page for entry in self.tracked)
 
     def read(self, address, slot):
         address &= MASK26
         page, offset = address >> 6, address & 63
         self.read_lines = (self.read_lines + 1) & 0xFFFFFFFF
+        self._wait_for_line(page, offset)
         fetched = self._fetch_counters(page, offset, slot)
         if fetched is None:
             return ReadResult(0, True, False)
@@ -400,27 +443,60 @@ class Slice:
             return ReadResult(0, True, True)
         return ReadResult(plaintext, False, True)
 
-    # Re-encryption of a page on minor overflow
+    # Re-encryption of a page, at minor overflow or from the trigger
 
+    # The renewal: the snapshot keeps the old counters and the page moves to major + 1 with every minor 0.
+    # The base revision runs the whole page at once.
     def _reencrypt(self, page, slot, old_major, old_minors):
-        key, hash_key = self.keys[slot]
-        new_major = (old_major + 1) & MASK64
-        self.write_counters(page, new_major, [0] * LINES_PER_PAGE)
-        for offset in range(LINES_PER_PAGE):
-            address = (page << 6) | offset
-            if old_major == 0 and old_minors[offset] == 0:
-                plaintext = 0
-            else:
-                ciphertext, tag = self.dram.read(data_address(address))
-                plaintext = open_line(key, hash_key, ciphertext, tag, old_major, old_minors[offset], address,
-                                      self.slice_number)
-                if plaintext is None:
-                    # Leave the old line, which fails every later read, and record the re-encryption's slot
-                    self._count_failure(FAILURE_REENCRYPTION, offset, slot)
-                    continue
-            ciphertext, tag = self._seal(slot, plaintext, new_major, 0, address)
-            self.dram.write(data_address(address), ciphertext, tag)
+        self.run = Reencryption(page, slot, old_major, list(old_minors))
+        self.write_counters(page, (old_major + 1) & MASK64, [0] * LINES_PER_PAGE)
+        if self.revision != REVISION_ECO:
+            self.finish_reencryption()
+
+    # Move the sequencer on by a number of lines, as time passes during the run
+    def advance(self, lines=1):
+        run = self.run
+        for _ in range(lines):
+            if run is None or run.position == LINES_PER_PAGE:
+                return
+            self._pass_line(run)
+
+    def finish_reencryption(self):
+        if self.run is None:
+            return
+        self.advance(LINES_PER_PAGE)
+        self.run = None
         self.reenc_pages = (self.reenc_pages + 1) & 0xFFFFFFFF
+
+    def _pass_line(self, run):
+        offset = run.position
+        key, hash_key = self.keys[run.slot]
+        new_major = (run.old_major + 1) & MASK64
+        address = (run.page << 6) | offset
+        run.position += 1
+        if run.old_major == 0 and run.old_minors[offset] == 0:
+            plaintext = 0
+        else:
+            ciphertext, tag = self.dram.read(data_address(address))
+            plaintext = open_line(key, hash_key, ciphertext, tag, run.old_major, run.old_minors[offset], address,
+                                  self.slice_number)
+            if plaintext is None:
+                # Leave the old line, which fails every later read, and record the re-encryption's slot
+                self._count_failure(FAILURE_REENCRYPTION, offset, run.slot)
+                return
+        ciphertext, tag = self._seal(run.slot, plaintext, new_major, 0, address)
+        self.dram.write(data_address(address), ciphertext, tag)
+
+    # During a run only a passed line of its page is looked up. A request to a line not yet passed waits for
+    # the sequencer, and a request to another page for the end of the run.
+    def _wait_for_line(self, page, offset):
+        if self.run is None:
+            return
+        if self.run.page != page:
+            self.finish_reencryption()
+            return
+        while self.run.position <= offset:
+            self._pass_line(self.run)
 
     # Slice registers
 
@@ -581,6 +657,38 @@ class Block:
     def initialize(self, init_pages):
         self.apb_write(REGISTER_INIT_PAGES, init_pages)
         return self.apb_write(REGISTER_COMMAND, 1)
+
+    # A key load or the initialization command waits while each slice drains. The requests made between the
+    # start and the finish are those that already wait in the slices, and they complete under the old keys.
+    def start_key_load(self, slot, key, hash_key):
+        for word, value in enumerate(key_to_words(key, hash_key)):
+            self.apb_write(KEY_TABLE_BASE + 0x20 * slot + 4 * word, value)
+        self._start_drain()
+
+    def finish_key_load(self, slot):
+        self._finish_drain()
+        return self.apb_write(REGISTER_COMMAND, 2 | (slot << 4))
+
+    def start_initialize(self, init_pages):
+        self.apb_write(REGISTER_INIT_PAGES, init_pages)
+        if not self.counter_key_armed:
+            return True
+        self._start_drain()
+        return False
+
+    def finish_initialize(self):
+        self._finish_drain()
+        return self.apb_write(REGISTER_COMMAND, 1)
+
+    def _start_drain(self):
+        for slice_model in self.slices:
+            slice_model.draining = True
+
+    def _finish_drain(self):
+        for slice_model in self.slices:
+            slice_model.finish_reencryption()
+            slice_model.tracked = []
+            slice_model.draining = False
 
     # Fabric port
 

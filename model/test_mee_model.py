@@ -286,10 +286,13 @@ def test_write_back_carries_counter_tag():
 
 # Re-encryption
 
+# In the ECO revision the sequencer finishes the page after the overflowing write has passed
 def overflow_page(block, slice_number, address, slot):
     for _ in range(mee.MINOR_LIMIT):
         block.write(slice_number, address, slot, pattern(address))
-    return block.write(slice_number, address, slot, pattern(address + 1))
+    record = block.write(slice_number, address, slot, pattern(address + 1))
+    block.slices[slice_number].finish_reencryption()
+    return record
 
 
 def test_overflow_reencrypts_page():
@@ -631,6 +634,201 @@ def test_base_revision_has_no_record():
     assert slice_status(block, 0) == 2
 
 
+# Overflow headroom
+
+# Place a line sealed under (major, minor) with its counter, as earlier writes would have left it
+def seed_line(slice_model, address, plaintext, major, minor, slot=0):
+    page, offset = address >> 6, address & 63
+    _, minors = slice_model.counters(page)
+    minors[offset] = minor
+    slice_model.write_counters(page, major, minors)
+    key, hash_key = slice_model.keys[slot]
+    sealed = mee.seal_line(key, hash_key, plaintext, major, minor, address, slice_model.slice_number)
+    slice_model.dram.write(address, *sealed)
+
+
+def counter_pair(record):
+    return record.major, record.minor
+
+
+def test_early_start_worked_apart():
+    # The counters follow the interface by hand, and the pads' first blocks come from OpenSSL's AES-128 on the
+    # cipher inputs f80002a020000000 of (0, 124) at 0x540 and 1000002bfa0000000 of (1, 0) at 0x57F, slice 2
+    block = fresh_block(revision=mee.REVISION_ECO)
+    slice_model = block.slices[2]
+    for number in range(123):
+        slice_model.write(0x540, 0, pattern(number))
+    tracked = slice_model.write(0x541, 0, pattern(200), acknowledge=False)
+    record = slice_model.write(0x540, 0, pattern(201))
+    assert counter_pair(record) == (0, 124)
+    assert (record.data ^ pattern(201)) & mee.MASK128 == 0x88580092A8C8232973EC8EF28E311D45
+    assert counter_pair(slice_model.write(0x540, 0, pattern(202))) == (1, 1)
+    slice_model.acknowledge(tracked)
+    slice_model.finish_reencryption()
+    assert slice_model.dram.read(0x57F)[0] & mee.MASK128 == 0xBE781BCA2455E2697780246D1F8D2DB1
+    assert slice_model.dram.read(counter_location(slice_model, 0x15))[0] == (1 << 64) | 1
+    assert slice_model.reenc_pages == 1
+
+
+def check_trigger_condition(block):
+    # Only the write's own entry holds the page, so nothing starts, and the next write at 125 starts the page
+    slice_model = block.slices[0]
+    seed_line(slice_model, 0x400, pattern(1), 0, 123)
+    first = slice_model.write(0x400, 0, pattern(2), acknowledge=False)
+    assert counter_pair(first) == (0, 124) and slice_model.run is None
+    assert counter_pair(slice_model.write(0x400, 0, pattern(3))) == (0, 125)
+    assert slice_model.run is not None and slice_model.run.old_minors[0] == 125
+
+    # A write of another page in flight and an acknowledged write of the page start nothing
+    slice_model = block.slices[1]
+    seed_line(slice_model, 0x445, pattern(4), 0, 123)
+    slice_model.write(0x485, 0, pattern(5), acknowledge=False)
+    slice_model.acknowledge(slice_model.write(0x441, 0, pattern(6), acknowledge=False))
+    assert counter_pair(slice_model.write(0x445, 0, pattern(7))) == (0, 124)
+    assert slice_model.run is None and slice_model.reenc_pages == 0
+
+    # A write of another line of the page in flight starts it, and the starting write keeps the old counter
+    slice_model = block.slices[3]
+    seed_line(slice_model, 0x4C0, pattern(8), 0, 123)
+    slice_model.write(0x4C1, 0, pattern(9), acknowledge=False)
+    assert counter_pair(slice_model.write(0x4C0, 0, pattern(10))) == (0, 124)
+    assert slice_model.run.page == 0x13 and slice_model.run.old_minors[:2] == [124, 1]
+    assert slice_model.read(0x4C0, 0) == mee.ReadResult(pattern(10), False, True)
+    assert counter_pair(slice_model.write(0x4C0, 0, pattern(11))) == (1, 1)
+    slice_model.finish_reencryption()
+    assert slice_model.counters(0x13) == (1, [1] + [0] * 63)
+    assert slice_model.read(0x4C1, 0) == mee.ReadResult(pattern(9), False, True)
+    assert slice_model.read(0x4FF, 0) == mee.ReadResult(0, False, True)
+    assert slice_model.reenc_pages == 1 and slice_model.fail_count == 0
+
+
+def start_early(slice_model, page, tracked_offset=1):
+    base = page << 6
+    seed_line(slice_model, base, pattern(page), 0, 123)
+    slice_model.write(base | tracked_offset, 0, pattern(page + 1), acknowledge=False)
+    return slice_model.write(base, 0, pattern(page + 2))
+
+
+def check_stall_rules(block):
+    slice_model = block.slices[4]
+    for offset in range(2, 10):
+        slice_model.write(0x800 | offset, 0, pattern(offset))
+    start_early(slice_model, 0x20)
+    run = slice_model.run
+    assert run.position == 0
+
+    # A line not yet passed waits for the sequencer, and a passed line goes ahead without moving it
+    assert slice_model.read(0x805, 0) == mee.ReadResult(pattern(5), False, True)
+    assert run.position == 6
+    assert counter_pair(slice_model.write(0x802, 0, pattern(50))) == (1, 1)
+    assert slice_model.read(0x802, 0) == mee.ReadResult(pattern(50), False, True)
+    assert run.position == 6 and slice_model.run is run
+
+    # Another page waits for the end of the run, and the sequencer leaves the rewritten line alone
+    assert slice_model.read(0x8C0, 0) == mee.ReadResult(0, False, False)
+    assert slice_model.run is None and slice_model.reenc_pages == 1
+    assert slice_model.read(0x802, 0) == mee.ReadResult(pattern(50), False, True)
+    assert slice_model.read(0x809, 0) == mee.ReadResult(pattern(9), False, True)
+    major, minors = slice_model.counters(0x20)
+    assert major == 1 and minors[2] == 1 and minors.count(0) == 63
+
+
+def check_no_start_during_run(block):
+    slice_model = block.slices[5]
+    start_early(slice_model, 0x30)
+    run = slice_model.run
+
+    # Writes of a passed line reach 127 with others in flight and start nothing
+    for number in range(127):
+        record = slice_model.write(0xC00, 0, pattern(number), acknowledge=False)
+    assert counter_pair(record) == (1, 127)
+    assert slice_model.run is run and run.position == 1 and slice_model.reenc_pages == 0
+
+    # The write that finds 127 waits for the end of the run, and a new run passes its line
+    record = slice_model.write(0xC00, 0, pattern(300))
+    assert counter_pair(record) == (2, 1)
+    assert slice_model.reenc_pages == 1 and slice_model.run is not run
+    assert slice_model.run.old_major == 1 and slice_model.run.old_minors[0] == 127
+    assert slice_model.run.position == 1
+    slice_model.finish_reencryption()
+    assert slice_model.reenc_pages == 2
+    assert slice_model.read(0xC00, 0) == mee.ReadResult(pattern(300), False, True)
+    assert slice_model.read(0xC01, 0) == mee.ReadResult(pattern(0x31), False, True)
+
+
+def check_no_start_during_drain(block):
+    # A write at 124 with another of its page in flight starts nothing while a key load waits
+    slice_model = block.slices[6]
+    seed_line(slice_model, 0xE80, pattern(1), 0, 123)
+    slice_model.write(0xE81, 0, pattern(2), acknowledge=False)
+    block.start_key_load(2, OTHER_KEY ^ 2, OTHER_HASH_KEY)
+    assert counter_pair(slice_model.write(0xE80, 0, pattern(3), acknowledge=False)) == (0, 124)
+    assert slice_model.run is None
+    assert block.finish_key_load(2) is False
+    assert slice_model.keys[2] == (OTHER_KEY ^ 2, OTHER_HASH_KEY)
+    slice_model.write(0xE81, 0, pattern(4), acknowledge=False)
+    assert counter_pair(slice_model.write(0xE80, 0, pattern(5))) == (0, 125)
+    assert slice_model.run is not None
+
+    # The command lets a running re-encryption end, and the waiting writes start nothing
+    slice_model = block.slices[7]
+    start_early(slice_model, 0x3C)
+    block.load_key(4, COUNTER_KEY ^ 7, COUNTER_HASH_KEY)
+    seed_line(slice_model, 0xF40, pattern(6), 0, 123)
+    assert block.start_initialize(64) is False
+    slice_model.write(0xF41, 0, pattern(7), acknowledge=False)
+    assert slice_model.reenc_pages == 1 and slice_model.run is None
+    assert counter_pair(slice_model.write(0xF40, 0, pattern(8))) == (0, 124)
+    assert slice_model.run is None
+    assert block.finish_initialize() is False
+    assert slice_model.reenc_pages == 1
+    assert slice_model.counters(0x3D) == (0, [0] * 64)
+
+
+def test_trigger_condition():
+    check_trigger_condition(fresh_block(revision=mee.REVISION_ECO))
+
+
+def test_stall_rules():
+    check_stall_rules(fresh_block(revision=mee.REVISION_ECO))
+
+
+def test_no_early_start_during_a_run():
+    check_no_start_during_run(fresh_block(revision=mee.REVISION_ECO))
+
+
+def test_no_early_start_during_a_drain():
+    check_no_start_during_drain(fresh_block(revision=mee.REVISION_ECO))
+
+
+def test_core_reset_during_a_run():
+    block = fresh_block(revision=mee.REVISION_ECO)
+    slice_model = block.slices[3]
+    for offset in range(1, 6):
+        slice_model.write(0x1400 | offset, 0, pattern(offset))
+    start_early(slice_model, 0x50, tracked_offset=2)
+    kept = slice_model.dram.read(0x1404)
+    assert slice_model.read(0x1402, 0).data == pattern(0x51)
+    passed = slice_model.dram.read(0x1401)
+
+    # The page stays as far as the sequencer got, and the reset loses the run and the waiting writes
+    block.core_reset()
+    assert slice_model.run is None and slice_model.tracked == [] and slice_model.reenc_pages == 0
+    assert slice_model.dram.read(0x1404) == kept and slice_model.dram.read(0x1401) == passed
+    assert slice_model.dram.read(0x143F) == (0, 0)
+    assert slice_model.dram.read(counter_location(slice_model, 0x50))[0] == 1
+
+
+def test_base_revision_has_no_early_start():
+    block = fresh_block()
+    slice_model = block.slices[0]
+    seed_line(slice_model, 0x400, pattern(1), 0, 123)
+    slice_model.write(0x401, 0, pattern(2), acknowledge=False)
+    assert counter_pair(slice_model.write(0x400, 0, pattern(3), acknowledge=False)) == (0, 124)
+    assert counter_pair(slice_model.write(0x400, 0, pattern(4))) == (0, 125)
+    assert slice_model.run is None and slice_model.reenc_pages == 0
+
+
 # Wrong records, each of which the checks above must reject
 class ClearAfterFailureSlice(mee.Slice):
     def count_cycle(self, failures=(), clear=False):
@@ -655,6 +853,44 @@ class LastFailureSlice(mee.Slice):
 class LineSlotSlice(mee.Slice):
     def _reencrypt(self, page, slot, old_major, old_minors):
         super()._reencrypt(page, 0, old_major, old_minors)
+
+
+# Wrong early starts, each of which the checks above must reject
+class OwnEntrySlice(mee.Slice):
+    # The write's own entry always holds its page
+    def _page_tracked(self, page):
+        return True
+
+
+class NoLineWaitSlice(mee.Slice):
+    def _wait_for_line(self, page, offset):
+        if self.run is not None and self.run.page != page:
+            self.finish_reencryption()
+
+
+class StartDuringRunSlice(mee.Slice):
+    def _trigger_allowed(self):
+        return not self.draining
+
+
+class StartDuringDrainSlice(mee.Slice):
+    def _trigger_allowed(self):
+        return self.run is None
+
+
+def test_headroom_checks_fail_on_wrong_models():
+    cases = [
+        (OwnEntrySlice, check_trigger_condition),
+        (NoLineWaitSlice, check_stall_rules),
+        (StartDuringRunSlice, check_no_start_during_run),
+        (StartDuringDrainSlice, check_no_start_during_drain),
+    ]
+    for slice_class, check in cases:
+        try:
+            check(fresh_block(revision=mee.REVISION_ECO, slice_class=slice_class))
+        except (AssertionError, mee.PadReuseError):
+            continue
+        raise AssertionError(f"{check.__name__} passes on {slice_class.__name__}")
 
 
 def test_record_checks_fail_on_wrong_models():
