@@ -91,7 +91,7 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
     # The layout's hold repair buffered port paths before the top registers
     # were aligned with the slices, which moved their window towards setup
     # (run T19: -0.05 ps behind a BUFx4 from that repair, with the top's hold
-    # at +5 ps). The buffer stays where hold would fall below 5 ps, which
+    # at +5 ps). The buffer stays where hold would fall below 4 ps, which
     # sign-off reads about 3 ps worse once routed (run T12).
     set removal_hold_least 4
     set taken_out 0

@@ -408,6 +408,18 @@ failing test behind it.
      - 0 router violations
      - 422 edits
      - Top registers at the slices' mean
+   * - T25
+     - late top registers pulled up, on 1574e3a
+     - top
+     - ECO stage on T16's routed top, sign-off slack check alone, flat timing
+       func SS and FF (both pass)
+     - +1.3 (sign-off), +8.2 (flat, func SS)
+     - 0
+     - +3.1 (sign-off), +5.1 (flat, edge)
+     - 0
+     - 0 router violations
+     - ECO stage as T21's with the pull
+     - Top registers at the slices' mean
 
 Records
 -------

@@ -109,6 +109,48 @@ the whole top tree was early. The next change is to take the lone leaf
 buffer of such a register out, so that it hangs on the branch above.
 Whole run W5 started on df9aa01, without it.
 
+Late registers pulled up (T22 to T25)
+-------------------------------------
+
+Runs T22 to T25 repeated the ECO stage on T16's routed top with a step that
+takes out the clock leaf of a top register lying more than a limit after the
+slices' mean at either corner, where the leaf drives only such registers, so
+that they hang on the branch above. They ran beside W5 at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Sign-off setup, hold
+     - Flat func SS
+     - Flat func FF
+   * - T22
+     - Limit 22 ps, only a leaf with one load (``slice_reset_pipe[5]``)
+     - +1.2 ps, +4.6 ps
+     - not run
+     - not run
+   * - T23
+     - Any leaf whose loads are all late, one at a time
+     - -0.001 ps, +7.8 ps
+     - port register -34.7 ps (fail)
+     - pass, port register offset -15.4 ps
+   * - T25
+     - Limit 30 ps, leaves chosen before any is taken out; hold buffers
+       taken out of port paths down to 4 ps of hold
+     - +1.3 ps, +3.1 ps
+     - pass: setup +8.2 ps, port register +19.3 ps
+     - pass: hold across an edge +5.1 ps, port register +17.5 ps
+
+T23 took out the leaf of ``slice_reset_pipe[0]`` and ``[1]`` at 22 ps, which
+moved them about 50 ps earlier at SS, to -34.7 ps, and then took out the
+branch buffer above ``[6]`` and ``[7]`` as well once their own leaf had gone.
+T25 takes out only the leaves of ``[5]`` and of ``[6]`` with ``[7]`` and
+passes flat timing in functional mode at both corners, with every port
+register within 19.3 ps of the mean, and sign-off's slack check. Its shift
+modes and sign-off's other checks were not run. The change landed after W5
+(commit 2947cd8), so W5's top does not carry it.
+
 Not run
 -------
 
