@@ -707,10 +707,12 @@ flops join existing clock leaves and scan chains. Overflow headroom awaits
 the customer's review of the counter-exhaustion analysis below, and
 integrity status the approval of the customer's safety case.
 
-The revision adds 16 scan flops a slice, 7 for overflow headroom and 9 for
-integrity status. Two join each of the slice's eight chains, so the chains
-stay balanced and the scan shift simulations of the revision expect these
-lengths:
+The revision adds 15 scan flops a slice, 6 for overflow headroom and 9 for
+integrity status. The revision's synthesis keeps 15,180 registers a slice,
+15 more than the base. Two new flops join each of chains 0 to 6 and one
+joins chain 7, which is one flop longer in the base, so every chain of the
+revision has the same length and the scan shift simulations of the revision
+expect these lengths:
 
 .. list-table:: Chain lengths in the revision, scan flops
    :header-rows: 1
@@ -718,19 +720,15 @@ lengths:
    * - Chain
      - Slice
      - Block
-   * - 0 to 6
+   * - 0 to 7
      - 1,847
      - 14,776
-   * - 7
-     - 1,848
-     - 14,784
    * - 8 and 9 (top)
      - 
      - 1,304 and 80, as in the base
 
-The flop count is to be confirmed by the revision's synthesis. With another
-count, the new flops are spread so that no two chains of a slice differ by
-more than one flop.
+If a later change of either patch alters the count, the new flops are
+spread so that no two chains of a slice differ by more than one flop.
 
 Overflow headroom
 ~~~~~~~~~~~~~~~~~
@@ -826,6 +824,16 @@ input in 5 cycles. During a run a lookup starts in the cycle after its test
 is registered, so a request to a passed line that finds the cache idle
 reaches the cipher input in 6 cycles, the limit that the requirements set.
 
+The cache keeps no run flag of its own and takes the sequencer's busy state
+instead. That state is set from the cycle in which the sequencer takes a
+stop as its request, at the earliest the cycle after the cache stops, up to
+and including the release cycle. While the cache is idle it is therefore set
+exactly from a renewal to the end of its run. The trigger test reads the
+same state. The cycles in which the cache is stopped and the state is clear,
+before the request and between a release and the request of a write at 127
+that waited for it, do not matter to either test, because nothing is looked
+up while the cache is stopped.
+
 A write to a passed line is looked up under the new counter, with minor 1 if
 it is the line's first write since the pass. It reaches the controller after
 the sequencer's write of the line, because it is looked up only after both
@@ -870,8 +878,8 @@ an old counter. ``FAIL_COUNT`` still counts at most two failures a cycle,
 a read's and a fetched block's or a re-encrypted line's, because no fetch
 happens during a run.
 
-A core reset clears the cache's run flag, the registered stall test, the
-sequencer and the limiter with everything else, and drops the requests that
+A core reset clears the registered stall test, the sequencer and the
+limiter with everything else, and drops the requests that
 wait, without a response. The page is left partly re-encrypted in memory,
 which does not matter, since a core reset loses the secure region anyway.
 An APB reset has no effect on a re-encryption.
@@ -885,28 +893,31 @@ ends, in request order, so the drain always ends. A write at 127 among them
 starts one more re-encryption, which the drain also includes. Requests
 behind word 5 of the load, or behind the command, wait in the fabric port.
 
-.. list-table:: Overflow headroom, expected cost a slice
+.. list-table:: Overflow headroom, cost a slice
    :header-rows: 1
    :widths: 70 15 15
 
    * - Part
      - Flops
-     - Gates
-   * - Trigger test: found minor at least 123, no run held, no drain, stop
-       after the write
+     - Cells
+   * - Trigger test: found minor at least 123, no re-encryption held, no
+       drain, stop after the write
      - 0
-     - 7
-   * - Page-only answer of the tracker, from the page part of each entry's
-       compare
+     - 4
+   * - Page match of each tracker entry, rebuilt in the routed base
+     - 0
+     - 32 to 64
+   * - Page-only answer of the tracker: the OR of the entries' page matches,
+       registered
      - 1
-     - 54
+     - 10
    * - Lookup address on the tracker's query port in cycle 4
      - 0
-     - 5
+     - 8
    * - Stall test: 20-bit page compare, line offset against the 7-bit
-       position, registered, run flag
-     - 2
-     - 41
+       position, registered, and its bypass outside a run
+     - 1
+     - 45
    * - Position: the sequencer's count of lines passed (0 to 64), which the
        base already keeps and sends out as its line pointer
      - 0
@@ -919,29 +930,39 @@ behind word 5 of the load, or behind the command, wait in the fabric port.
      - 0
    * - Read of the block after the trigger, renewal without a run state
      - 1
-     - 4
+     - 3
    * - Key slot of the triggering write
      - 2
+     - 7
+   * - Tracker kept from the sequencer's writes while a lookup can take an
+       entry
+     - 0
      - 2
    * - Cipher turns
      - 1
-     - 4
+     - 9
    * - Total
-     - 7
-     - 117
+     - 6
+     - 119 to 151
 
-About 125 cells are added, which leaves about 175 of the 300 for the cells
-that the placement moves or resizes around them. The lookup start, which
-drives the tag macros, and the slot select of the cipher input, which steers
-a 128-bit multiplexer, each gain one gate and may need a stronger driver.
+The cells include the flops. Each part but the page match was synthesized
+alone, on the nets that the base already has as inputs, and together they
+take 87 cells, one fewer than their sum. The whole revised slice gives no
+useful figure, because its cell count moves by more than the change from one
+synthesis run to another. The total leaves at least 149 of the 300 cells for
+those that the placement moves or resizes around the new ones. The lookup
+start, which drives the tag macros, and the slot select of the cipher input,
+which steers a 128-bit multiplexer, each gain one gate and may need a
+stronger driver.
+
 In the routed base slice the page compare of a tracker entry does not exist
 as one net, because synthesis merged the page and line bits of each entry's
 27-bit compare. The page bits of every entry are covered by 5 to 11 nets
 that depend on page bits alone, which are AND trees of the compare's XNOR
 outputs and OR trees of its XOR outputs. The page match of an entry is
 rebuilt from them with 2 to 4 cells, where a new 21-bit compare would take
-about 28 cells an entry, 450 in all. The count is to be measured by the
-revision's synthesis.
+about 28 cells an entry, 450 in all. The exact count is known only once the
+layout stage of the revision has made the change.
 
 Counter exhaustion
 ~~~~~~~~~~~~~~~~~~
@@ -1033,7 +1054,7 @@ re-encryption, which becomes:
   line of the page that the sequencer has passed is looked up. Lookups stay
   in request order.
 
-Five rules are added:
+Six rules are added:
 
 * The sequencer passes a line once both beats of its write of the line have
   been sent, or once it has left a line that failed verification.
@@ -1050,6 +1071,16 @@ Five rules are added:
   check. Its answer is used only when no re-encryption is held, when neither
   of the other two questions is asked. The read check takes no answer in the
   cycle after, as after any other question.
+* The sequencer's write takes a tracker entry only in a cycle in which no
+  lookup is in progress and none can start, that is while the cache is
+  stopped, or idle with a stall registered.
+
+The last rule is needed because a write lookup checks for a free tracker
+entry in its first cycle and takes the entry in cycle 5. Without it, the
+sequencer could take the last free entry in between, or take an entry in
+cycle 5 itself, and the tracker would take two entries in one cycle.
+Between two lookups of a run the cache is idle with a stall registered for
+at least one cycle, so the sequencer's writes still get their turns.
 
 Model of the revision
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1101,7 +1132,12 @@ interface document:
 #. The sequencer's writes take no tracker entry in the model. A read of a
    passed line is sent after the sequencer's write in the model, and the
    controller keeps the order of one address, which is all that the read
-   needs. The RTL's entry adds a wait that the model leaves out.
+   needs. The RTL's entry adds a wait that the model leaves out. For the
+   same reason the model cannot show a sequencer's write and a write
+   lookup competing for tracker entries, which the last rule of "Ordering
+   in the revision" settles. +test=overflow of the revision must cover it,
+   with a controller slow enough that the sequencer's unacknowledged writes
+   and the slots' writes to passed lines fill the tracker during a run.
 #. Only a request looked up during a run competes for the cipher in the
    model, and the model counts the cipher in lines, not blocks. Earlier
    pads would only delay a request, which the free order of the rules

@@ -66,14 +66,15 @@ Overflow headroom
 -----------------
 
 ``rtl/overflow_headroom.patch`` holds the RTL of the second change, made on
-the tree that ``rtl/integrity_status.patch`` leaves. It is not yet listed in
-``series``, because the revision that ``series`` builds is the one that the
-layout stage and ``signoff/mee_slice_eco.toml`` sign off, and this change has
-neither its tests nor its layout script yet. Its RTL also predates the
-review fixes E1 to E18 of the design review, of which E2 to E5 and E10
-change its logic. Once those land, it goes into ``series`` after
-``rtl/integrity_status.patch``, and the layout needs a second stage that
-starts from the integrity-status layout.
+the tree that ``rtl/integrity_status.patch`` leaves, and follows the review
+fixes E1 to E18 of the design review. ``tb/overflow_headroom.patch`` holds
+its tests, made on the tree that ``tb/integrity_status.patch`` leaves. Both
+are left out of ``series`` for now, because the revision that ``series``
+builds is the one that the layout stage and ``signoff/mee_slice_eco.toml``
+sign off, and this change has no layout stage yet. With all four patches
+listed, in the order RTL, RTL, testbench, testbench, the twelve runs pass.
+The layout then needs a second stage that starts from the integrity-status
+layout.
 
 Writing a patch
 ---------------

@@ -1,5 +1,5 @@
 diff --git a/rtl/ctr_cache.sv b/rtl/ctr_cache.sv
-index 4371256..21f105f 100644
+index 4371256..d49ae1e 100644
 --- a/rtl/ctr_cache.sv
 +++ b/rtl/ctr_cache.sv
 @@ -10,6 +10,7 @@ module ctr_cache (
@@ -67,14 +67,15 @@ index 4371256..21f105f 100644
    logic         write_pending;
    logic         probe_settled;
  
-@@ -142,14 +153,26 @@ module ctr_cache (
+@@ -142,14 +153,28 @@ module ctr_cache (
    assign req_set = req_page[5:0];
    assign req_tag = req_page[19:6];
  
 -  // Start one lookup at a time, a write only with a free tracker entry
 -  assign lookup_start = (state == IDLE) && lookup_valid && !(lookup_write && tracker_full) && !invalidate;
 +  // Start one lookup at a time, a write only with a free tracker entry, and during a re-encryption only
-+  // on a line that the sequencer has passed
++  // on a line that the sequencer has passed. Outside a re-encryption the registered test is bypassed, so
++  // that a hit keeps its five cycles.
 +  assign lookup_start = (state == IDLE) && lookup_valid && !(lookup_write && tracker_full) && !invalidate && (!reenc_busy || stall_clear);
  
    always_ff @(posedge clk) begin
@@ -86,8 +87,9 @@ index 4371256..21f105f 100644
 +    end
 +  end
 +
-+  // Test the waiting request against the page and the sequencer's position a cycle ahead.
-+  // Test only while idle, since the lookup pointer and its slot's address hold until the next delivery.
++  // Test the waiting request against the page and the sequencer's position a cycle ahead. Register a
++  // stall in every cycle that is not idle, the stop up to its renewal included, because the lookup
++  // pointer moves at a delivery and the position shows the last run's 64 until the renewal.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      stall_clear <= 1'b0;
@@ -96,7 +98,7 @@ index 4371256..21f105f 100644
      end
    end
  
-@@ -221,7 +244,19 @@ module ctr_cache (
+@@ -221,7 +246,19 @@ module ctr_cache (
      end
    end
  
@@ -117,7 +119,7 @@ index 4371256..21f105f 100644
    assign minor_write = (state == DELIVER) && req_write && !minor_full;
    assign fill_write = (state == FILL) && fill_valid;
    assign renew_write = (state == OVERFLOW) && reenc_granted;
-@@ -282,7 +317,7 @@ module ctr_cache (
+@@ -282,7 +319,7 @@ module ctr_cache (
            state <= DELIVER;
          end
          DELIVER: begin
@@ -126,7 +128,7 @@ index 4371256..21f105f 100644
          end
          VICTIM: begin
            if (!victim_dirty) begin
-@@ -332,11 +367,6 @@ module ctr_cache (
+@@ -332,11 +369,6 @@ module ctr_cache (
          end
          OVERFLOW: begin
            if (reenc_granted) begin
@@ -138,7 +140,7 @@ index 4371256..21f105f 100644
              state <= IDLE;
            end
          end
-@@ -427,6 +457,9 @@ module ctr_cache (
+@@ -427,6 +459,9 @@ module ctr_cache (
    assign track_alloc = victim_alloc || minor_write;
    assign track_data = minor_write;
    assign track_addr = minor_write ? {1'b0, req_page, req_line} : {1'b1, ctr_base, victim_page};
@@ -148,7 +150,7 @@ index 4371256..21f105f 100644
    assign probe_active = (state == FETCH_WAIT);
    assign probe_addr = {1'b1, ctr_base, req_page};
  
-@@ -444,6 +477,7 @@ module ctr_cache (
+@@ -444,6 +479,7 @@ module ctr_cache (
    // Re-encryption of the page
    assign overflow = (state == OVERFLOW);
    assign overflow_page = req_page;
@@ -156,8 +158,21 @@ index 4371256..21f105f 100644
    assign reenc_start = renew_write;
    assign reenc_block = read_block;
  
+@@ -454,4 +490,12 @@ module ctr_cache (
+   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !track_alloc || !tracker_full);
+   cover property (@(posedge clk) disable iff (!rst_n) $past(write_pending) && lookup_start);
+ 
++  // The renewal snapshots the re-read words
++  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !renew_write || (!reread && !$past(reread)));
++
++  // Stall after the renewal, and admit only passed lines of the page during a run
++  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !$past(renew_write) || !stall_clear);
++  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(lookup_start && reenc_busy) || ((lookup_addr[25:6] == req_page) && ({1'b0, lookup_addr[5:0]} < reenc_line)));
++  cover property (@(posedge clk) disable iff (!rst_n) lookup_start && reenc_busy && lookup_write);
++
+ endmodule
 diff --git a/rtl/mee_slice.sv b/rtl/mee_slice.sv
-index bdf29cd..46fc31e 100644
+index bdf29cd..1a28fc9 100644
 --- a/rtl/mee_slice.sv
 +++ b/rtl/mee_slice.sv
 @@ -180,8 +180,10 @@ module mee_slice #(
@@ -293,8 +308,19 @@ index bdf29cd..46fc31e 100644
      .cache_request_valid    (cache_request_valid),
      .cache_request_write    (cache_request_write),
      .cache_request_addr     (cache_request_addr),
+@@ -641,4 +656,10 @@ module mee_slice #(
+     .reenc_done        (reenc_done)
+   );
+ 
++  // Keep the sequencer's write entries inside its busy state, since they hold data addresses and the
++  // trigger's page question would take them
++  for (genvar e = 0; e < 16; e++) begin : g_seq_entry
++    assert property (@(posedge clk) disable iff (!reset_n) $past(reset_n) && $past(reset_n, 2) |-> seq_busy || !u_wr_tracker.entry_valid[e] || u_wr_tracker.entry_slot_owned[e] || u_wr_tracker.entry_addr[e][26]);
++  end
++
+ endmodule
 diff --git a/rtl/slice_ctrl.sv b/rtl/slice_ctrl.sv
-index 20a75ee..66a0efc 100644
+index 20a75ee..e16c1b9 100644
 --- a/rtl/slice_ctrl.sv
 +++ b/rtl/slice_ctrl.sv
 @@ -49,9 +49,11 @@ module slice_ctrl (
@@ -415,6 +441,14 @@ index 20a75ee..66a0efc 100644
    assign fail_events = {1'b0, read_failed} + {1'b0, seq_line_failed || block_failed};
  
    // Choose the failure to record: the read's, then the fetching lookup's, then the sequencer's line
+@@ -1244,6 +1266,7 @@ module slice_ctrl (
+   cover property (@(posedge clk) disable iff (!rst_n) $past(cache_start, 5) && $past(cache_hit, 4) && !$past(lookup_write, 4) && counted[$past(lookup_pointer, 4)]);
+ 
+   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(cache_track_alloc && pick_seq_write));
++  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(seq_line_failed && block_failed));
+   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(result_valid && result_pending && !result_apply));
+   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !controller_rsp_valid || (pending_count != 5'd0));
+   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !ack_pop || (controller_rsp_write && controller_rsp_last));
 diff --git a/rtl/wr_tracker.sv b/rtl/wr_tracker.sv
 index d94d5b9..d8a23ea 100644
 --- a/rtl/wr_tracker.sv
