@@ -149,7 +149,7 @@ T25 takes out only the leaves of ``[5]`` and of ``[6]`` with ``[7]`` and
 passes flat timing in functional mode at both corners, with every port
 register within 19.3 ps of the mean, and sign-off's slack check. Its shift
 modes and sign-off's other checks were not run. The change landed after W5
-(commit 2947cd8), so W5's top does not carry it.
+(commit c9ccedd), so W5's top does not carry it.
 
 Not run
 -------
