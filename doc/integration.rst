@@ -13,9 +13,10 @@ been checked.
 
 Every figure names the run that measured it, and the runs are listed in
 Runs. The figures are of the base design, the RTL with the counter-block
-check. The whole run of both levels on commit df9aa01 (W5) will replace the
-figures of the runs named here. A figure that no run gives is marked "not
-measured".
+check. The whole run W5 (commit df9aa01) rebuilt both levels from a clean
+checkout with the same slice layout as W4 and the same top layout as T21,
+so figures named W4 or T21 hold for W5 too. A figure that no run gives is
+marked "not measured".
 
 Outline and pins
 ----------------
@@ -311,33 +312,36 @@ the top and in every slice, to lie within 30 ps of the mean, and the slice
      - Run
      - Setup
      - Hold
-   * - Sign-off, slack check alone
-     - T21
+   * - Sign-off, slack check
+     - W5 (T21's top)
      - +0.2 ps at SS
      - +4.6 ps at FF
    * - Flat timing, functional, SS
-     - T18
-     - +5.0 ps, ``ctl_rsp_data[776]`` into ``u_slice3``
+     - W5
+     - +5.1 ps, ``ctl_rsp_data[808]`` into ``u_slice3``
      - +17.3 ps
    * - Flat timing, functional, FF
-     - T18
+     - W5
      - +132.7 ps
-     - +4.1 ps, and +6.7 ps across a slice edge
+     - +4.1 ps, and +6.0 ps across a slice edge
    * - Flat timing, shift, SS and FF
-     - T16
+     - W5
      - +675.3 ps, +789.6 ps
      - +22.0 ps, +6.3 ps
    * - Flat timing, worst ``clk`` port register from the mean (limit 30 ps)
-     - T18
+     - W5
      - +33.0 ps at SS and +34.7 ps at FF, at ``slice_reset_pipe[5]``, so
        flat timing fails
      -
    * - Flat timing, worst ``pclk`` port register from the mean
-     - T18
+     - W5
      - -4.2 ps at SS, -1.9 ps at FF
      -
 
-Flat timing has not been measured on T21's layout. Both sign-off margins
+Run T25 (commit c9ccedd, the top's ECO stage taking out the late registers'
+lone clock leaves) puts every ``clk`` port register within 19.3 ps of the
+mean and passes flat timing in functional mode, with sign-off's slack check
+at +1.3 ps and +3.1 ps; no whole run carries it yet. Both sign-off margins
 are under 5 ps.
 
 Resets

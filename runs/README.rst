@@ -420,6 +420,30 @@ failing test behind it.
      - 0 router violations
      - ECO stage as T21's with the pull
      - Top registers at the slices' mean
+   * - W5
+     - df9aa01
+     - both
+     - make signoff from a clean checkout: slice SIGNOFF PASS; top sign-off
+       stopped in its drc check, every check that finished passed
+     - slice +10.7, top +0.2 (sign-off)
+     - 0
+     - slice +4.1, top +4.6 (sign-off)
+     - 0
+     - 0 router violations; drc passed on the slice, not finished on the top
+     - slice 69,407 cells, 55.9%; top 28,231 cells, 83.3%
+     - Whole sign-off with the top registers at the slices' mean
+   * - E2L
+     - d1c776c
+     - slice, ECO revision
+     - integrity-status ECO on W4's routed slice; sign-off frozen, equiv and
+       slack checks
+     - +6.0 (flow), +6.9 (sign-off)
+     - 0
+     - +3.9 (flow), +4.1 (sign-off)
+     - 0
+     - 0 router violations
+     - 159 cells of 300 (138 added, 21 removed)
+     - Integrity status applied to the routed slice
 
 Records
 -------
@@ -448,3 +472,5 @@ Records
    w4_make_signoff
    t13_top_on_new_slice
    t17_port_reference
+   w5_make_signoff
+   e2l_integrity_status_eco
