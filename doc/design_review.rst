@@ -479,8 +479,10 @@ integrity status.
      - Fixed in part. The compare is against the 7-bit position. The
        counter is the sequencer's line pointer, which the base already has,
        and a write at 127 during a run takes the base's stop, so both rows
-       add no cell and the total stays at about 125 cells.
-     - The revision's synthesis
+       add no cell. The patch then measured 6 flops and 87 cells of added
+       logic, plus 32 to 64 cells to rebuild the tracker's page match in the
+       routed base: 119 to 151 cells in all.
+     - The revision's synthesis of the added logic alone
    * - E12
      - "The read's is recorded first, then the counter block's" reads as if
        later failures overwrite the first.
@@ -520,9 +522,12 @@ integrity status.
      - The revision adds 16 flops a slice to the chains, and the chain
        lengths that the scan shift simulation needs were not restated.
      - low
-     - Fixed in the specification: two new flops join each chain, 1,847
-       and 1,848 flops a slice.
-     - Scan shift simulation of the revision, to be run on its layout
+     - Fixed in the specification: the revision adds 15 flops a slice,
+       spread so that four chains hold 1,897 flops and four 1,898 (the
+       base's 1,895 and 1,896 of run W5). The integrity-status layout of
+       run E2L still puts its nine flops into chain 0.
+     - Scan shift simulation of the revision, to be run on its layout (E2L
+       ran it on the integrity status alone)
    * - E18
      - A correct design can exceed the 12,800 cycles of the trace "Slots keep
        their priority on the cipher", which leave out the first read and the

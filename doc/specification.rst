@@ -602,18 +602,20 @@ with ``scan_en`` = 1 and both resets inactive.
    * - Chain
      - Slice
      - Block
-   * - 0 to 6
-     - 1,845
-     - 14,760
-   * - 7
-     - 1,846
-     - 14,768
+   * - 0, 2 and 5
+     - 1,895
+     - 15,160
+   * - 1, 3, 4, 6 and 7
+     - 1,896
+     - 15,168
    * - 8 (top ``clk``)
      - 
-     - 1,304
+     - 1,505
    * - 9 (top ``pclk``)
      - 
      - 80
+
+The lengths are those of the routed layouts of run W5.
 
 Registers that load rarely (line buffers, key copies, snapshot, tracker
 entries) sit behind ``clock_gate`` wrappers on the ASAP7 ICG, whose test
@@ -709,26 +711,11 @@ integrity status the approval of the customer's safety case.
 
 The revision adds 15 scan flops a slice, 6 for overflow headroom and 9 for
 integrity status. The revision's synthesis keeps 15,180 registers a slice,
-15 more than the base. Two new flops join each of chains 0 to 6 and one
-joins chain 7, which is one flop longer in the base, so every chain of the
-revision has the same length and the scan shift simulations of the revision
-expect these lengths:
-
-.. list-table:: Chain lengths in the revision, scan flops
-   :header-rows: 1
-
-   * - Chain
-     - Slice
-     - Block
-   * - 0 to 7
-     - 1,847
-     - 14,776
-   * - 8 and 9 (top)
-     - 
-     - 1,304 and 80, as in the base
-
-If a later change of either patch alters the count, the new flops are
-spread so that no two chains of a slice differ by more than one flop.
+15 more than the base. The new flops are spread so that no two chains of a
+slice differ by more than one flop: four chains then hold 1,897 flops and
+four 1,898 (15,176 and 15,184 in the block), and the top's chains 8 and 9
+keep 1,505 and 80. The integrity-status layout of run E2L does not yet do
+this: it puts its nine flops into chain 0.
 
 Overflow headroom
 ~~~~~~~~~~~~~~~~~
