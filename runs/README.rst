@@ -423,13 +423,13 @@ failing test behind it.
    * - W5
      - df9aa01
      - both
-     - make signoff from a clean checkout: slice SIGNOFF PASS; top sign-off
-       stopped in its drc check, every check that finished passed
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels; flat
+       timing fails on three port registers; two own checks read too early
      - slice +10.7, top +0.2 (sign-off)
      - 0
      - slice +4.1, top +4.6 (sign-off)
      - 0
-     - 0 router violations; drc passed on the slice, not finished on the top
+     - 0 router violations; drc passed at both levels
      - slice 69,407 cells, 55.9%; top 28,231 cells, 83.3%
      - Whole sign-off with the top registers at the slices' mean
    * - E2L
@@ -444,6 +444,17 @@ failing test behind it.
      - 0 router violations
      - 159 cells of 300 (138 added, 21 removed)
      - Integrity status applied to the routed slice
+   * - D2
+     - fc1318e (W4's build, the same layout as W5's)
+     - slice
+     - sign-off drc check with ``--seed 2``
+     -
+     -
+     -
+     -
+     - drc passed on another 68 of 338 windows
+     -
+     - Whole sign-off with the top registers at the slices' mean
 
 Records
 -------

@@ -15,19 +15,20 @@ mee_slice,setup_slack_ns,0.010681
 mee_slice,synth_cells,53816
 mee_slice,timed_endpoints,73211
 mee_slice,wire_length_um,725254
+mee_top,bench_counter_miss_clean_cycles,196.5
 mee_top,bench_cycles_per_line,50
-mee_top,bench_miss_cycles,108
+mee_top,bench_miss_cycles,170
 mee_top,bench_reenc_stall_cycles,5486
-mee_top,cell_area_um2,2643.11
-mee_top,core_area_um2,308278
+mee_top,cell_area_um2,2391.81
+mee_top,core_area_um2,307080
 mee_top,die_area_um2,308278
 mee_top,excepted_endpoints,192
 mee_top,exceptions,13
-mee_top,hold_slack_ns,-0.001499
+mee_top,hold_slack_ns,0.004568
 mee_top,max_delays_ns,0.909
 mee_top,period_ns,0.909
-mee_top,power_mw,360.196
-mee_top,setup_slack_ns,-0.003679
-mee_top,synth_cells,4818
-mee_top,timed_endpoints,26966
-mee_top,wire_length_um,329931
+mee_top,power_mw,362.69
+mee_top,setup_slack_ns,0.000193
+mee_top,synth_cells,5793
+mee_top,timed_endpoints,27966
+mee_top,wire_length_um,334215
