@@ -23,7 +23,7 @@ revision's work and the runs T22 to T25.
    * - Top sign-off run, beside the own checks
      - 02:40 to 04:51 (131 minutes, 130 of them in the drc check)
    * - Flat timing, after the top's run
-     - from 04:51
+     - 04:51 to 05:08
 
 Slice
 -----
@@ -79,9 +79,9 @@ failed on slack, ir and drc.
 Flat timing
 -----------
 
-Flat timing ran by hand on W5's top and slice sign-off outputs, beside the
-top's drc check, with the same make targets that ``make signoff`` runs after
-the top's run, which it reached only at 04:51:
+Flat timing ran first by hand on W5's top and slice sign-off outputs,
+beside the top's drc check, with the same make targets, and then in W5 itself
+after the top's run, with the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +124,14 @@ first showed and run T25 (commit c9ccedd) closes.
 Own checks
 ----------
 
+W5 ended at 05:08 with exit status 2:
+
 .. code-block:: text
 
+   == whole summary
+   PASS  signoff-run-mee_slice
+   PASS  signoff-run-mee_top
+   FAIL  flat-timing
    FAIL  channels-top     (cannot read build/signoff/mee_top/layout/final.def)
    FAIL  pin-sides-top    (cannot read build/signoff/mee_top/layout/final.def)
    PASS  pin-sides-slice
