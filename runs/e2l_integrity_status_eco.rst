@@ -8,7 +8,11 @@ eco-gds-slice`` at four threads, and then ran sign-off's frozen, equiv and
 slack checks of ``signoff/mee_slice_eco.toml`` and the scan shift simulation
 on its netlist and chain list. The first pass named the record's slot
 register ``record_key``, which the scan check takes for key material
-(``u_slice_regs.*key*``); the patch was renamed and the ECO run again.
+(``u_slice_regs.*key*``); the patch was renamed and the ECO run again at four
+threads, on which the frozen and equiv checks below ran. A later make in the
+same build ran the stage once more at the flow's eight threads, the default
+of ``make eco-layout-slice``, and the scan shift simulation ran on that
+layout. The two layouts were not compared.
 
 Patch and layout
 ----------------

@@ -145,7 +145,9 @@ that they hang on the branch above. They ran beside W5 at four threads.
 T23 took out the leaf of ``slice_reset_pipe[0]`` and ``[1]`` at 22 ps, which
 moved them about 50 ps earlier at SS, to -34.7 ps, and then took out the
 branch buffer above ``[6]`` and ``[7]`` as well once their own leaf had gone.
-T25 takes out only the leaves of ``[5]`` and of ``[6]`` with ``[7]`` and
+T24 (T23's step with the 4 ps hold bound) was stopped in its sign-off run
+once T23's flat timing had shown the cascade, and gave no figure. T25 takes
+out only the leaves of ``[5]`` and of ``[6]`` with ``[7]`` and
 passes flat timing in functional mode at both corners, with every port
 register within 19.3 ps of the mean, and sign-off's slack check. Its shift
 modes and sign-off's other checks were not run. The change landed after W5
