@@ -27,18 +27,26 @@ puts "eco: base $before"
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
-set was {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+
+# Masters and places of the cells, and pins of the signal nets
+proc layout_snapshot {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
   }
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
-    dict set pins_before [$net getName] [net_pins $net]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] [net_pins $net]
+    }
   }
+  return [list $cells $nets]
 }
+
+lassign [layout_snapshot] was pins_before
 
 remove_fillers
 global_route -start_incremental
@@ -489,24 +497,6 @@ proc repair_new_logic {} {
   foreach object $held {
     $object setDoNotTouch 0
   }
-}
-
-# Masters and places of the cells, and pins of the signal nets
-proc layout_snapshot {} {
-  global block
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isFiller]} {
-      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-  }
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] [net_pins $net]
-    }
-  }
-  return [list $cells $nets]
 }
 
 # Route again every net whose pins changed, moved or were resized since the snapshot
