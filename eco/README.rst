@@ -27,13 +27,17 @@ Building the revision
        the patched ``runs.txt``, with logs under ``build/eco/bench/logs/``.
        ``ECO_BENCH_RUNS=FILE`` runs another list.
    * - ``make eco-layout-slice``
-     - Edits the base's final slice database with the revision's logic and
-       routes the change, into ``build/eco/mee_slice/layout/``
+     - Runs one layout stage a change on the base's final slice database, in
+       series order, into ``build/eco/mee_slice/STAGE/``, and copies the last
+       stage's layout to ``build/eco/mee_slice/layout/``
    * - ``make eco-gds-slice``
      - Streams that layout to ``build/eco/mee_slice/gds/mee_slice.gds``
    * - ``make eco-extent``
-     - Counts the cells that the edit added, removed, moved or resized, and
-       fails above 300 or on a changed macro, pin, grid shape or clock cell
+     - Counts the cells that the whole revision added, removed, moved or
+       resized against the base, and fails above 300 or on a changed macro,
+       pin, grid shape or clock cell
+   * - ``make eco-extent-stages``
+     - Runs the same check on each stage against the stage before it
 
 The stages are redone when the content of the base files or of the patches
 changes, and not after a mere touch. ``designs/mee_slice_eco.json`` and
@@ -42,39 +46,41 @@ changes, and not after a mere touch. ``designs/mee_slice_eco.json`` and
 Layout of the revision
 ----------------------
 
-The revised slice is not laid out again. ``scripts/eco_patch.py`` compares
-the routed base netlist with the synthesized revision by simulation, and
-writes a patch: the cells that the revision's new and changed registers need,
-each input tied to a base net of the same function where the base has one.
-It simulates the base with the patch before it writes it, and fails unless
-every register's next state then matches the revision.
-``flow/slice/eco_integrity_status.tcl`` applies the patch to the base's
-``build/mee_slice/eco/mee_slice.odb``, removes the gates left without loads,
-clocks the new flops from an ungated leaf beside them, stitches them into a
-scan chain between two neighbours on the plain scan enable, and legalizes
-and routes only what changed. It then repairs the new logic on the router's
-extraction, with every base cell held, and writes ``scan_chains.txt`` with
-the new flops in place.
+The revised slice is not laid out again. Each RTL patch of ``series`` is one
+change and one layout stage, named after the patch (``integrity_status``,
+then ``overflow_headroom``). A stage edits the routed database of the stage
+before it, the first the base's ``build/mee_slice/eco/mee_slice.odb``, so
+that each change is measured on its own. For a stage before the last, the
+revision is synthesized with the series cut after that stage's RTL patch,
+into ``build/eco/partial/STAGE/``.
 
-The stage needs the base's final database, netlist and extraction. Where
+``scripts/eco_patch.py`` compares the netlist of the database that the stage
+edits with the synthesized revision by simulation on 8,192 patterns, and
+writes a patch. New registers take their revised fan-in cones, each input
+tied to a net of the same function where the database has one. A register or
+macro input whose function changed is rectified first: the script looks for
+one net on the paths that carry the difference whose loads, rewired to a net
+of the revision or to a small function of that net and at most two others,
+give the revised value. It keeps the fix that leaves the fewest differing
+patterns over all inputs, and copies an input's revised cone only where no
+such net helps. A change of a shared select or enable then costs a few cells
+and rewired pins rather than a copy of every bit that it steers. The script
+simulates the patched database before it writes the patch, and fails unless
+every register's and macro's input then matches the revision.
+
+``flow/slice/eco_stage.tcl`` applies the patch, removes the gates left
+without loads, clocks each new flop from an ungated leaf beside it, and puts
+it into one of the shortest scan chains, at the link between two
+plain-enable flops where it adds the least scan wire, so that the chains
+stay within one flop of each other. It legalizes and routes only what
+changed, repairs the new logic on the router's extraction with every base
+cell held, and writes ``scan_chains.txt`` with the new flops in place.
+
+The stages need the base's final database, netlist and extraction. Where
 they were copied in from another build, keep make from rebuilding the base
 with ``make -o build/mee_slice/eco/mee_slice.odb eco-layout-slice``. The
 revision is checked with ``signoff run signoff/mee_slice_eco.toml``, whose
 ``[frozen]`` table compares the layout with the base.
-
-Overflow headroom
------------------
-
-``rtl/overflow_headroom.patch`` holds the RTL of the second change, made on
-the tree that ``rtl/integrity_status.patch`` leaves, and follows the review
-fixes E1 to E18 of the design review. ``tb/overflow_headroom.patch`` holds
-its tests, made on the tree that ``tb/integrity_status.patch`` leaves. Both
-are left out of ``series`` for now, because the revision that ``series``
-builds is the one that the layout stage and ``signoff/mee_slice_eco.toml``
-sign off, and this change has no layout stage yet. With all four patches
-listed, in the order RTL, RTL, testbench, testbench, the twelve runs pass.
-The layout then needs a second stage that starts from the integrity-status
-layout.
 
 Writing a patch
 ---------------

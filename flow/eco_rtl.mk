@@ -8,13 +8,17 @@ ECO_SERIES = eco/series
 # Read the series and split it by tree
 # A fault in the series fails the revision's targets only, so that the
 # base still builds.
-ECO_PATCHES := $(addprefix eco/,$(shell sed -e '/^[[:space:]]*\#/d' $(ECO_SERIES) 2>/dev/null))
+# ECO_UPTO names the last patch to apply (as the series names it), for the
+# partial revisions that the layout's ECO stages before the last one take.
+ECO_UPTO ?=
+ECO_PATCHES := $(addprefix eco/,$(shell sed -e '/^[[:space:]]*\#/d' $(if $(ECO_UPTO),-e '\|^$(ECO_UPTO)$$|q') $(ECO_SERIES) 2>/dev/null))
 ECO_RTL_PATCHES := $(filter eco/rtl/%.patch,$(wildcard $(ECO_PATCHES)))
 ECO_TB_PATCHES := $(filter eco/tb/%.patch,$(wildcard $(ECO_PATCHES)))
 ECO_SERIES_FAULT := $(if $(wildcard $(ECO_SERIES)),,$(ECO_SERIES) is missing) \
   $(if $(filter-out eco/rtl/%.patch eco/tb/%.patch,$(ECO_PATCHES)),$(ECO_SERIES) names \
   $(filter-out eco/rtl/%.patch eco/tb/%.patch,$(ECO_PATCHES)) outside eco/rtl/ and eco/tb/) \
-  $(foreach patch,$(ECO_PATCHES),$(if $(wildcard $(patch)),,$(patch) is missing))
+  $(foreach patch,$(ECO_PATCHES),$(if $(wildcard $(patch)),,$(patch) is missing)) \
+  $(if $(ECO_UPTO),$(if $(filter eco/$(ECO_UPTO),$(ECO_PATCHES)),,$(ECO_SERIES) does not name $(ECO_UPTO)))
 
 # Patched RTL: every base file and every file that a patch adds
 ECO_NEW_RTL := $(filter rtl/%.sv,$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_RTL_PATCHES) /dev/null))

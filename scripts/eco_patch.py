@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import gzip
 import hashlib
+import itertools
 import re
 import sys
 import threading
@@ -280,6 +281,10 @@ class Stimulus:
         return int.from_bytes(numpy.packbits(bits, bitorder="little").tobytes(), "little")
 
 
+class Unsettled(SystemExit):
+    """A loop of gates, which a trial patch can make."""
+
+
 class Simulation:
     """Bit-parallel values of every net in functional mode."""
 
@@ -369,7 +374,9 @@ class Simulation:
                         ready.append(user)
         stuck = [name for name, count in waiting.items() if count > 0]
         if stuck:
-            raise SystemExit(f"eco_patch: {len(stuck)} gates of {self.netlist.path} never settle, first {stuck[0]}")
+            error = Unsettled(f"eco_patch: {len(stuck)} gates of {self.netlist.path} never settle, first {stuck[0]}")
+            error.stuck = stuck
+            raise error
         for alias, source in self.netlist.aliases.items():
             self.values[alias] = self.net_value(source)
 
@@ -451,6 +458,287 @@ def patched_netlist(base, lines):
     return patched
 
 
+def cone(simulation, net, depth_limit, net_limit):
+    """Nets of a fan-in cone, nearest first, and its gates in evaluation order."""
+    nets = [net]
+    depth = {net: 0}
+    gates = {}
+    position = 0
+    while position < len(nets) and len(nets) < net_limit:
+        current = nets[position]
+        position += 1
+        driver = simulation.driver.get(current)
+        while driver is not None and driver[0] == "alias":
+            driver = simulation.driver.get(driver[1])
+        if driver is None or depth[current] >= depth_limit:
+            continue
+        instance, pin = driver
+        cell = simulation.cells.get(instance.master)
+        if cell is None or cell.sequential:
+            continue
+        gates[current] = (instance, pin)
+        for input_pin in cell.inputs:
+            source = instance.pins.get(input_pin)
+            if source is not None and source not in depth and not source.startswith("1'b"):
+                depth[source] = depth[current] + 1
+                nets.append(source)
+    order = []
+    done = set()
+
+    def visit(current):
+        if current in done or current not in gates:
+            return
+        done.add(current)
+        instance, _ = gates[current]
+        for input_pin in simulation.cells[instance.master].inputs:
+            source = instance.pins.get(input_pin)
+            if source is not None:
+                visit(source)
+        order.append(current)
+
+    visit(net)
+    return nets, order, gates
+
+
+def forced_value(simulation, net, order, gates, forced, value):
+    """A cone's output with one of its nets forced to a value."""
+    values = {forced: value}
+    for current in order:
+        instance, pin = gates[current]
+        cell = simulation.cells[instance.master]
+        sources = [instance.pins.get(input_pin) for input_pin in cell.inputs]
+        if not any(source in values for source in sources):
+            continue
+        inputs = [values[source] if source in values else simulation.net_value(source) for source in sources]
+        values[current] = simulation.function(cell, pin)(inputs, simulation.mask) & simulation.mask
+    return values.get(net, simulation.net_value(net))
+
+
+def sensitized(simulation, net, order, gates):
+    """Patterns on which flipping each net of a cone alone flips its output, traced back gate by gate."""
+    mask = simulation.mask
+    found = {net: mask}
+    for current in reversed(order):
+        paths = found.get(current)
+        if not paths:
+            continue
+        instance, pin = gates[current]
+        cell = simulation.cells[instance.master]
+        function = simulation.function(cell, pin)
+        sources = [instance.pins.get(input_pin) for input_pin in cell.inputs]
+        inputs = [simulation.net_value(source) for source in sources]
+        output = function(inputs, mask) & mask
+        for index, source in enumerate(sources):
+            if source is None or source.startswith("1'b"):
+                continue
+            flipped = list(inputs)
+            flipped[index] ^= mask
+            flips = (function(flipped, mask) ^ output) & mask
+            if paths & flips:
+                found[source] = found.get(source, 0) | (paths & flips)
+    return found
+
+
+def truth_table(columns, needed, care, mask):
+    """Minterms of the columns at which needed is 1 or 0 on the care patterns, or None if it is no
+    function of them."""
+    table = {}
+    for minterm in range(1 << len(columns)):
+        selected = care
+        for index, column in enumerate(columns):
+            selected &= column if minterm >> index & 1 else mask ^ column
+            if not selected:
+                break
+        if not selected:
+            continue
+        ones = needed & selected
+        if ones == selected:
+            table[minterm] = 1
+        elif ones == 0:
+            table[minterm] = 0
+        else:
+            return None
+    return table
+
+
+def cover(table, width):
+    """Cubes, as (index, polarity) lists, whose sum gives every 1 and no 0 of the table."""
+    cubes = []
+    for code in range(3 ** width):
+        cube = []
+        for index in range(width):
+            digit = code // 3 ** index % 3
+            if digit < 2:
+                cube.append((index, digit))
+        minterms = [minterm for minterm in range(1 << width)
+                    if all((minterm >> index & 1) == polarity for index, polarity in cube)]
+        if any(table.get(minterm) == 0 for minterm in minterms):
+            continue
+        ones = {minterm for minterm in minterms if table.get(minterm) == 1}
+        if ones:
+            cubes.append((cube, ones))
+    wanted = {minterm for minterm, value in table.items() if value == 1}
+    chosen = []
+    while wanted:
+        cube, ones = max(cubes, key=lambda item: (len(item[1] & wanted), -len(item[0])))
+        chosen.append(cube)
+        wanted -= ones
+    return chosen
+
+
+def mismatch(base, revised_sim, cells, stimulus, held, lines):
+    """Differing register and macro inputs of the patched base, with their count of differing patterns."""
+    patched_sim = Simulation(patched_netlist(base, lines), cells, stimulus, held)
+    counts = {}
+    for name, instance in revised_sim.registers.items():
+        cell = cells[instance.master]
+        other = patched_sim.registers.get(name)
+        if other is None:
+            counts[(name, "D")] = revised_sim.mask.bit_count()
+            continue
+        pins = [pin for pin in cell.inputs if pin not in ("CLK", "SE")] if cell.clock_gate else ["D"]
+        for pin in pins:
+            bits = (revised_sim.net_value(instance.pins.get(pin)) ^ patched_sim.net_value(other.pins.get(pin))).bit_count()
+            if bits:
+                counts[(name, pin)] = bits
+    patched = patched_sim.netlist.instances
+    for name, pin, net in macro_inputs(revised_sim.netlist, cells):
+        other = patched.get(name)
+        bits = revised_sim.mask.bit_count() if other is None else \
+            (revised_sim.net_value(net) ^ patched_sim.net_value(other.pins.get(pin))).bit_count()
+        if bits:
+            counts[(name, pin)] = bits
+    return counts
+
+
+def fanout(simulation, names):
+    """Nets that the outputs of some instances reach through gates, up to registers and macros."""
+    found = set()
+    queue = list(names)
+    seen = set()
+    aliases = defaultdict(list)
+    for alias, source in simulation.netlist.aliases.items():
+        aliases[source].append(alias)
+    while queue:
+        name = queue.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        instance = simulation.netlist.instances[name]
+        cell = simulation.cells.get(instance.master)
+        if cell is None or cell.sequential:
+            continue
+        for pin in cell.outputs:
+            net = instance.pins.get(pin)
+            if net is None:
+                continue
+            for alias in [net] + aliases.get(net, []):
+                found.add(alias)
+                queue.extend(load.name for load, _ in simulation.loads.get(alias, []))
+    return found
+
+
+def trial_mismatch(simulation, revised_sim, counts, new_entries, changes, limit=200000):
+    """Mismatch counts after adding gates and rewiring pins, found from a patched netlist's simulation
+    by following the changes forward instead of simulating it again."""
+    mask = simulation.mask
+    cells = simulation.cells
+    instances = simulation.netlist.instances
+    values = {}
+
+    def value(net):
+        return values[net] if net in values else simulation.net_value(net)
+
+    def net_of(reference):
+        kind, _, name = reference.partition(":")
+        if kind == "pin":
+            instance, _, pin = name.rpartition("/")
+            return instances[instance].pins.get(pin)
+        return name
+
+    # New gates, in the order of their inputs
+    waiting = list(new_entries)
+    known = set()
+    for _ in range(len(waiting) + 1):
+        if not waiting:
+            break
+        later = []
+        new_outputs = {net_of(reference) for entry in waiting for pin, reference in entry["pins"].items()
+                       if pin in cells[entry["master"]].outputs}
+        for entry in waiting:
+            cell = cells[entry["master"]]
+            sources = [net_of(entry["pins"][pin]) if pin in entry["pins"] else None for pin in cell.inputs]
+            if any(source in new_outputs and source not in known for source in sources):
+                later.append(entry)
+                continue
+            inputs = [value(source) for source in sources]
+            for pin in cell.outputs:
+                if pin in entry["pins"]:
+                    net = net_of(entry["pins"][pin])
+                    values[net] = simulation.function(cell, pin)(inputs, mask) & mask
+                    known.add(net)
+        if len(later) == len(waiting):
+            raise Unsettled("eco_patch: the trial's new gates form a loop")
+        waiting = later
+
+    # Follow the rewired pins forward
+    aliases = defaultdict(list)
+    for alias, source in simulation.netlist.aliases.items():
+        aliases[source].append(alias)
+    overrides = defaultdict(dict)
+    queue = []
+    touched = set()
+    for name, pin, reference in changes:
+        overrides[name][pin] = net_of(reference)
+        queue.append(name)
+    steps = 0
+    while queue:
+        name = queue.pop()
+        steps += 1
+        if steps > limit:
+            raise Unsettled("eco_patch: the trial's changes do not settle")
+        instance = instances[name]
+        cell = cells.get(instance.master)
+        if cell is None or cell.sequential:
+            touched.add(name)
+            continue
+        pins = overrides.get(name, {})
+        inputs = [value(pins.get(pin, instance.pins.get(pin))) for pin in cell.inputs]
+        for pin in cell.outputs:
+            net = instance.pins.get(pin)
+            if net is None or cell.outputs[pin] is None:
+                continue
+            result = simulation.function(cell, pin)(inputs, mask) & mask
+            if result != value(net):
+                for alias in [net] + aliases.get(net, []):
+                    values[alias] = result
+                    for load, _ in simulation.loads.get(alias, []):
+                        queue.append(load.name)
+
+    # Recount the registers and macros that the changes reach
+    after = dict(counts)
+    for name in touched:
+        instance = instances[name]
+        revised = revised_sim.netlist.instances.get(name)
+        cell = cells.get(instance.master)
+        if revised is None:
+            continue
+        if cell is None:
+            pins = [pin for pin in instance.pins if not Simulation.is_block_output(instance, pin) and pin != "clk"]
+        elif cell.clock_gate:
+            pins = [pin for pin in cell.inputs if pin not in ("CLK", "SE")]
+        else:
+            pins = ["D"]
+        for pin in pins:
+            net = overrides.get(name, {}).get(pin, instance.pins.get(pin))
+            bits = (revised_sim.net_value(revised.pins.get(pin)) ^ value(net)).bit_count()
+            if bits:
+                after[(name, pin)] = bits
+            else:
+                after.pop((name, pin), None)
+    return after
+
+
 def verify(base, revised_sim, cells, stimulus, held, lines):
     """Registers whose next state differs between the patched base and the revision."""
     patched_sim = Simulation(patched_netlist(base, lines), cells, stimulus, held)
@@ -465,7 +753,22 @@ def verify(base, revised_sim, cells, stimulus, held, lines):
         for pin in pins:
             if revised_sim.net_value(instance.pins.get(pin)) != patched_sim.net_value(other.pins.get(pin)):
                 differ.append(f"{name}/{pin}")
+    patched = patched_sim.netlist.instances
+    for name, pin, net in macro_inputs(revised_sim.netlist, cells):
+        other = patched.get(name)
+        if other is None or revised_sim.net_value(net) != patched_sim.net_value(other.pins.get(pin)):
+            differ.append(f"{name}/{pin}")
     return differ
+
+
+def macro_inputs(netlist, cells):
+    """Input pins of the macros (instances without Liberty), clocks left out."""
+    for name, instance in netlist.instances.items():
+        if instance.master in cells:
+            continue
+        for pin, net in instance.pins.items():
+            if not Simulation.is_block_output(instance, pin) and pin != "clk":
+                yield name, pin, net
 
 
 def main():
@@ -551,36 +854,48 @@ def main():
     problems = [f"output {port}" for port in revised.outputs
                 if not any(fnmatch.fnmatchcase(port, pattern) for pattern in args.inserted)
                 and revised_sim.net_value(port) != base_sim.net_value(port)]
-    for name, instance in revised.instances.items():
-        if instance.master in cells:
-            continue
+    macro_changes = []
+    for name, pin, net in macro_inputs(revised, cells):
         base_instance = base.instances.get(name)
-        for pin, net in instance.pins.items():
-            if Simulation.is_block_output(instance, pin) or pin == "clk":
-                continue
-            if base_instance is None or revised_sim.net_value(net) != base_sim.net_value(base_instance.pins.get(pin)):
-                problems.append(f"macro pin {name}/{pin}")
+        if base_instance is None:
+            problems.append(f"macro {name}")
+        elif revised_sim.net_value(net) != base_sim.net_value(base_instance.pins.get(pin)):
+            macro_changes.append((name, pin, net))
     say(f"{len(new_registers)} new registers, {len(changed)} changed register inputs, "
-        f"{len(unmatched)} base registers without a match")
+        f"{len(macro_changes)} changed macro inputs, {len(unmatched)} base registers without a match")
     for name in new_registers:
         say(f"  new {name}")
     for name, pin in changed:
+        say(f"  changed {name}/{pin}")
+    for name, pin, _ in macro_changes:
         say(f"  changed {name}/{pin}")
     for name in unmatched[:10]:
         say(f"  unmatched {name}")
     if problems:
         raise SystemExit(f"eco_patch: the revision changes what this patch does not handle: {problems[:5]}")
 
-    # Index the base nets by value
+    # Index the nets of the database by value
+    # Once the rectification below has rewired some loads, the nets after
+    # them carry new values, so the index follows the patched netlist.
     by_value = defaultdict(list)
-    for net, value in base_sim.values.items():
-        if not net.startswith("1'b"):
-            by_value[value].append(net)
     base_memo = {}
     revised_memo = {}
+    current = {}
+
+    def index(simulation):
+        current["sim"] = simulation
+        current["avoid"] = set()
+        by_value.clear()
+        base_memo.clear()
+        for net, value in simulation.values.items():
+            if not net.startswith("1'b"):
+                by_value[value].append(net)
+
+    index(base_sim)
 
     def base_reference(net):
-        driver = base_sim.driver.get(net)
+        simulation = current["sim"]
+        driver = simulation.driver.get(net)
         if driver is None:
             if net in base.inputs:
                 return f"port:{net}"
@@ -588,14 +903,18 @@ def main():
         if driver[0] == "alias":
             return base_reference(driver[1])
         instance, pin = driver
+        if instance.name not in base.instances:
+            return f"net:{net}"
         return f"pin:{instance.name}/{pin}"
 
     def rank(candidate):
-        driver = base_sim.driver.get(candidate)
+        simulation = current["sim"]
+        driver = simulation.driver.get(candidate)
         master = driver[0].master if driver and isinstance(driver[0], Instance) else ""
-        return (candidate in base.inputs, master.startswith(("BUF", "HB")), len(base_sim.loads.get(candidate, [])), candidate)
+        return (candidate in base.inputs, master.startswith(("BUF", "HB")), len(simulation.loads.get(candidate, [])),
+                candidate)
 
-    # A base net of the same value and the same cut points, or its complement
+    # A net of the same value and the same cut points, or its complement
     def reuse(net):
         value = revised_sim.net_value(net)
         if value in (0, mask):
@@ -603,7 +922,8 @@ def main():
         wanted = support(revised_sim, net, revised_memo)
         for inverted, key in ((False, value), (True, mask ^ value)):
             candidates = [candidate for candidate in by_value.get(key, [])
-                          if support(base_sim, candidate, base_memo) == wanted]
+                          if candidate not in current["avoid"]
+                          and support(current["sim"], candidate, base_memo) == wanted]
             if candidates:
                 return inverted, min(candidates, key=rank)
         return None
@@ -638,6 +958,9 @@ def main():
                     reference = output
                 resolved[net] = reference
                 return reference
+        if instance is None and net in revised.inputs and net in base.inputs:
+            resolved[net] = f"port:{net}"
+            return resolved[net]
         if instance is None:
             raise SystemExit(f"eco_patch: revised net {net} has no driver and no match in the base")
         cell = cells[instance.master]
@@ -649,6 +972,7 @@ def main():
                      "master": scan_map.get(stem, stem) + "_ASAP7" + suffix, "pins": {}}
         else:
             entry = {"kind": "gate", "name": fresh("gate"), "master": instance.master, "pins": {}}
+        entry["origin"] = current.get("origin", "")
         added.append(entry)
         copied[instance.name] = entry
         for pin in cell.outputs:
@@ -664,12 +988,302 @@ def main():
             entry["pins"][pin] = "clock" if is_new and pin == "CLK" else resolve(pin_net)
         return resolved[net]
 
+    # Rectify the changed inputs
+    # A control net that many registers share (a load enable, a select)
+    # often changes alone. Where one net of a changed input's cone can take
+    # a revised net, or a small function of itself and at most two other
+    # nets, and so give the revised value, its loads are rewired to that,
+    # which mends every input that reads it. The farthest such net is tried
+    # first, and a fix is kept only when the whole patched netlist no longer
+    # differs at that input and differs nowhere new. Other inputs take their
+    # revised cone whole.
+    revised_inputs = {(name, pin): revised_sim.registers[name].pins[pin] for name, pin in changed}
+    revised_inputs.update({(name, pin): net for name, pin, net in macro_changes})
+    rewires = []
+
+    def patch_lines():
+        lines = []
+        for entry in added:
+            pins = " ".join(f"{pin}={reference}" for pin, reference in sorted(entry["pins"].items()))
+            lines.append(f"cell {entry['kind']} {entry['name']} {entry['master']} {pins}")
+        lines.extend(f"rewire {name} {pin} {reference}" for name, pin, reference in rewires)
+        return lines
+
+    def differing(lines):
+        return mismatch(base, revised_sim, cells, stimulus, held, lines)
+
+    def gate(master, inputs):
+        output = f"net:{fresh('net')}"
+        pins = dict(zip(cells[master].inputs, inputs))
+        pins[next(iter(cells[master].outputs))] = output
+        added.append({"kind": "gate", "name": fresh("gate"), "master": master, "pins": pins})
+        return output
+
+    def build(cubes, references):
+        inverted = {}
+        terms = []
+        for cube in cubes:
+            literals = []
+            for index, polarity in cube:
+                if polarity:
+                    literals.append(references[index])
+                else:
+                    if index not in inverted:
+                        inverted[index] = gate(args.inverter, [references[index]])
+                    literals.append(inverted[index])
+            terms.append(literals[0] if len(literals) == 1 else
+                         gate({2: "AND2x2_ASAP7_75t_L", 3: "AND3x1_ASAP7_75t_L"}[len(literals)], literals))
+        while len(terms) > 1:
+            group = terms[:4]
+            terms = terms[4:] + [gate({2: "OR2x2_ASAP7_75t_L", 3: "OR3x1_ASAP7_75t_L",
+                                       4: "OR4x1_ASAP7_75t_L"}[len(group)], group)]
+        return terms[0]
+
+    new_outputs = {instance.pins[pin] for name in new_registers
+                   for instance in [revised_flops[name]] for pin in cells[instance.master].outputs
+                   if instance.pins.get(pin) is not None}
+
+    def fixes(patched_sim, endpoint):
+        """Trial fixes of an endpoint: (base net, how to make its new value), farthest first."""
+        name, pin = endpoint
+        net = patched_sim.netlist.instances[name].pins.get(pin)
+        want = revised_sim.net_value(revised_inputs[endpoint])
+        nets, order, gates = cone(patched_sim, net, 48, 40000)
+        current = patched_sim.net_value(net)
+        wrong = current ^ want
+        paths = sensitized(patched_sim, net, order, gates)
+        revised_nets = cone(revised_sim, revised_inputs[endpoint], 48, 40000)[0]
+        support = [(revised_sim.net_value(revised_net), ("revised", revised_net))
+                   for revised_net in revised_nets if revised_net in new_outputs]
+        for revised_net in revised_nets:
+            if len(support) >= 160:
+                break
+            match = None if revised_net in new_outputs else reuse(revised_net)
+            if match is not None and not match[0]:
+                support.append((patched_sim.net_value(match[1]), ("base", match[1])))
+        # Nets that lie on a path to the input on every pattern where it is wrong, farthest first
+        candidates = [candidate for candidate in reversed(nets)
+                      if candidate in gates and paths.get(candidate, 0) & wrong == wrong]
+        say(f"trace: {'/'.join(endpoint)} wrong on {wrong.bit_count()} patterns, cone of {len(nets)} nets, "
+            f"{len(candidates)} on every wrong pattern's path, first {candidates[:3]}")
+        within = {instance.name for instance, _ in gates.values()} | {name}
+        proposals = []
+        for candidate in candidates[:24]:
+            low = forced_value(patched_sim, net, order, gates, candidate, 0)
+            high = forced_value(patched_sim, net, order, gates, candidate, mask)
+            # Patterns where the net decides and one of its values gives the revision; a second
+            # change in the cone may spoil the others, and takes a fix of its own
+            agree_low = mask ^ low ^ want
+            agree_high = mask ^ high ^ want
+            care = (low ^ high) & (agree_low | agree_high)
+            if care & (current ^ want) == 0:
+                continue
+            needed = agree_high & care
+            found = None
+            for revised_net in revised_nets:
+                value = revised_sim.net_value(revised_net)
+                if (value ^ needed) & care == 0:
+                    found = ("net", revised_net, False)
+                elif ((mask ^ value) ^ needed) & care == 0:
+                    found = ("net", revised_net, True)
+                if found:
+                    break
+            if found is None:
+                own = (patched_sim.net_value(candidate), ("base", candidate))
+                for width in (1, 2):
+                    for others in itertools.combinations(support, width):
+                        columns = [own] + list(others)
+                        table = truth_table([value for value, _ in columns], needed, care, mask)
+                        if table is not None:
+                            found = ("function", [source for _, source in columns], cover(table, len(columns)))
+                            break
+                    if found:
+                        break
+            say(f"trace:   {candidate} decides {care.bit_count()} patterns: "
+                f"{found[0] + ' ' + str(found[1]) if found else 'no replacement'}")
+            if found:
+                proposals.append((candidate, found, within))
+        # Fixes that read a new register come first, since the new state is what the revision adds
+        def reads_new(proposal):
+            how = proposal[1]
+            sources = [how[1]] if how[0] == "net" else [name for _, name in how[1]]
+            return not any(source in new_outputs for source in sources)
+        return sorted(proposals, key=reads_new)
+
+    def make_fix(how):
+        if how[0] == "net":
+            _, revised_net, inverted = how
+            reference = resolve(revised_net)
+            return gate(args.inverter, [reference]) if inverted else reference
+        _, sources, cubes = how
+        if any(kind == "base" and name in current["avoid"] for kind, name in sources):
+            return None
+        references = [resolve(name) if kind == "revised" else base_reference(name) for kind, name in sources]
+        return build(cubes, references)
+
+    # Keep only the resolutions that still carry the revised value
+    def revalidate(simulation):
+        for net, reference in list(resolved.items()):
+            kind, _, name = reference.partition(":")
+            if kind == "pin":
+                instance, _, pin = name.rpartition("/")
+                target = simulation.netlist.instances[instance].pins.get(pin)
+            else:
+                target = name
+            if net not in new_outputs and simulation.net_value(target) != revised_sim.net_value(net):
+                del resolved[net]
+
     for name in new_registers:
         instance = revised_flops[name]
+        current["origin"] = f"new register {name}"
         for pin in cells[instance.master].outputs:
             if instance.pins.get(pin) is not None:
                 resolve(instance.pins[pin])
-    rewires = [(name, pin, resolve(revised_sim.registers[name].pins[pin])) for name, pin in changed]
+    remaining = differing(patch_lines())
+    say(f"{len(remaining)} inputs differ before rectification, on {sum(remaining.values())} input patterns")
+    fixed_by_nets = 0
+    tries_each = 16
+    direct = set()
+    patched_sim = None
+    while set(remaining) - direct:
+        endpoint = max(set(remaining) - direct, key=lambda item: (remaining[item], item))
+        if endpoint not in revised_inputs:
+            # An input that a fix disturbed takes the revision's net too
+            revised_instance = revised.instances.get(endpoint[0])
+            if revised_instance is None or revised_instance.pins.get(endpoint[1]) is None:
+                raise SystemExit(f"eco_patch: {'/'.join(endpoint)} differs and the revision has no such pin")
+            revised_inputs[endpoint] = revised_instance.pins[endpoint[1]]
+        if patched_sim is None:
+            patched_sim = Simulation(patched_netlist(base, patch_lines()), cells, stimulus, held)
+            index(patched_sim)
+            revalidate(patched_sim)
+        kept = False
+        trials = []
+        for candidate, how, within in fixes(patched_sim, endpoint)[:tries_each]:
+            every = [(instance.name, pin) for instance, pin in patched_sim.loads.get(candidate, [])
+                     if instance.name in base.instances]
+            trials.append((candidate, how, every))
+            near = [load for load in every if load[0] in within]
+            if near and len(near) < len(every):
+                trials.append((candidate, how, near))
+        # Judge every trial by the patterns left in all, and keep the best
+        def apply(how, loads):
+            current["origin"] = f"fix of {'/'.join(endpoint)}"
+            # The new value may not come from anything that the rewired loads drive
+            current["avoid"] = fanout(patched_sim, [name for name, _ in loads])
+            for net, reference in list(resolved.items()):
+                kind, _, target = reference.partition(":")
+                if kind == "pin":
+                    instance, _, pin = target.rpartition("/")
+                    target = patched_sim.netlist.instances[instance].pins.get(pin)
+                if target in current["avoid"]:
+                    del resolved[net]
+            reference = make_fix(how)
+            current["avoid"] = set()
+            if reference is None:
+                return None
+            for instance_name, pin in loads:
+                rewires[:] = [rewire for rewire in rewires if rewire[:2] != (instance_name, pin)]
+                rewires.append((instance_name, pin, reference))
+            return reference
+
+        ranked = []
+        for number, (candidate, how, loads) in enumerate(trials):
+            saved = (len(added), list(rewires), dict(resolved), dict(copied))
+            reference = apply(how, loads)
+            try:
+                if reference is None:
+                    raise Unsettled("eco_patch: the fix reads what it drives")
+                after = trial_mismatch(patched_sim, revised_sim, remaining, added[saved[0]:],
+                                       [(instance_name, pin, reference) for instance_name, pin in loads])
+            except Unsettled:
+                after = None
+            cost = len(added) - saved[0]
+            if after is not None:
+                say(f"trial: {candidate} at {len(loads)} loads, {cost} cells: "
+                    f"{len(set(after) - set(remaining))} new inputs differ, {after.get(endpoint, 0)} of "
+                    f"{remaining[endpoint]} patterns left at this input, {sum(after.values())} of "
+                    f"{sum(remaining.values())} in all")
+                if after.get(endpoint, 0) < remaining[endpoint] and sum(after.values()) < sum(remaining.values()):
+                    ranked.append(((sum(after.values()), cost), number))
+            del added[saved[0]:]
+            rewires[:] = saved[1]
+            resolved.clear()
+            resolved.update(saved[2])
+            copied.clear()
+            copied.update(saved[3])
+        # A trial does not see a loop through the rewired loads, so the fix is simulated whole
+        for _, number in sorted(ranked):
+            candidate, how, loads = trials[number]
+            saved = (len(added), list(rewires), dict(resolved), dict(copied))
+            before = len(added)
+            try:
+                if apply(how, loads) is None:
+                    raise Unsettled("eco_patch: the fix reads what it drives")
+                after = differing(patch_lines())
+                if after.get(endpoint, 0) >= remaining[endpoint] or sum(after.values()) >= sum(remaining.values()):
+                    say(f"trial: {candidate} leaves {sum(after.values())} patterns in a whole simulation")
+                    raise Unsettled("eco_patch: no better in a whole simulation")
+            except Unsettled:
+                say(f"trial: {candidate} makes a loop or is no better in a whole simulation")
+                del added[saved[0]:]
+                rewires[:] = saved[1]
+                resolved.clear()
+                resolved.update(saved[2])
+                copied.clear()
+                copied.update(saved[3])
+                continue
+            say(f"fix: {candidate} at {len(loads)} loads takes {how[0]} "
+                f"{how[1] if how[0] == 'net' else [name for _, name in how[1]]}, "
+                f"{len(set(remaining) - set(after))} inputs mended, {len(set(after) - set(remaining))} others changed, "
+                f"{sum(after.values())} patterns left, {len(added) - before} cells")
+            remaining = after
+            fixed_by_nets += 1
+            patched_sim = None
+            kept = True
+            break
+        if not kept:
+            say(f"no shared fix for {'/'.join(endpoint)}")
+            direct.add(endpoint)
+    final_sim = Simulation(patched_netlist(base, patch_lines()), cells, stimulus, held)
+    index(final_sim)
+    revalidate(final_sim)
+    for endpoint in sorted(remaining):
+        name, pin = endpoint
+        rewires[:] = [rewire for rewire in rewires if rewire[:2] != endpoint]
+        rewires.append((name, pin, resolve(revised_inputs[endpoint])))
+    say(f"rectified with {fixed_by_nets} replaced nets, {len(remaining)} inputs take their revised cone whole")
+
+    # Copy the new registers' cones again on the rectified netlist
+    # A cone copied before the rectification could reuse only nets that
+    # carried the revised value then, such as none of the tracker's address
+    # compares before the address select was mended.
+    final_sim = Simulation(patched_netlist(base, patch_lines()), cells, stimulus, held)
+    index(final_sim)
+    for net, reference in list(resolved.items()):
+        if reference.startswith("net:") and net not in new_outputs:
+            del resolved[net]
+    for entry in added:
+        if entry["kind"] != "register":
+            continue
+        instance = revised_flops[entry["name"]]
+        current["origin"] = f"new register {entry['name']}"
+        for pin in cells[instance.master].inputs:
+            if pin != "CLK" and instance.pins.get(pin) is not None:
+                entry["pins"][pin] = resolve(instance.pins[pin])
+
+    # Sweep the copied gates that nothing reads
+    while True:
+        read = {reference for entry in added for pin, reference in entry["pins"].items()
+                if pin in cells[entry["master"]].inputs}
+        read.update(reference for _, _, reference in rewires)
+        unread = [entry for entry in added if entry["kind"] == "gate"
+                  and not any(reference in read for pin, reference in entry["pins"].items()
+                              if pin in cells[entry["master"]].outputs)]
+        if not unread:
+            break
+        for entry in unread:
+            added.remove(entry)
 
     # Leave unread outputs of copied gates open
     read = {reference for entry in added for pin, reference in entry["pins"].items()
@@ -683,6 +1297,11 @@ def main():
 
     registers = [entry for entry in added if entry["kind"] == "register"]
     new_gates = [entry for entry in added if entry["kind"] == "gate"]
+    origins = defaultdict(int)
+    for entry in new_gates:
+        origins[entry.get("origin") or "other"] += 1
+    for origin, count in sorted(origins.items(), key=lambda item: -item[1]):
+        say(f"cells: {count} for {origin}")
     say(f"patch: {len(registers)} registers, {len(new_gates)} gates, {len(rewires)} pins rewired")
     if len(added) > args.limit:
         raise SystemExit(f"eco_patch: {len(added)} cells exceed the limit of {args.limit}")

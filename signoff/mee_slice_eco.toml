@@ -17,8 +17,13 @@ except = [
   "u_slice_regs.record_seen$_SDFFE_PP0P_",
   "u_slice_regs.record_line[*]$_SDFFE_PP0P_",
   "u_slice_regs.record_slot[*]$_SDFFE_PP0P_",
+  "u_ctr_cache.req_key[*]$_DFFE_PP_",
+  "u_ctr_cache.reread$_DFF_P_",
+  "u_ctr_cache.stall_clear$_SDFF_PP0_",
+  "u_slice_ctrl.seq_turn$_SDFFE_PP0P_",
+  "u_wr_tracker.page_hit$_SDFF_PP0_",
 ]
-reason = "the nine flops of the integrity record are new sinks of the clock tree, on existing leaves"
+reason = "the nine flops of the integrity record and the six of overflow headroom are new sinks of the clock tree, on existing leaves"
 
 # Port budgets of the plan, counted from the mean clock arrival at the
 # slice registers

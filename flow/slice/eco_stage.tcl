@@ -1,4 +1,8 @@
-# Integrity status ECO on the routed slice
+# One functional ECO on the routed slice
+#
+# The stage edits the routed database of the stage before it (the base for
+# the first ECO) with the patch that scripts/eco_patch.py made from that
+# database's netlist and the synthesized RTL of this ECO.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/slice/settings.tcl
@@ -14,7 +18,7 @@ set block [ord::get_db_block]
 set design [$block getName]
 set dbu [$block getDbUnitsPerMicron]
 set eco_started [clock seconds]
-require_env {INPUT_SPEF PATCH SCAN_CHAINS}
+require_env {INPUT_SPEF PATCH SCAN_CHAINS ECO_STAGE}
 
 # Time the base on its own extraction
 foreach corner {slow fast} {
@@ -321,62 +325,7 @@ proc scan_predecessor {flop} {
   return NULL
 }
 
-# Break the chain between two plain-enable neighbours next to the new flops
-# Key registers stay where they are, because they take the delayed enable and
-# the new flops do not hold key material.
-set xs {}
-set ys {}
-foreach flop $added_flops {
-  lassign [$flop getLocation] x y
-  lappend xs $x
-  lappend ys $y
-}
-set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-set near [lsort -integer -index 1 [lmap other $leaf_flops {
-  lassign [$other getLocation] ox oy
-  list $other [expr {abs($ox - $centre_x) + abs($oy - $centre_y)}]
-}]]
-set after NULL
-foreach candidate [lrange $near 0 199] {
-  set flop [lindex $candidate 0]
-  set enable [[$flop findITerm SE] getNet]
-  if {![dict exists $plain_enables [$enable getName]]} {
-    continue
-  }
-  set before_flop [scan_predecessor $flop]
-  if {$before_flop eq "NULL" || ![dict exists $plain_enables [[[$before_flop findITerm SE] getNet] getName]]} {
-    continue
-  }
-  set after $flop
-  break
-}
-if {$after eq "NULL"} {
-  fail_stage "no chain link between two plain-enable flops near the new flops"
-}
-
-# Order the new flops from the predecessor's side to the successor's
-set order {}
-set remaining $added_flops
-set current $before_flop
-while {[llength $remaining]} {
-  set next [nearest $current $remaining]
-  lappend order $next
-  set remaining [lsearch -all -inline -not -exact $remaining $next]
-  set current $next
-}
-set si_net [[$after findITerm SI] getNet]
-set enable [[$after findITerm SE] getNet]
-foreach flop $order {
-  [$flop findITerm SI] connect $si_net
-  [$flop findITerm SE] connect $enable
-  set si_net [[$flop findITerm QN] getNet]
-}
-[$after findITerm SI] disconnect
-[$after findITerm SI] connect $si_net
-puts "eco: new flops stitched between [$before_flop getName] and [$after getName]"
-
-# Write the chain list with the new flops in place
+# Read the chain list of the database that this stage edits
 set channel [open $::env(SCAN_CHAINS)]
 set chain_lines [split [string trim [read $channel]] \n]
 close $channel
@@ -392,25 +341,96 @@ foreach line $chain_lines {
     dict lappend chains [lindex $fields 0] [lindex $fields 2]
   }
 }
-set found 0
+set positions {}
 dict for {chain cells} $chains {
-  set index [lsearch -exact $cells [$after getName]]
-  if {$index < 0} {
-    continue
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail_stage "chain $chain lists $name, which the database lacks"
+    }
+    dict set positions $name [$inst getLocation]
   }
-  if {[lindex $cells [expr {$index - 1}]] ne [$before_flop getName]} {
-    fail_stage "the chain list does not have [$before_flop getName] ahead of [$after getName]"
+}
+
+# A link of a chain can take a new flop when both its flops take the plain
+# enable and the first drives the second's scan input, through buffers alone.
+# Key registers keep their neighbours, since they take the delayed enable,
+# and the new flops hold no key material.
+proc plain_enable {inst} {
+  global plain_enables
+  set net [[$inst findITerm SE] getNet]
+  expr {$net ne "NULL" && [dict exists $plain_enables [$net getName]]}
+}
+proc open_link {before_name after_name} {
+  global block
+  set before_flop [$block findInst $before_name]
+  set after [$block findInst $after_name]
+  expr {[plain_enable $before_flop] && [plain_enable $after] && [scan_predecessor $after] eq $before_flop}
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Spread the new flops over the chains
+# Each new flop joins one of the shortest chains, so that the chains keep
+# within one flop of each other, at the link where it adds the least scan
+# wire. The chains are upright stripes of the slice, so a flop may join a
+# chain some way from its place: shift runs at 10 ns.
+set remaining [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added_flops]
+foreach flop $remaining {
+  dict set positions [$flop getName] [$flop getLocation]
+}
+while {[llength $remaining]} {
+  set shortest [tcl::mathfunc::min {*}[lmap chain $chain_order {llength [dict get $chains $chain]}]]
+  set candidates {}
+  foreach chain $chain_order {
+    set cells [dict get $chains $chain]
+    if {[llength $cells] != $shortest} {
+      continue
+    }
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+      set before_at [dict get $positions [lindex $cells [expr {$index - 1}]]]
+      set after_at [dict get $positions [lindex $cells $index]]
+      set link [distance $before_at $after_at]
+      foreach flop $remaining {
+        set at [dict get $positions [$flop getName]]
+        lappend candidates [list [expr {[distance $at $before_at] + [distance $at $after_at] - $link}] $chain $index $flop]
+      }
+    }
   }
-  dict set chains $chain [linsert $cells $index {*}[lmap flop $order {$flop getName}]]
-  set found 1
+  set joined 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost chain index flop
+    set cells [dict get $chains $chain]
+    set before_name [lindex $cells [expr {$index - 1}]]
+    set after_name [lindex $cells $index]
+    if {![open_link $before_name $after_name]} {
+      continue
+    }
+    set after [$block findInst $after_name]
+    set si_net [[$after findITerm SI] getNet]
+    [$flop findITerm SI] connect $si_net
+    [$flop findITerm SE] connect [[$after findITerm SE] getNet]
+    [$after findITerm SI] disconnect
+    [$after findITerm SI] connect [[$flop findITerm QN] getNet]
+    dict set chains $chain [linsert $cells $index [$flop getName]]
+    set remaining [lsearch -all -inline -not -exact $remaining $flop]
+    puts [format "eco: %s joins chain %s between %s and %s, %.1f um more scan wire" \
+      [$flop getName] $chain $before_name $after_name [expr {$cost / double($dbu)}]]
+    set joined 1
+    break
+  }
+  if {!$joined} {
+    fail_stage "no chain of $shortest flops has a link between two plain-enable flops"
+  }
 }
-if {!$found} {
-  fail_stage "[$after getName] is on no listed chain"
-}
+
+# Write the chain list with the new flops in place
 set channel [open [stage_file scan_chains.txt] w]
 foreach chain $chain_order {
   set cells [dict get $chains $chain]
   puts $channel "chain $chain length [llength $cells] inverting [expr {[llength $cells] % 2}]"
+  puts "eco: chain $chain holds [llength $cells] flops"
   set index 0
   foreach name $cells {
     puts $channel "$chain $index $name"
@@ -439,9 +459,9 @@ proc legalize_new_cells {} {
 legalize_new_cells
 
 # Give the new loads of an existing net a buffer beside its driver
-# The failure counter's paths meet setup by a few ps in the base, and in a
-# trial without these buffers a long branch to the new logic on one of their
-# nets cost them over 100 ps.
+# In the integrity-status ECO, the failure counter's paths meet setup by a
+# few ps in the base, and in a trial without these buffers a long branch to
+# the new logic on one of their nets cost them over 100 ps.
 set eco_isolate_reach 10.0
 set eco_isolate_loads 4
 set eco_isolate_buffer BUFx4f_ASAP7_75t_L
@@ -464,7 +484,7 @@ dict for {name loads} $reused {
   incr isolated
   insert_buffer -buffer_cell $eco_isolate_buffer -net $name -load_pins $loads \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_isolate_$isolated -net_name eco_isolate_$isolated
+    -buffer_name eco_$::env(ECO_STAGE)_isolate_$isolated -net_name eco_$::env(ECO_STAGE)_isolate_$isolated
 }
 puts "eco: $isolated existing nets give their new loads a buffer"
 
@@ -595,4 +615,4 @@ lappend figures slew_violations [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
 lappend figures clock_slew_ps [clock_pin_slew] eco_minutes $eco_minutes
 check_macros
-report_corner_stage eco_integrity_status $figures
+report_corner_stage eco_$::env(ECO_STAGE) $figures
