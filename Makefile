@@ -14,6 +14,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/signoff.mk
 include flow/views.mk
+include flow/eco_signoff.mk
 
 .PHONY: all
 all: synth-slice synth-top

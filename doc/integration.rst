@@ -575,6 +575,10 @@ before it reads them, because the timer keeps one parasitic network a net.
 Do the same if you time the block flat, and read the slice's SPEF at each
 slice instance.
 
+The ECO revision's views go to ``build/views/eco/`` (``make views-eco``).
+Its slice files are those of the revised slice, and its top is the base's
+layout, signed off again on the revised slice's views.
+
 Initialization and keys
 -----------------------
 

@@ -39,9 +39,23 @@ Building the revision
    * - ``make eco-extent-stages``
      - Runs the same check on each stage against the stage before it
 
+   * - ``make views-slice-eco``
+     - Writes the revised slice's abstract and its slow, typical and fast
+       timing views into ``build/eco/mee_slice/views/``, by the base's rules
+   * - ``make eco-gds-top``
+     - Streams the base's top again and merges the revised slice's GDS under
+       its eight instances, into ``build/eco/mee_top/gds/mee_top.gds``
+   * - ``make signoff-eco``
+     - Signs off the revised slice and the top on it, and runs the project's
+       own checks on the revision (see Signing off the revision)
+   * - ``make views-eco``
+     - Collects the revision's hand-off views into ``build/views/eco/``
+
 The stages are redone when the content of the base files or of the patches
 changes, and not after a mere touch. ``designs/mee_slice_eco.json`` and
-``designs/mee_top_eco.json`` name the patched copies in ``build/eco/``.
+``designs/mee_top_eco.json`` name the patched copies in ``build/eco/``, and
+their bench runs add ``+revision=eco``, which sets the testbench's reference
+model to the revision.
 
 Layout of the revision
 ----------------------
@@ -81,6 +95,60 @@ they were copied in from another build, keep make from rebuilding the base
 with ``make -o build/mee_slice/eco/mee_slice.odb eco-layout-slice``. The
 revision is checked with ``signoff run signoff/mee_slice_eco.toml``, whose
 ``[frozen]`` table compares the layout with the base.
+
+Signing off the revision
+------------------------
+
+The top is not laid out again. ``signoff/mee_top_eco.toml`` signs off the
+base's top layout with the revised slice's LEF, GDS and timing views, and
+with the revision's RTL and testbench. Its GDS is the one that ``make
+eco-gds-top`` writes, because the base's top GDS holds the base's slice.
+Sign-off refuses a ``[frozen]`` start that is the final DEF itself, so the
+table compares the top's ports, netlist and clock tree with the base's
+routed netlist. Placement and wires are not compared, because the top's DEF
+is the base's own file.
+
+``make signoff-eco`` needs the base's layouts of both levels and the
+revision's slice layout. It first makes the patched sources, the revised
+slice's GDS and views and the revision's top GDS, where these are missing or
+out of date, and then runs the parts below. Every part runs even after
+another has failed, and ``build/eco/own_checks/signoff_summary.txt`` gives
+PASS or FAIL for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it checks
+   * - ``signoff-run-mee_slice_eco``
+     - ``signoff/mee_slice_eco.toml``, into ``build/signoff/mee_slice_eco/``
+   * - ``signoff-run-mee_top_eco``
+     - ``signoff/mee_top_eco.toml``, into ``build/signoff/mee_top_eco/``
+   * - ``flat-timing-eco``
+     - Flat timing of the top with the revised slice, from the final
+       netlists and parasitics of both runs above, into
+       ``build/eco/own_checks/flat/``
+   * - ``cell-mix-slice-eco``, ``pin-sides-slice-eco``
+     - The SLVT share, utilization and pin sides of the revised slice's
+       final DEF
+   * - ``scan-sim-eco``, ``top-scan-sim-eco``
+     - Scan shift through the revised slice's netlist and chain list, alone
+       and in the base's top, in ``build/eco/scan_sim/`` and
+       ``build/eco/top_scan_sim/``
+   * - ``eco-extent-stages``, ``eco-extent-selftest``
+     - The extent of each ECO stage, and the extent check's own test
+
+The slice's run comes first. The top's run then goes beside the checks that
+do not read it, and flat timing follows the top's run. The top's channel,
+pin-side and cell-mix checks are not repeated, because they read the top's
+layout and the slice's outline and pins, which the revision keeps. The reset
+simulation and the assertion check are not part of the revision's sign-off.
+
+``make views-eco`` runs ``make views`` with ``VIEWS_REVISION=eco``. It reads
+the revised slice's layout, GDS, views and sign-off folder, and the base's
+top layout with the revision's top GDS and the top's run from
+``build/signoff/mee_top_eco/``. Its checks fail unless that run read the
+revised slice's views.
 
 Writing a patch
 ---------------

@@ -216,39 +216,45 @@ $(SLICE_BUILD)/gds/mee_slice.gds: $(SLICE_BUILD)/gds/inputs.sum
 # A session with both corners loaded would give the fast view the slow
 # corner's clock-to-output. The views are written from a copy of the SDC
 # without set_driving_cell, whose cell would be counted into every arc.
-SLICE_VIEW_SDC = $(SLICE_BUILD)/views/mee_slice_views.sdc
+# Arguments: views folder, final database
+define slice_views
+$(1)/mee_slice_views.sdc: $$(SLICE_SDC)
+	@mkdir -p $$(dir $$@)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+	! grep -q set_driving_cell $$@
 
-$(SLICE_VIEW_SDC): $(SLICE_SDC)
-	@mkdir -p $(dir $@)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-	! grep -q set_driving_cell $@
+$(1)/inputs.sum: layout-force | $(2)
+	$$(call content_stamp,$$@,$$(LAYOUT_ROOT)/flow/slice/views.tcl $$(SLICE_CORNER_FIXED) \
+	  $(2),$$(SLICE_CORNER_WORDS))
 
-$(SLICE_BUILD)/views/inputs.sum: layout-force | $(SLICE_BUILD)/eco/mee_slice.odb
-	$(call content_stamp,$@,$(LAYOUT_ROOT)/flow/slice/views.tcl $(SLICE_CORNER_FIXED) \
-	  $(SLICE_BUILD)/eco/mee_slice.odb,$(SLICE_CORNER_WORDS))
+$(call slice_view,slow,$(1),$(2))
 
+$(call slice_view,typical,$(1),$(2))
+
+$(call slice_view,fast,$(1),$(2))
+
+$(1)/mee_slice.lef: $(1)/mee_slice_slow.lib $$(LAYOUT_ROOT)/scripts/abstract_edges.py
+	$$(PYTHON) scripts/abstract_edges.py --closed $(1)/mee_slice_closed.lef \
+	  --exact $(1)/mee_slice_drawn.lef --band $$(ABSTRACT_EDGE_UM) -o $$@ \
+	  || { rm -f $$@; exit 1; }
+endef
+
+# Arguments: corner, views folder, final database
 define slice_view
-$(SLICE_BUILD)/views/mee_slice_$(1).lib: $(SLICE_BUILD)/views/inputs.sum $(SLICE_VIEW_SDC)
+$(2)/mee_slice_$(1).lib: $(2)/inputs.sum $(2)/mee_slice_views.sdc
 	@test -n "$$(PNR)" || { echo "PNR is not set: include the router's make file"; exit 1; }
 	@echo "layout: mee_slice $(1) view"
 	@rm -f $$@
-	@cd $(LAYOUT_ROOT) && env OUT_DIR=$(abspath $(SLICE_BUILD)/views) DESIGN=mee_slice PLATFORM_DIR=$(PLATFORM_DIR) \
-	  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" $(SLICE_VIEW_ENV) SDC=$(abspath $(SLICE_VIEW_SDC)) \
-	  CORNER=$(1) INPUT_DB=$(abspath $(SLICE_BUILD)/eco/mee_slice.odb) \
-	  $$(PNR) flow/slice/views.tcl > $(abspath $(SLICE_BUILD)/views)/$(1).log 2>&1 \
-	  || { tail -40 $(abspath $(SLICE_BUILD)/views)/$(1).log; rm -f $$@; exit 1; }
-	@grep '^report:' $(SLICE_BUILD)/views/$(1).log || true
+	@cd $(LAYOUT_ROOT) && env OUT_DIR=$(abspath $(2)) DESIGN=mee_slice PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" $(SLICE_VIEW_ENV) SDC=$(abspath $(2)/mee_slice_views.sdc) \
+	  CORNER=$(1) INPUT_DB=$(abspath $(3)) \
+	  $$(PNR) flow/slice/views.tcl > $(abspath $(2))/$(1).log 2>&1 \
+	  || { tail -40 $(abspath $(2))/$(1).log; rm -f $$@; exit 1; }
+	@grep '^report:' $(2)/$(1).log || true
 endef
-
-$(eval $(call slice_view,slow))
-$(eval $(call slice_view,typical))
-$(eval $(call slice_view,fast))
 
 # The top's router sees the slice's metal as drawn within this band of each
 # edge and a closed obstruction inside it
 ABSTRACT_EDGE_UM = 2.0
 
-$(SLICE_BUILD)/views/mee_slice.lef: $(SLICE_BUILD)/views/mee_slice_slow.lib $(LAYOUT_ROOT)/scripts/abstract_edges.py
-	$(PYTHON) scripts/abstract_edges.py --closed $(SLICE_BUILD)/views/mee_slice_closed.lef \
-	  --exact $(SLICE_BUILD)/views/mee_slice_drawn.lef --band $(ABSTRACT_EDGE_UM) -o $@ \
-	  || { rm -f $@; exit 1; }
+$(eval $(call slice_views,$(SLICE_BUILD)/views,$(SLICE_BUILD)/eco/mee_slice.odb))

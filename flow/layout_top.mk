@@ -86,20 +86,25 @@ $(TOP_BUILD)/route/power_sources.toml: $(TOP_BUILD)/route/mee_top.odb $(LAYOUT_R
 # empty for the merge.
 TOP_GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-$(TOP_BUILD)/gds/inputs.sum: layout-force | $(TOP_BUILD)/eco/mee_top.odb $(SLICE_GDS)
-	$(call content_stamp,$@,$(LAYOUT_ROOT)/scripts/stream_gds.py $(LAYOUT_ROOT)/scripts/merge_gds.py \
-	  $(TOP_BUILD)/eco/mee_top.def $(LAYER_TECH) $(GDS_CELLS) $(SLICE_GDS),$(TOP_GDS_LEFS))
+# Arguments: GDS folder, slice GDS
+define top_gds
+$(1)/inputs.sum: layout-force | $$(TOP_BUILD)/eco/mee_top.odb $(2)
+	$$(call content_stamp,$$@,$$(LAYOUT_ROOT)/scripts/stream_gds.py $$(LAYOUT_ROOT)/scripts/merge_gds.py \
+	  $$(TOP_BUILD)/eco/mee_top.def $$(LAYER_TECH) $$(GDS_CELLS) $(2),$$(TOP_GDS_LEFS))
 
-$(TOP_BUILD)/gds/mee_top.gds: $(TOP_BUILD)/gds/inputs.sum
+$(1)/mee_top.gds: $(1)/inputs.sum
 	@echo "layout: mee_top gds"
-	@rm -f $@ $(TOP_BUILD)/gds/mee_top_unmerged.gds
-	$(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_BUILD)/eco/mee_top.def --tech $(LAYER_TECH) \
-	  --lef $(TOP_GDS_LEFS) --gds $(GDS_CELLS) -o $(TOP_BUILD)/gds/mee_top_unmerged.gds \
-	  > $(TOP_BUILD)/gds/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds/gds.log; exit 1; }
-	$(PYTHON_EXE) scripts/merge_gds.py --top $(TOP_BUILD)/gds/mee_top_unmerged.gds --block $(SLICE_GDS) \
-	  --block-name mee_slice --block-count 8 --log $(TOP_BUILD)/stages.log -o $@ \
-	  >> $(TOP_BUILD)/gds/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds/gds.log; rm -f $@; exit 1; }
-	@grep '^report:\|^check:' $(TOP_BUILD)/gds/gds.log
+	@rm -f $$@ $(1)/mee_top_unmerged.gds
+	$$(PYTHON_EXE) scripts/stream_gds.py --def $$(TOP_BUILD)/eco/mee_top.def --tech $$(LAYER_TECH) \
+	  --lef $$(TOP_GDS_LEFS) --gds $$(GDS_CELLS) -o $(1)/mee_top_unmerged.gds \
+	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	$$(PYTHON_EXE) scripts/merge_gds.py --top $(1)/mee_top_unmerged.gds --block $(2) \
+	  --block-name mee_slice --block-count 8 --log $(dir $(1))stages.log -o $$@ \
+	  >> $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; rm -f $$@; exit 1; }
+	@grep '^report:\|^check:' $(1)/gds.log
+endef
+
+$(eval $(call top_gds,$(TOP_BUILD)/gds,$(SLICE_GDS)))
 
 # Show that the merged-layout check refuses a top whose slice is empty or one short
 gds-top-selftest: $(TOP_BUILD)/gds/mee_top.gds

@@ -189,8 +189,8 @@ own-checks-selftest: channels-selftest pin-sides-selftest flat-timing-selftest
 SIGNOFF_CORES = 8
 # A run passes only with the verdict SIGNOFF PASS. OPEN and PARTIAL exit 0
 # but leave the level unsigned, so they count as failed here.
-.PHONY: signoff-run-mee_slice signoff-run-mee_top
-signoff-run-mee_slice signoff-run-mee_top: signoff-run-%:
+.PHONY: signoff-run-mee_slice signoff-run-mee_top signoff-run-mee_slice_eco signoff-run-mee_top_eco
+signoff-run-mee_slice signoff-run-mee_top signoff-run-mee_slice_eco signoff-run-mee_top_eco: signoff-run-%:
 	@mkdir -p $(OWN_CHECKS)
 	@status=0; signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) > $(OWN_CHECKS)/signoff_$*.log 2>&1 || status=$$?; \
 	verdict=$$(grep '^SIGNOFF ' $(OWN_CHECKS)/signoff_$*.log | tail -n 1); \
@@ -215,26 +215,54 @@ endef
 
 .PHONY: signoff signoff-own
 
-# The slice's sign-off run needs only the slice, so it runs beside the top's
-# layout. Once both are done, the top's run goes beside the own checks. The
-# checks that read the top run's final layout or parasitics follow that run,
-# since the run empties its folder first (run W5 read it too early).
+# Both revisions
+# The base's slice run starts first. The revision's ECO stages follow in the
+# foreground, then the revision's slice run starts beside it and the top's
+# layout is made. Only one make works on the layout at a time, because the
+# stages share their stamp files. Once both slices are signed off, the top's
+# runs of both revisions go beside the other own checks. Flat timing needs
+# about 10 GB a session and a top run about 12, so the flat timings of both
+# revisions follow the top runs, one after the other. The checks that read a
+# top run's final layout follow that run, since a run empties its folder
+# first (run W5 read it too early).
 SLICE_PART_RESULT = $(OWN_CHECKS)/signoff_slice_part.txt
-TOP_RUN_PARTS = flat-timing channels-top pin-sides-top cell-mix-top
+ECO_SLICE_PART_RESULT = $(OWN_CHECKS)/signoff_eco_slice_part.txt
+TOP_RUN_PARTS = channels-top pin-sides-top cell-mix-top
+FLAT_PARTS = flat-timing flat-timing-eco
+BASE_REST_PARTS = $(filter-out flat-timing $(TOP_RUN_PARTS),$(OWN_PARTS))
+
+# Arguments: command, name, result file
+define part_result
+( if $(1); then result=PASS; else result=FAIL; fi; echo "$$result  $(2)" > $(3) )
+endef
 
 signoff: synth-slice eco-slice gds-slice views-slice
-	@mkdir -p $(OWN_CHECKS); rm -f $(SLICE_PART_RESULT)
-	@( if $(MAKE) --no-print-directory signoff-run-mee_slice; then result=PASS; else result=FAIL; fi; \
-	  echo "$$result  signoff-run-mee_slice" > $(SLICE_PART_RESULT) ) & \
+	@mkdir -p $(OWN_CHECKS); rm -f $(OWN_CHECKS)/signoff_*part*.txt $(OWN_CHECKS)/signoff_rest*.txt
+	@$(call part_result,$(MAKE) --no-print-directory signoff-run-mee_slice,signoff-run-mee_slice,$(SLICE_PART_RESULT)) & \
+	eco=0; $(MAKE) --no-print-directory eco-sources eco-layout-slice eco-gds-slice views-slice-eco || eco=$$?; \
+	if [ $$eco -eq 0 ]; then \
+	  $(call part_result,$(MAKE) --no-print-directory signoff-run-mee_slice_eco,signoff-run-mee_slice_eco,$(ECO_SLICE_PART_RESULT)) & \
+	else echo "FAIL  the revision's slice layout (exit $$eco)" > $(ECO_SLICE_PART_RESULT); fi; \
 	layout=0; $(MAKE) --no-print-directory synth-top eco-top gds-top || layout=$$?; \
+	if [ $$layout -eq 0 ] && [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory eco-gds-top || eco=$$?; fi; \
 	wait; \
 	[ $$layout -eq 0 ] || { echo "FAIL  the top's layout (exit $$layout)"; exit 1; }; \
 	[ -f $(SLICE_PART_RESULT) ] || { echo "FAIL  the slice's sign-off run left no result"; exit 1; }; \
 	( $(call run_parts,signoff-run-mee_top $(TOP_RUN_PARTS),$(OWN_CHECKS)/signoff_top_part.txt) ) > $(OWN_CHECKS)/signoff_top_part.log 2>&1 & \
-	status=0; ( $(call run_parts,$(filter-out $(TOP_RUN_PARTS),$(OWN_PARTS)),$(OWN_CHECKS)/signoff_rest.txt) ) || status=1; \
-	wait; cat $(OWN_CHECKS)/signoff_top_part.log; \
-	[ -s $(OWN_CHECKS)/signoff_top_part.txt ] || echo "FAIL  the top's sign-off run left no result" > $(OWN_CHECKS)/signoff_top_part.txt; \
-	cat $(SLICE_PART_RESULT) $(OWN_CHECKS)/signoff_top_part.txt $(OWN_CHECKS)/signoff_rest.txt > $(OWN_CHECKS)/signoff_summary.txt; \
+	if [ $$eco -eq 0 ]; then \
+	  ( $(call run_parts,signoff-run-mee_top_eco,$(OWN_CHECKS)/signoff_eco_top_part.txt) ) > $(OWN_CHECKS)/signoff_eco_top_part.log 2>&1 & \
+	else echo "FAIL  the revision's top GDS (exit $$eco)" > $(OWN_CHECKS)/signoff_eco_top_part.txt; fi; \
+	status=0; ( $(call run_parts,$(BASE_REST_PARTS),$(OWN_CHECKS)/signoff_rest.txt) ) || status=1; \
+	( $(call run_parts,$(ECO_REST_PARTS),$(OWN_CHECKS)/signoff_eco_rest.txt) ) || status=1; \
+	wait; cat $(OWN_CHECKS)/signoff_top_part.log $(OWN_CHECKS)/signoff_eco_top_part.log 2>/dev/null; \
+	( $(call run_parts,$(FLAT_PARTS),$(OWN_CHECKS)/signoff_flat.txt) ) || status=1; \
+	for part in top_part eco_top_part eco_rest flat; do \
+	  [ -s $(OWN_CHECKS)/signoff_$$part.txt ] || echo "FAIL  signoff_$$part left no result" > $(OWN_CHECKS)/signoff_$$part.txt; \
+	done; \
+	cat $(SLICE_PART_RESULT) $(OWN_CHECKS)/signoff_top_part.txt $(OWN_CHECKS)/signoff_rest.txt \
+	  $(OWN_CHECKS)/signoff_flat.txt > $(OWN_CHECKS)/signoff_summary.txt; \
+	sed 's/^\([A-Z]*\)  /\1  revision: /' $(ECO_SLICE_PART_RESULT) $(OWN_CHECKS)/signoff_eco_top_part.txt \
+	  $(OWN_CHECKS)/signoff_eco_rest.txt >> $(OWN_CHECKS)/signoff_summary.txt; \
 	echo "== whole summary"; cat $(OWN_CHECKS)/signoff_summary.txt; \
 	grep -q '^FAIL' $(OWN_CHECKS)/signoff_summary.txt && exit 1; exit $$status
 
