@@ -714,8 +714,10 @@ integrity status. The revision's synthesis keeps 15,180 registers a slice,
 15 more than the base. The new flops are spread so that no two chains of a
 slice differ by more than one flop: four chains then hold 1,897 flops and
 four 1,898 (15,176 and 15,184 in the block), and the top's chains 8 and 9
-keep 1,505 and 80. The integrity-status layout of run E2L does not yet do
-this: it puts its nine flops into chain 0.
+keep 1,505 and 80. Each ECO's layout stage puts each new flop into one of
+the shortest chains, so the integrity-status stage of run E3 leaves six
+chains of 1,897 flops and two of 1,896, and overflow headroom's six flops
+would fill the two short chains and four others.
 
 Overflow headroom
 ~~~~~~~~~~~~~~~~~

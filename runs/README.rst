@@ -455,6 +455,19 @@ failing test behind it.
      - drc passed on another 68 of 338 windows
      -
      - Whole sign-off with the top registers at the slices' mean
+   * - E3
+     - d909e36
+     - slice, ECO revision
+     - both ECOs as layout stages on W4 to W6's routed slice: integrity
+       status laid out and its flops spread over the chains; overflow
+       headroom stopped at its patch (804 cells of 300)
+     - +1.1 (flow, first stage)
+     - 0
+     - +3.9 (flow, first stage)
+     - 0
+     - 0 router violations
+     - first stage 158 cells of 300
+     - Both ECOs as layout stages of their own
 
 Records
 -------
@@ -485,3 +498,4 @@ Records
    t17_port_reference
    w5_make_signoff
    e2l_integrity_status_eco
+   e3_eco_stages
