@@ -881,10 +881,12 @@ def main():
     base_memo = {}
     revised_memo = {}
     current = {}
+    cost_memo = {}
 
     def index(simulation):
         current["sim"] = simulation
         current["avoid"] = set()
+        cost_memo.clear()
         by_value.clear()
         base_memo.clear()
         for net, value in simulation.values.items():
@@ -937,6 +939,74 @@ def main():
         counter[0] += 1
         return f"{args.prefix}_{kind}_{counter[0]}"
 
+    # An AND or an OR of a few existing nets, or of their complements, with
+    # no cut point outside the revised net's own
+    # The base often holds a revised function in parts, such as the page
+    # bits of a tracker entry's address compare, which synthesis merged with
+    # the line bits into one tree.
+    decompose_limit = 12
+
+    def copy_cost(net):
+        """Gates that a copy of a revised net's cone would take, counting shared gates once a use."""
+        if net in cost_memo:
+            return cost_memo[net]
+        cost_memo[net] = 0
+        driver = revised_sim.driver.get(net)
+        if driver is None or driver[0] == "alias" or reuse(net) is not None:
+            return 0
+        instance, _ = driver
+        cell = cells.get(instance.master)
+        if cell is None or cell.sequential:
+            return 0
+        cost = 1 + sum(copy_cost(instance.pins[pin]) for pin in cell.inputs if instance.pins.get(pin) is not None)
+        cost_memo[net] = cost
+        return cost
+
+    def decompose(net, budget):
+        value = revised_sim.net_value(net)
+        if value in (0, mask):
+            return None
+        wanted = support(revised_sim, net, revised_memo)
+        simulation = current["sim"]
+        for kind in ("and", "or"):
+            # An OR is the complement of an AND of complements
+            target = value if kind == "and" else mask ^ value
+            literals = []
+            for candidate, candidate_value in simulation.values.items():
+                if candidate.startswith("1'b") or candidate in current["avoid"]:
+                    continue
+                for inverted in (False, True):
+                    literal = candidate_value ^ (mask if inverted else 0)
+                    if kind == "or":
+                        literal ^= mask
+                    if literal == mask or target & (mask ^ literal):
+                        continue
+                    literals.append((literal, candidate, inverted))
+            literals = [item for item in literals if support(simulation, item[1], base_memo) <= wanted]
+            chosen = []
+            covered = mask
+            while covered != target and len(chosen) < decompose_limit:
+                best = max(literals, key=lambda item: (covered & (mask ^ item[0])).bit_count(), default=None)
+                if best is None or not covered & (mask ^ best[0]):
+                    break
+                chosen.append(best)
+                covered &= best[0]
+            inverters = sum(1 for item in chosen if item[2])
+            if covered != target or len(chosen) < 2 or (len(chosen) + 1) // 3 + inverters >= budget:
+                continue
+            references = []
+            for _, candidate, inverted in sorted(chosen, key=lambda item: item[1]):
+                reference = base_reference(candidate)
+                references.append(gate(args.inverter, [reference]) if inverted else reference)
+            masters = {"and": ("AND2x2_ASAP7_75t_L", "AND3x1_ASAP7_75t_L", "AND4x1_ASAP7_75t_L"),
+                       "or": ("OR2x2_ASAP7_75t_L", "OR3x1_ASAP7_75t_L", "OR4x1_ASAP7_75t_L")}[kind]
+            while len(references) > 1:
+                group = references[:4]
+                references = references[4:] + [gate(masters[len(group) - 2], group)]
+            say(f"decompose: {net} as the {kind.upper()} of {len(chosen)} nets")
+            return references[0]
+        return None
+
     def resolve(net):
         if net in resolved:
             return resolved[net]
@@ -964,6 +1034,11 @@ def main():
         if instance is None:
             raise SystemExit(f"eco_patch: revised net {net} has no driver and no match in the base")
         cell = cells[instance.master]
+        if not is_new and not cell.sequential and copy_cost(net) > 1:
+            reference = decompose(net, copy_cost(net))
+            if reference is not None:
+                resolved[net] = reference
+                return reference
         if cell.sequential and not is_new:
             raise SystemExit(f"eco_patch: register {instance.name} of the revision has no match in the base")
         if is_new:
@@ -1016,7 +1091,8 @@ def main():
         output = f"net:{fresh('net')}"
         pins = dict(zip(cells[master].inputs, inputs))
         pins[next(iter(cells[master].outputs))] = output
-        added.append({"kind": "gate", "name": fresh("gate"), "master": master, "pins": pins})
+        added.append({"kind": "gate", "name": fresh("gate"), "master": master, "pins": pins,
+                      "origin": current.get("origin", "")})
         return output
 
     def build(cubes, references):
