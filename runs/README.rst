@@ -456,17 +456,17 @@ failing test behind it.
      -
      - Whole sign-off with the top registers at the slices' mean
    * - E3
-     - d909e36
+     - 015afb0
      - slice, ECO revision
      - both ECOs as layout stages on W4 to W6's routed slice: integrity
        status laid out and its flops spread over the chains; overflow
-       headroom stopped at its patch (804 cells of 300)
-     - +1.1 (flow, first stage)
+       headroom stopped at its patch (507 cells of 300)
+     - +6.2 (flow, first stage)
      - 0
      - +3.9 (flow, first stage)
      - 0
      - 0 router violations
-     - first stage 158 cells of 300
+     - first stage 156 cells of 300
      - Both ECOs as layout stages of their own
 
 Records

@@ -3,7 +3,8 @@ Both ECOs as layout stages of their own
 
 Run E3 was ``make eco-layout-slice`` at eight threads with both changes in
 the series, on a build whose base slice has the final DEF of runs W4 to W6
-(73acd3c5...), at commit d909e36. Each RTL patch is now one layout stage:
+(73acd3c5...), at commit 015afb0 (the patch script of d909e36 gave the
+figures in parentheses below). Each RTL patch is now one layout stage:
 ``integrity_status`` edits the base's routed database, and
 ``overflow_headroom`` would edit the result. The first stage completed; the
 second stopped at its patch, which needs more cells than the 300 that an
@@ -38,20 +39,19 @@ plain-enable flops that adds the least scan wire:
    * - Cells touched (extent check)
      -
      - 159 of 300
-     - 158 of 300
+     - 156 of 300 (9 flops, 92 gates, 38 buffers added, 17 removed)
    * - Flow setup and hold, router's extraction
      - +6.3 ps, +3.9 ps
      - +3.6 ps, +3.9 ps (eight threads)
-     - +1.1 ps, +3.9 ps
+     - +6.2 ps, +3.9 ps (d909e36: +1.1 ps, +3.9 ps)
    * - Router and antenna violations
      - 0, 0
      - 0, 0
      - 0, 0
 
 The scan shift simulation passes on the stage's netlist and chain list
-(``make scan-sim`` with that netlist and list). Setup fell by 2.5 ps against
-E2L, with the longer scan wires and a different legalization; the sign-off
-checks were not run on this layout.
+(``make scan-sim`` with that netlist and list). The sign-off checks were not
+run on this layout.
 
 Overflow headroom
 -----------------
@@ -67,49 +67,59 @@ Copying each changed input's revised cone took 6,217 cells. The script now
 rectifies first: on the paths that carry the difference it finds one net
 whose loads, rewired to a revised net or to a small function of it, mend the
 input, and keeps the fix that leaves the fewest differing patterns over all
-inputs. Twelve such fixes mend all 1,171 inputs:
+inputs. Twelve such fixes mend all 1,171 inputs. Where a revised net has no
+equal in the database, the script then builds it as an AND or OR of up to
+twelve existing nets when that is cheaper than copying its cone.
 
 .. code-block:: text
 
    eco_patch: fix: net20173 at 1 loads takes net _034112_, 887 inputs mended, 0 others changed, 472 patterns left, 73 cells
    eco_patch: fix: _025879_ at 3 loads takes net _029885_, 234 inputs mended, 0 others changed, 3 patterns left, 5 cells
    eco_patch: rectified with 12 replaced nets, 0 inputs take their revised cone whole
+   eco_patch: patch: 6 registers, 501 gates, 14 pins rewired
+   eco_patch: 507 cells exceed the limit of 300
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the patch
-     - Cells
+     - Cells, copy alone
+     - Cells, with rectification (d909e36)
+     - Cells, with AND and OR trees (015afb0)
+   * - Changed inputs
+     - 6,211 gates with the new registers' cones, and 1,171 rewired pins
+     - 84 and 14 rewired pins
+     - 73 and 14 rewired pins
    * - New register ``u_wr_tracker.page_hit`` and its cone
+     -
      - 561
+     - 324
    * - New register ``u_ctr_cache.req_key[0]`` and its cone
+     -
      - 63
-   * - The fix that mended 887 inputs (the cipher's slot select), found at
-       the request stage's clock-gate enable
-     - 59
-   * - The ten other fixes that added cells
-     - 25
-   * - New registers ``seq_turn``, ``req_key[1]`` and ``reread``
-     - 8
-   * - Gates and inverters of the fixes' small functions
-     - 82
+     - 60
+   * - Other new registers' cones and the fixes' small functions
+     -
+     - 90
+     - 44
    * - The six new flops
      - 6
-   * - All
-     - 804 (limit 300)
+     - 6
+     - 6
+   * - All (limit 300)
+     - 6,217
+     - 804
+     - 507
 
-The patch stops there: ``eco_patch: 804 cells exceed the limit of 300``.
-The page-hit register's cone holds the 16 entries' 21-bit page compares and
-the address select in front of them (272 XOR and XNOR gates, the rest
-multiplexers and AND trees), because the page question takes the read
-check's address through a select that the revision changes, and no net of
-the base carries the compared address or a page compare of its own. The base
-compares the whole 27-bit address in one tree an entry. Copying the page
-register's cone after the rectification, with the memo cleared, gave the
-same 561 cells. Mending the address select in the base, so that the page
-compares could share the existing per-bit compares, needs a fix of three
-select bits at once, which the script does not yet try; even then, about 120
-cells of page-only AND trees would remain.
+The patch stops there, so the stage is not laid out. The page-hit
+register's cone holds the 16 entries' page compares and the address select
+in front of them, because the page question takes the read check's address
+through a select that the revision changes (``check_pointer``), and the
+base's compares read the old select. Its AND trees of existing page-bit nets
+cannot be used while their address differs. Mending the base's address select
+so that the page compares could share the existing per-bit compares needs a
+fix of three select bits at once, which the script does not try; the
+specification's estimate of 119 to 151 cells assumed that sharing.
 
 Revision sign-off
 -----------------
