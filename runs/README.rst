@@ -455,6 +455,30 @@ failing test behind it.
      - drc passed on another 68 of 338 windows
      -
      - Whole sign-off with the top registers at the slices' mean
+   * - W6
+     - 67b8d10
+     - both
+     - make signoff from a clean checkout: slice SIGNOFF PASS, top SIGNOFF
+       FAIL on clock pin slew (74.8 ps against 60 at two pins); flat timing
+       and every own check pass
+     - slice +10.7, top +1.3 (sign-off); func SS +8.2 (flat)
+     - 0
+     - slice +4.1, top +3.1 (sign-off); edge +5.1 (flat, FF)
+     - 0
+     - 0 router violations; drc passed at both levels
+     - slice 55.9%; top cell area 2,391 um2
+     - Whole sign-off with the late port registers pulled up the clock tree
+   * - D3
+     - 67b8d10 (W6's build)
+     - top
+     - sign-off drc check with ``--seed 2``
+     -
+     -
+     -
+     -
+     - drc passed on another 622 of 3,108 windows
+     -
+     - Whole sign-off with the late port registers pulled up the clock tree
    * - E3
      - 015afb0
      - slice, ECO revision
@@ -498,4 +522,5 @@ Records
    t17_port_reference
    w5_make_signoff
    e2l_integrity_status_eco
+   w6_make_signoff
    e3_eco_stages
