@@ -51,6 +51,7 @@ foreach net [$block getNets] {
 # The unchanged cells stay where they are.
 set edits 0
 set spread_miss 0
+set late_pins {}
 if {$level eq "top"} {
   set alignment [clock_alignment]
   foreach corner {slow fast} {
@@ -72,7 +73,7 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
     puts "eco: balanced $before"
   }
   if {$level eq "top"} {
-    pull_late_registers $late_register_limit
+    set late_pins [pull_late_registers $late_register_limit $late_register_reach]
   }
   set_opt_config -area_per_period 10
   if {[dict get $before wns_ps] < 0} {
@@ -297,12 +298,20 @@ set figures [concat [corner_slacks] [list routed_wns_ps [dict get $before wns_ps
   routed_hold_wns_ps [dict get $before hold_wns_ps] edits $edits drc $drc_count antennas $antenna_count]]
 if {$level eq "top"} {
   set figures [concat $figures [report_clock_alignment eco]]
+  report_late_registers $late_pins
   check_port_buffers
 } else {
   unset_case_analysis [get_ports scan_en]
   lappend figures slew_violations [sta::max_slew_violation_count]
   set_case_analysis 0 [get_ports scan_en]
 }
-lappend figures clock_slew_ps [clock_pin_slew] eco_minutes $eco_minutes
+set clock_slew [clock_pin_slew]
+lappend figures clock_slew_ps $clock_slew eco_minutes $eco_minutes
 check_macros
 report_corner_stage eco $figures
+
+# Stop where a clock pin is slower than sign-off will allow
+# The figures above are written first, so that the miss can be read.
+if {$level eq "top" && $clock_slew > $eco_clock_slew_limit} {
+  fail_stage "clock pin slew $clock_slew ps is over $eco_clock_slew_limit ps"
+}

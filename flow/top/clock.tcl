@@ -302,19 +302,27 @@ proc align_top_registers {candidates limit offset_limit} {
   return $added
 }
 
-# Hang late top registers on the branch above their leaf
+# Bring late top registers nearer the slices' mean
 # Flat timing holds registers on port paths within 30 ps of the mean of
 # every register. The slice reset pipeline's last stages sit alone or in
 # pairs on leaves at the end of long branches, 33 to 35 ps after that mean
 # once the top registers are aligned with the slices (run T18). A leaf whose
-# loads are all registers later than the limit at either corner goes, and
-# its loads move to its input net, which makes them about 50 ps earlier at
-# SS (run T23). Returns the count of leaves taken out.
-proc pull_late_registers {limit} {
+# loads are all registers later than the limit at either corner is taken
+# out, and its loads within reach of the branch buffer move to the branch
+# net. Farther loads get the leaf back, placed midway between the branch
+# buffer and them, so that each half of the wire has its own driver.
+# Hung straight on the branch, two registers 160 um from its buffer read
+# 75 ps of clock slew at sign-off (run W6). In trials on that layout, a leaf
+# right beside them left them as late as before, and one at the midpoint took
+# about 10 ps off them at 30 ps of slew.
+# Returns the late registers' clock pins.
+proc pull_late_registers {limit reach} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set alignment [clock_alignment]
   set latencies [register_latencies]
   set late {}
+  set late_pins {}
   dict for {pin slow_time} [dict get $latencies slow] {
     if {![dict exists $latencies fast $pin]} {
       continue
@@ -324,10 +332,11 @@ proc pull_late_registers {limit} {
     set inst [$block findInst [file dirname $pin]]
     if {$delay > $limit && $inst ne "NULL" && ![$inst isBlock]} {
       dict set late [$inst getName] $delay
+      lappend late_pins $pin
     }
   }
 
-  # Find each leaf that drives late registers alone, then take them out
+  # Find each leaf that drives late registers alone
   # Leaves are chosen before any goes, so that a register moves up one level
   # at most.
   set leaves {}
@@ -350,17 +359,61 @@ proc pull_late_registers {limit} {
       puts [format "clock pull: %s stays, %.1f ps late, its leaf drives %d other loads" $name $delay [llength $others]]
       continue
     }
-    dict set leaves [$leaf getName] [list $name [llength $loads]]
+    lappend leaves [$leaf getName]
   }
-  dict for {leaf_name entry} $leaves {
-    lassign $entry name count
 
-    # The branch net gains far sinks, so its wires are routed again
-    set branch [remove_clock_buffer [$block findInst $leaf_name]]
+  foreach leaf_name $leaves {
+    set leaf [$block findInst $leaf_name]
+    set master [[$leaf getMaster] getName]
+    set leaf_net [[[$leaf findITerm Y] getNet] getName]
+    set loads [net_loads [[$leaf findITerm Y] getNet]]
+    set branch [remove_clock_buffer $leaf]
+    set branch_buffer [[net_driver $branch] getInst]
+    lassign [$branch_buffer getLocation] branch_x branch_y
+
+    # Split the loads by their distance from the branch buffer
+    set far {}
+    set far_x 0
+    set far_y 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      set distance [expr {(abs($x - $branch_x) + abs($y - $branch_y)) / double($units)}]
+      if {$distance > $reach} {
+        lappend far $load
+        set far_x [expr {$far_x + $x}]
+        set far_y [expr {$far_y + $y}]
+        continue
+      }
+      puts [format "clock pull: %s moved to %s, %.1f um from its buffer" \
+        [[$load getInst] getName] [$branch getName] $distance]
+    }
+
+    # Put the leaf back midway to the far loads
+    if {[llength $far] > 0} {
+      set count [llength $far]
+      set location [list [expr {($branch_x + $far_x / $count) / 2.0 / $units}] \
+        [expr {($branch_y + $far_y / $count) / 2.0 / $units}]]
+      insert_buffer -buffer_cell $master -net [$branch getName] -load_pins $far -location $location \
+        -buffer_name $leaf_name -net_name $leaf_net
+      puts [format "clock pull: %s placed again at (%.1f, %.1f) for %d loads over %.0f um from %s" \
+        $leaf_name {*}$location $count $reach [$branch_buffer getName]]
+    }
+
+    # The branch net gains sinks, so its wires are routed again
     if {[$branch getWire] ne "NULL"} {
       odb::dbWire_destroy [$branch getWire]
     }
-    puts [format "clock pull: %s taken out, %s and %d other loads late by %.1f ps or more" $leaf_name $name [expr {$count - 1}] $limit]
   }
-  return [dict size $leaves]
+  return $late_pins
+}
+
+# Report where the late registers ended, against the slices' mean
+proc report_late_registers {pins} {
+  set alignment [clock_alignment]
+  foreach pin $pins {
+    set slow [expr {[pin_arrival slow $pin] - [dict get $alignment slow slice_mean]}]
+    set fast [expr {[pin_arrival fast $pin] - [dict get $alignment fast slice_mean]}]
+    puts [format "clock pull: %s at %+.1f ps at the slow corner, %+.1f ps at the fast one, slew %.1f ps" \
+      $pin $slow $fast [get_property [get_pins $pin] slew_max]]
+  }
 }

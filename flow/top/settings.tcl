@@ -99,3 +99,10 @@ set clock_align_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L 
 set clock_align_limit 3
 set clock_align_offset_limit 4
 set late_register_limit 30
+# A late register moves onto the branch net only this close to its buffer
+set late_register_reach 40
+
+# Sign-off holds every clock pin to 60 ps at typical, and read the pulled
+# registers' slew 5% above this stage's slow corner (run W6: 74.8 against
+# 71.5 ps)
+set eco_clock_slew_limit 55
