@@ -108,7 +108,9 @@ table compares the top's ports, netlist and clock tree with the base's
 routed netlist. Placement and wires are not compared, because the top's DEF
 is the base's own file.
 
-``make signoff-eco`` needs the base's layouts of both levels and the
+``make signoff`` runs these parts beside the base's, with the revision's
+lines marked ``revision:`` in its summary. ``make signoff-eco`` needs the
+base's layouts of both levels and the
 revision's slice layout. It first makes the patched sources, the revised
 slice's GDS and views and the revision's top GDS, where these are missing or
 out of date, and then runs the parts below. Every part runs even after

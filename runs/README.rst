@@ -479,6 +479,18 @@ failing test behind it.
      - drc passed on another 622 of 3,108 windows
      -
      - Whole sign-off with the late port registers pulled up the clock tree
+   * - T26
+     - 8366823
+     - top
+     - ECO stage on W6's routed top, sign-off parasitics, clocks and slack
+       checks, flat timing func SS and FF (all pass)
+     - +1.3 (sign-off), +5.9 (flat, func SS)
+     - 0
+     - +7.0 (sign-off), +5.5 (flat, edge)
+     - 0
+     - 0 router violations
+     - 424 edits; clock slew 33.6 ps at TT
+     - Clock slew of the pulled late registers
    * - E3
      - 015afb0
      - slice, ECO revision
@@ -524,3 +536,4 @@ Records
    e2l_integrity_status_eco
    w6_make_signoff
    e3_eco_stages
+   t26_clock_slew
