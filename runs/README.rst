@@ -483,7 +483,7 @@ failing test behind it.
      - 8366823
      - top
      - ECO stage on W6's routed top, sign-off parasitics, clocks and slack
-       checks, flat timing func SS and FF (all pass)
+       checks, flat timing in both modes at SS and FF (all pass)
      - +1.3 (sign-off), +5.9 (flat, func SS)
      - 0
      - +7.0 (sign-off), +5.5 (flat, edge)

@@ -46,6 +46,6 @@ above the stage's own figure.
      - 423
      - 424
 
-Not run: the other sign-off checks of the top, among them drc on the new
-GDS, and flat timing in shift mode, which was still running when this record
-was written. A whole run of commit 8366823 or later is the next run.
+Flat timing passes in shift mode too, at SS and FF. Not run: the top's
+other sign-off checks, among them drc on the new GDS. A whole run of commit
+8366823 or later is the next run.
