@@ -482,8 +482,9 @@ failing test behind it.
    * - T26
      - 8366823
      - top
-     - ECO stage on W6's routed top, sign-off parasitics, clocks and slack
-       checks, flat timing in both modes at SS and FF (all pass)
+     - ECO stage on W6's routed top at four threads, sign-off parasitics,
+       clocks and slack checks, flat timing in both modes at SS and FF (all
+       pass)
      - +1.3 (sign-off), +5.9 (flat, func SS)
      - 0
      - +7.0 (sign-off), +5.5 (flat, edge)
