@@ -740,26 +740,8 @@ def trial_mismatch(simulation, revised_sim, counts, new_entries, changes, limit=
 
 
 def verify(base, revised_sim, cells, stimulus, held, lines):
-    """Registers whose next state differs between the patched base and the revision."""
-    patched_sim = Simulation(patched_netlist(base, lines), cells, stimulus, held)
-    differ = []
-    for name, instance in revised_sim.registers.items():
-        cell = cells[instance.master]
-        other = patched_sim.registers.get(name)
-        if other is None:
-            differ.append(f"{name} is missing")
-            continue
-        pins = [pin for pin in cell.inputs if pin not in ("CLK", "SE")] if cell.clock_gate else ["D"]
-        for pin in pins:
-            if revised_sim.net_value(instance.pins.get(pin)) != patched_sim.net_value(other.pins.get(pin)):
-                differ.append(f"{name}/{pin}")
-    patched = patched_sim.netlist.instances
-    for name, pin, net in macro_inputs(revised_sim.netlist, cells):
-        other = patched.get(name)
-        if other is None or revised_sim.net_value(net) != patched_sim.net_value(other.pins.get(pin)):
-            differ.append(f"{name}/{pin}")
-    return differ
-
+    """Register and macro inputs that differ between the patched base and the revision."""
+    return [f"{name}/{pin}" for name, pin in mismatch(base, revised_sim, cells, stimulus, held, lines)]
 
 def macro_inputs(netlist, cells):
     """Input pins of the macros (instances without Liberty), clocks left out."""
@@ -1076,13 +1058,25 @@ def main():
     revised_inputs.update({(name, pin): net for name, pin, net in macro_changes})
     rewires = []
 
-    def patch_lines():
+    def patch_lines(entries=None):
         lines = []
-        for entry in added:
+        for entry in added if entries is None else entries:
             pins = " ".join(f"{pin}={reference}" for pin, reference in sorted(entry["pins"].items()))
             lines.append(f"cell {entry['kind']} {entry['name']} {entry['master']} {pins}")
         lines.extend(f"rewire {name} {pin} {reference}" for name, pin, reference in rewires)
         return lines
+
+    # Take back a trial's cells, rewires and resolutions
+    def snapshot():
+        return len(added), list(rewires), dict(resolved), dict(copied)
+
+    def restore(saved):
+        del added[saved[0]:]
+        rewires[:] = saved[1]
+        resolved.clear()
+        resolved.update(saved[2])
+        copied.clear()
+        copied.update(saved[3])
 
     def differing(lines):
         return mismatch(base, revised_sim, cells, stimulus, held, lines)
@@ -1265,7 +1259,7 @@ def main():
 
         ranked = []
         for number, (candidate, how, loads) in enumerate(trials):
-            saved = (len(added), list(rewires), dict(resolved), dict(copied))
+            saved = snapshot()
             reference = apply(how, loads)
             try:
                 if reference is None:
@@ -1282,37 +1276,27 @@ def main():
                     f"{sum(remaining.values())} in all")
                 if after.get(endpoint, 0) < remaining[endpoint] and sum(after.values()) < sum(remaining.values()):
                     ranked.append(((sum(after.values()), cost), number))
-            del added[saved[0]:]
-            rewires[:] = saved[1]
-            resolved.clear()
-            resolved.update(saved[2])
-            copied.clear()
-            copied.update(saved[3])
+            restore(saved)
         # A trial does not see a loop through the rewired loads, so the fix is simulated whole
         for _, number in sorted(ranked):
             candidate, how, loads = trials[number]
-            saved = (len(added), list(rewires), dict(resolved), dict(copied))
-            before = len(added)
-            try:
-                if apply(how, loads) is None:
-                    raise Unsettled("eco_patch: the fix reads what it drives")
-                after = differing(patch_lines())
-                if after.get(endpoint, 0) >= remaining[endpoint] or sum(after.values()) >= sum(remaining.values()):
+            saved = snapshot()
+            after = None
+            if apply(how, loads) is not None:
+                try:
+                    after = differing(patch_lines())
+                except Unsettled:
+                    say(f"trial: {candidate} makes a loop")
+            if after is None or after.get(endpoint, 0) >= remaining[endpoint] \
+                    or sum(after.values()) >= sum(remaining.values()):
+                if after is not None:
                     say(f"trial: {candidate} leaves {sum(after.values())} patterns in a whole simulation")
-                    raise Unsettled("eco_patch: no better in a whole simulation")
-            except Unsettled:
-                say(f"trial: {candidate} makes a loop or is no better in a whole simulation")
-                del added[saved[0]:]
-                rewires[:] = saved[1]
-                resolved.clear()
-                resolved.update(saved[2])
-                copied.clear()
-                copied.update(saved[3])
+                restore(saved)
                 continue
             say(f"fix: {candidate} at {len(loads)} loads takes {how[0]} "
                 f"{how[1] if how[0] == 'net' else [name for _, name in how[1]]}, "
                 f"{len(set(remaining) - set(after))} inputs mended, {len(set(after) - set(remaining))} others changed, "
-                f"{sum(after.values())} patterns left, {len(added) - before} cells")
+                f"{sum(after.values())} patterns left, {len(added) - saved[0]} cells")
             remaining = after
             fixed_by_nets += 1
             patched_sim = None
@@ -1381,11 +1365,7 @@ def main():
     say(f"patch: {len(registers)} registers, {len(new_gates)} gates, {len(rewires)} pins rewired")
     if len(added) > args.limit:
         raise SystemExit(f"eco_patch: {len(added)} cells exceed the limit of {args.limit}")
-    lines = []
-    for entry in registers + new_gates:
-        pins = " ".join(f"{pin}={reference}" for pin, reference in sorted(entry["pins"].items()))
-        lines.append(f"cell {entry['kind']} {entry['name']} {entry['master']} {pins}")
-    lines.extend(f"rewire {name} {pin} {reference}" for name, pin, reference in rewires)
+    lines = patch_lines(registers + new_gates)
     check_patch(lines)
     with open(args.output, "w") as handle:
         handle.write("".join(f"{line}\n" for line in lines))
