@@ -225,10 +225,16 @@ endef
 # revisions follow the top runs, one after the other. The checks that read a
 # top run's final layout follow that run, since a run empties its folder
 # first (run W5 read it too early).
+# SIGNOFF_REVISIONS=base builds and checks the base alone; each of the
+# revision's parts then reads SKIP in the summary, and the make's result is
+# the base's.
+SIGNOFF_REVISIONS = base eco
+SIGNOFF_ECO = $(if $(filter eco,$(SIGNOFF_REVISIONS)),1,0)
+ECO_SKIPPED = SKIP  not built or checked (SIGNOFF_REVISIONS=$(SIGNOFF_REVISIONS))
 SLICE_PART_RESULT = $(OWN_CHECKS)/signoff_slice_part.txt
 ECO_SLICE_PART_RESULT = $(OWN_CHECKS)/signoff_eco_slice_part.txt
 TOP_RUN_PARTS = channels-top pin-sides-top cell-mix-top
-FLAT_PARTS = flat-timing flat-timing-eco
+FLAT_PARTS = flat-timing $(if $(filter 1,$(SIGNOFF_ECO)),flat-timing-eco)
 BASE_REST_PARTS = $(filter-out flat-timing $(TOP_RUN_PARTS),$(OWN_PARTS))
 
 # Arguments: command, name, result file
@@ -239,9 +245,13 @@ endef
 signoff: synth-slice eco-slice gds-slice views-slice
 	@mkdir -p $(OWN_CHECKS); rm -f $(OWN_CHECKS)/signoff_*part*.txt $(OWN_CHECKS)/signoff_rest*.txt
 	@$(call part_result,$(MAKE) --no-print-directory signoff-run-mee_slice,signoff-run-mee_slice,$(SLICE_PART_RESULT)) & \
-	eco=0; $(MAKE) --no-print-directory eco-sources eco-layout-slice eco-gds-slice views-slice-eco || eco=$$?; \
+	want_eco=$(SIGNOFF_ECO); eco=0; \
+	if [ $$want_eco -eq 1 ]; then \
+	  $(MAKE) --no-print-directory eco-sources eco-layout-slice eco-gds-slice views-slice-eco || eco=$$?; \
+	else eco=255; fi; \
 	if [ $$eco -eq 0 ]; then \
 	  $(call part_result,$(MAKE) --no-print-directory signoff-run-mee_slice_eco,signoff-run-mee_slice_eco,$(ECO_SLICE_PART_RESULT)) & \
+	elif [ $$want_eco -eq 0 ]; then echo "$(ECO_SKIPPED)" > $(ECO_SLICE_PART_RESULT); \
 	else echo "FAIL  the revision's slice layout (exit $$eco)" > $(ECO_SLICE_PART_RESULT); fi; \
 	layout=0; $(MAKE) --no-print-directory synth-top eco-top gds-top || layout=$$?; \
 	if [ $$layout -eq 0 ] && [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory eco-gds-top || eco=$$?; fi; \
@@ -251,9 +261,12 @@ signoff: synth-slice eco-slice gds-slice views-slice
 	( $(call run_parts,signoff-run-mee_top $(TOP_RUN_PARTS),$(OWN_CHECKS)/signoff_top_part.txt) ) > $(OWN_CHECKS)/signoff_top_part.log 2>&1 & \
 	if [ $$eco -eq 0 ]; then \
 	  ( $(call run_parts,signoff-run-mee_top_eco,$(OWN_CHECKS)/signoff_eco_top_part.txt) ) > $(OWN_CHECKS)/signoff_eco_top_part.log 2>&1 & \
+	elif [ $$want_eco -eq 0 ]; then echo "$(ECO_SKIPPED)" > $(OWN_CHECKS)/signoff_eco_top_part.txt; \
 	else echo "FAIL  the revision's top GDS (exit $$eco)" > $(OWN_CHECKS)/signoff_eco_top_part.txt; fi; \
 	status=0; ( $(call run_parts,$(BASE_REST_PARTS),$(OWN_CHECKS)/signoff_rest.txt) ) || status=1; \
-	( $(call run_parts,$(ECO_REST_PARTS),$(OWN_CHECKS)/signoff_eco_rest.txt) ) || status=1; \
+	if [ $$want_eco -eq 1 ]; then \
+	  ( $(call run_parts,$(ECO_REST_PARTS),$(OWN_CHECKS)/signoff_eco_rest.txt) ) || status=1; \
+	else echo "$(ECO_SKIPPED)" > $(OWN_CHECKS)/signoff_eco_rest.txt; fi; \
 	wait; cat $(OWN_CHECKS)/signoff_top_part.log $(OWN_CHECKS)/signoff_eco_top_part.log 2>/dev/null; \
 	( $(call run_parts,$(FLAT_PARTS),$(OWN_CHECKS)/signoff_flat.txt) ) || status=1; \
 	for part in top_part eco_top_part eco_rest flat; do \
