@@ -740,9 +740,11 @@ or 127 make the same test, which gives a page that passed 124 with no other
 write in flight another chance to start early.
 
 The test is made inside the write's own lookup and costs no cycle. In cycle 4
-of the lookup (see "Counter cache") the lookup's line address is put on the
-tracker's query port, and in cycle 5 the tracker answers whether a valid
-entry with a data address holds the page. The write takes its own entry at
+of the lookup (see "Counter cache") the lookup's page, which the cache has
+held in a register since cycle 1, is put on the tracker's query port beside
+the read check's line offset, which the page answer does not read, and in
+cycle 5 the tracker answers whether a valid entry with a data address holds
+the page. The write takes its own entry at
 the end of cycle 5, after the answer. In cycle 5 the cache also compares the
 minor that it found with 123.
 
@@ -900,9 +902,10 @@ behind word 5 of the load, or behind the command, wait in the fabric port.
        registered
      - 1
      - 10
-   * - Lookup address on the tracker's query port in cycle 4
+   * - Lookup page on the tracker's query port in cycle 4 (20 page bits and
+       the data-address bit)
      - 0
-     - 8
+     - 22
    * - Stall test: 20-bit page compare, line offset against the 7-bit
        position, registered, and its bypass outside a run
      - 1
@@ -932,11 +935,19 @@ behind word 5 of the load, or behind the command, wait in the fabric port.
      - 9
    * - Total
      - 6
-     - 119 to 151
+     - 133 to 165
 
 The cells include the flops. Each part but the page match was synthesized
 alone, on the nets that the base already has as inputs, and together they
-take 87 cells, one fewer than their sum. The whole revised slice gives no
+took 87 cells, one fewer than their sum, with an earlier form of the page
+question that switched the read check's address select to the lookup's slot
+(8 cells). That form changed the select in front of the tracker's compares,
+which the routed base could follow only by rewiring its three select bits
+at once, so the base's compares could not be shared and the patch took 507
+cells (run E3). The page question now puts the cache's page register on the
+query port: a two-input select on each of the 20 page bits and one gate on
+the data-address bit, about 22 cells, counted here rather than synthesized
+alone. The whole revised slice gives no
 useful figure, because its cell count moves by more than the change from one
 synthesis run to another. The total leaves at least 149 of the 300 cells for
 those that the placement moves or resizes around the new ones. The lookup

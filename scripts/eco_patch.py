@@ -14,10 +14,16 @@ from collections import defaultdict
 import numpy
 
 # Simulation width and the stimulus mix. Each register group (a register's
-# name without its bit index) takes one density a pattern, so that wide
-# compares of two groups, which uniform patterns never satisfy, still fire.
+# name without its bit index) takes one mode a pattern: a density, so that
+# wide compares of two groups, which uniform patterns never satisfy, still
+# fire, or NEAR: bit k of the group is the pattern's common value for index
+# k with a few bits flipped, so that two groups that are compared bit by bit
+# also come out equal but for one or two bits, and a change to one bit of a
+# compare's operand shows.
 WIDTH = 8192
-DENSITIES = ((0.5, 0.5), (1 / 64, 0.25), (63 / 64, 0.25))
+NEAR = -1.0
+DENSITIES = ((0.5, 0.4), (1 / 64, 0.2), (63 / 64, 0.2), (NEAR, 0.2))
+NEAR_FLIPS = 1 / 64
 SEED = 20261216
 
 
@@ -264,6 +270,7 @@ class Stimulus:
     def __init__(self):
         self.mask = (1 << WIDTH) - 1
         self.group_density = {}
+        self.common_bits = {}
 
     @staticmethod
     def generator(key):
@@ -276,8 +283,19 @@ class Stimulus:
             self.group_density[group] = self.generator(f"group:{group}").choice(choices, size=WIDTH, p=weights)
         return self.group_density[group]
 
+    def common(self, index):
+        if index not in self.common_bits:
+            self.common_bits[index] = self.generator(f"common:{index}").random(WIDTH) < 0.5
+        return self.common_bits[index]
+
     def value(self, key, group):
-        bits = self.generator(key).random(WIDTH) < self.densities(group)
+        densities = self.densities(group)
+        bits = self.generator(key).random(WIDTH) < densities
+        near = densities == NEAR
+        if near.any():
+            indices = re.findall(r"\[(\d+)\]", key.split("$")[0])
+            flips = self.generator(f"flip:{key}").random(WIDTH) < NEAR_FLIPS
+            bits = numpy.where(near, self.common(indices[-1] if indices else "") ^ flips, bits)
         return int.from_bytes(numpy.packbits(bits, bitorder="little").tobytes(), "little")
 
 
@@ -1082,12 +1100,59 @@ def main():
         return mismatch(base, revised_sim, cells, stimulus, held, lines)
 
     def gate(master, inputs):
+        # One inverter serves every gate that wants the same net inverted
+        if master == args.inverter:
+            in_pin = cells[master].inputs[0]
+            out_pin = next(iter(cells[master].outputs))
+            for entry in added:
+                if entry["master"] == master and entry["pins"].get(in_pin) == inputs[0] and out_pin in entry["pins"]:
+                    return entry["pins"][out_pin]
         output = f"net:{fresh('net')}"
         pins = dict(zip(cells[master].inputs, inputs))
         pins[next(iter(cells[master].outputs))] = output
         added.append({"kind": "gate", "name": fresh("gate"), "master": master, "pins": pins,
                       "origin": current.get("origin", "")})
         return output
+
+    # The cheapest single library cell for a function of two or three nets:
+    # each of its inputs takes one of the nets or its complement, and an
+    # inverter counts unless the patch has that one already
+    compiled_cells = {}
+    for name, cell in cells.items():
+        if (cell.sequential or cell.clock_gate or len(cell.outputs) != 1 or not 2 <= len(cell.inputs) <= 4
+                or not name.endswith("_ASAP7_75t_L") or name.startswith(("BUF", "INV", "HB", "TIE", "FA", "HA"))):
+            continue
+        function = next(iter(cell.outputs.values()))
+        if function is None:
+            continue
+        compiled_cells[name] = eval(f"lambda v, M: {compile_function(function, cell.inputs)}")
+    one_cell_memo = {}
+
+    def one_cell(table, width):
+        key = (tuple(sorted(table.items())), width)
+        if key in one_cell_memo:
+            return one_cell_memo[key]
+        full = (1 << (1 << width)) - 1
+        ones = sum(1 << minterm for minterm, value in table.items() if value == 1)
+        zeros = sum(1 << minterm for minterm, value in table.items() if value == 0)
+        columns = []
+        for index in range(width):
+            column = sum(1 << minterm for minterm in range(1 << width) if minterm >> index & 1)
+            columns.append(((index, 1), column))
+            columns.append(((index, 0), full ^ column))
+        best = None
+        for name, function in sorted(compiled_cells.items()):
+            pins = len(cells[name].inputs)
+            for choice in itertools.product(columns, repeat=pins):
+                output = function([column for _, column in choice], full) & full
+                if output & ones != ones or output & zeros:
+                    continue
+                literals = [literal for literal, _ in choice]
+                cost = (len({literal for literal in literals if not literal[1]}), pins, name)
+                if best is None or cost < best[0]:
+                    best = (cost, name, literals)
+        one_cell_memo[key] = None if best is None else (best[1], best[2])
+        return one_cell_memo[key]
 
     def build(cubes, references):
         inverted = {}
@@ -1123,14 +1188,14 @@ def main():
         wrong = current ^ want
         paths = sensitized(patched_sim, net, order, gates)
         revised_nets = cone(revised_sim, revised_inputs[endpoint], 48, 40000)[0]
-        support = [(revised_sim.net_value(revised_net), ("revised", revised_net))
-                   for revised_net in revised_nets if revised_net in new_outputs]
+        pool = [(revised_sim.net_value(revised_net), ("revised", revised_net))
+                for revised_net in revised_nets if revised_net in new_outputs]
         for revised_net in revised_nets:
-            if len(support) >= 160:
+            if len(pool) >= 160:
                 break
             match = None if revised_net in new_outputs else reuse(revised_net)
             if match is not None and not match[0]:
-                support.append((patched_sim.net_value(match[1]), ("base", match[1])))
+                pool.append((patched_sim.net_value(match[1]), ("base", match[1])))
         # Nets that lie on a path to the input on every pattern where it is wrong, farthest first
         candidates = [candidate for candidate in reversed(nets)
                       if candidate in gates and paths.get(candidate, 0) & wrong == wrong]
@@ -1161,11 +1226,12 @@ def main():
             if found is None:
                 own = (patched_sim.net_value(candidate), ("base", candidate))
                 for width in (1, 2):
-                    for others in itertools.combinations(support, width):
+                    for others in itertools.combinations(pool, width):
                         columns = [own] + list(others)
                         table = truth_table([value for value, _ in columns], needed, care, mask)
                         if table is not None:
-                            found = ("function", [source for _, source in columns], cover(table, len(columns)))
+                            found = ("function", [source for _, source in columns], cover(table, len(columns)),
+                                     table)
                             break
                     if found:
                         break
@@ -1178,18 +1244,64 @@ def main():
             how = proposal[1]
             sources = [how[1]] if how[0] == "net" else [name for _, name in how[1]]
             return not any(source in new_outputs for source in sources)
-        return sorted(proposals, key=reads_new)
+        proposals = sorted(proposals, key=reads_new)[:12]
+
+        # Counterparts: a revised net of the input's cone that the database lacks but a few cells
+        # make, and the database net of fewer cut points on a wrong pattern's path that differs
+        # from it least. Where the revision changes one operand bit of a wide compare, no net
+        # lies on every wrong pattern's path, and the bit is mended where it enters.
+        on_path = [(patched_sim.net_value(candidate), candidate) for candidate in nets
+                   if candidate in gates and paths.get(candidate, 0) & wrong]
+        counterparts = []
+        for revised_net in revised_nets:
+            if revised_net in new_outputs or reuse(revised_net) is not None or copy_cost(revised_net) > 4:
+                continue
+            value = revised_sim.net_value(revised_net)
+            if value in (0, mask):
+                continue
+            wanted = support(revised_sim, revised_net, revised_memo)
+            best = None
+            for base_value, candidate in on_path:
+                for inverted in (False, True):
+                    differ = base_value ^ value ^ (mask if inverted else 0)
+                    if not differ & paths[candidate] & wrong:
+                        continue
+                    distance = differ.bit_count()
+                    if best is None or distance < best[0]:
+                        if support(patched_sim, candidate, base_memo) <= wanted:
+                            best = (distance, candidate, inverted)
+            if best is not None:
+                counterparts.append((best[0], best[1], ("net", revised_net, best[2])))
+        counterparts.sort(key=lambda item: (item[0], item[1]))
+        taken = {proposal[0] for proposal in proposals}
+        for distance, candidate, how in counterparts:
+            if len(proposals) >= 20:
+                break
+            if candidate in taken:
+                continue
+            taken.add(candidate)
+            say(f"trace:   {candidate} differs from revised net {how[1]} on {distance} patterns")
+            proposals.append((candidate, how, within))
+        return proposals
 
     def make_fix(how):
         if how[0] == "net":
             _, revised_net, inverted = how
             reference = resolve(revised_net)
             return gate(args.inverter, [reference]) if inverted else reference
-        _, sources, cubes = how
+        _, sources, cubes, table = how
         if any(kind == "base" and name in current["avoid"] for kind, name in sources):
             return None
         references = [resolve(name) if kind == "revised" else base_reference(name) for kind, name in sources]
-        return build(cubes, references)
+        if len(cubes) == 1 and len(cubes[0]) == 1:
+            return build(cubes, references)
+        match = one_cell(table, len(references))
+        if match is None:
+            return build(cubes, references)
+        master, literals = match
+        inputs = [references[index] if polarity else gate(args.inverter, [references[index]])
+                  for index, polarity in literals]
+        return gate(master, inputs)
 
     # Keep only the resolutions that still carry the revised value
     def revalidate(simulation):
@@ -1212,7 +1324,7 @@ def main():
     remaining = differing(patch_lines())
     say(f"{len(remaining)} inputs differ before rectification, on {sum(remaining.values())} input patterns")
     fixed_by_nets = 0
-    tries_each = 16
+    tries_each = 20
     direct = set()
     patched_sim = None
     while set(remaining) - direct:
@@ -1274,8 +1386,10 @@ def main():
                     f"{len(set(after) - set(remaining))} new inputs differ, {after.get(endpoint, 0)} of "
                     f"{remaining[endpoint]} patterns left at this input, {sum(after.values())} of "
                     f"{sum(remaining.values())} in all")
-                if after.get(endpoint, 0) < remaining[endpoint] and sum(after.values()) < sum(remaining.values()):
-                    ranked.append(((sum(after.values()), cost), number))
+                # The most patterns mended a cell first
+                gain = sum(remaining.values()) - sum(after.values())
+                if after.get(endpoint, 0) < remaining[endpoint] and gain > 0:
+                    ranked.append(((-gain / (cost + 1), sum(after.values())), number))
             restore(saved)
         # A trial does not see a loop through the rewired loads, so the fix is simulated whole
         for _, number in sorted(ranked):

@@ -172,7 +172,7 @@ index 4371256..d49ae1e 100644
 +
  endmodule
 diff --git a/rtl/mee_slice.sv b/rtl/mee_slice.sv
-index bdf29cd..1a28fc9 100644
+index bdf29cd..ee9745e 100644
 --- a/rtl/mee_slice.sv
 +++ b/rtl/mee_slice.sv
 @@ -180,8 +180,10 @@ module mee_slice #(
@@ -264,22 +264,24 @@ index bdf29cd..1a28fc9 100644
  
    // Cipher and hash
    logic               cipher_valid;
-@@ -352,10 +363,11 @@ module mee_slice #(
+@@ -352,10 +363,12 @@ module mee_slice #(
    logic               read_done;
    logic               write_done;
  
 -  // One tracker question a cycle: the cache fetch, the sequencer's line or the next slot read.
 -  // The cache and the sequencer never ask at once.
-+  // One tracker question a cycle: the cache fetch, the sequencer's line, the cache's page question or the
-+  // next slot read. The cache and the sequencer never ask at once, and the page question takes the read
-+  // check's address.
-   assign query_addr = cache_probe_active ? cache_probe_addr : (seq_probe_active ? seq_probe_addr : read_check_addr);
+-  assign query_addr = cache_probe_active ? cache_probe_addr : (seq_probe_active ? seq_probe_addr : read_check_addr);
 -  assign query_read = !cache_probe_active && !seq_probe_active;
++  // One tracker question a cycle: the cache fetch, the sequencer's line, the cache's page question or the
++  // next slot read. The cache and the sequencer never ask at once. The page question takes the cache's
++  // registered page, which it also sends to the sequencer, and leaves the read check's line offset on the
++  // port, since the tracker's page answer does not read it.
++  assign query_addr = cache_probe_active ? cache_probe_addr : (seq_probe_active ? seq_probe_addr : (cache_page_query ? {1'b0, overflow_page, read_check_addr[5:0]} : read_check_addr));
 +  assign query_read = !cache_probe_active && !seq_probe_active && !cache_page_query;
  
    wr_tracker u_wr_tracker (
      .clk              (clk),
-@@ -375,6 +387,7 @@ module mee_slice #(
+@@ -375,6 +388,7 @@ module mee_slice #(
      .head_slot        (head_slot),
      .query_hit        (query_hit),
      .query_was_read   (query_was_read),
@@ -287,7 +289,7 @@ index bdf29cd..1a28fc9 100644
      .empty            (tracker_empty)
    );
  
-@@ -387,7 +400,7 @@ module mee_slice #(
+@@ -387,7 +401,7 @@ module mee_slice #(
      .granted            (reenc_granted),
      .start              (reenc_start),
      .start_page         (overflow_page),
@@ -296,11 +298,7 @@ index bdf29cd..1a28fc9 100644
      .start_block        (reenc_block),
      .done               (reenc_done),
      .busy               (seq_busy),
-@@ -479,9 +492,11 @@ module mee_slice #(
-     .cache_failed           (cache_failed),
-     .cache_overflow         (cache_overflow),
-     .cache_idle             (cache_idle),
-+    .cache_page_query       (cache_page_query),
+@@ -482,6 +496,7 @@ module mee_slice #(
      .cache_track_alloc      (cache_track_alloc),
      .cache_track_data       (cache_track_data),
      .cache_track_addr       (cache_track_addr),
@@ -320,14 +318,10 @@ index bdf29cd..1a28fc9 100644
 +
  endmodule
 diff --git a/rtl/slice_ctrl.sv b/rtl/slice_ctrl.sv
-index 20a75ee..e16c1b9 100644
+index 20a75ee..9c5f963 100644
 --- a/rtl/slice_ctrl.sv
 +++ b/rtl/slice_ctrl.sv
-@@ -49,9 +49,11 @@ module slice_ctrl (
-   input  logic              cache_failed,
-   input  logic              cache_overflow,
-   input  logic              cache_idle,
-+  input  logic              cache_page_query,
+@@ -52,6 +52,7 @@ module slice_ctrl (
    input  logic              cache_track_alloc,
    input  logic              cache_track_data,
    input  logic [26:0]       cache_track_addr,
@@ -335,7 +329,7 @@ index 20a75ee..e16c1b9 100644
    input  logic              cache_request_valid,
    input  logic              cache_request_write,
    input  logic [26:0]       cache_request_addr,
-@@ -247,7 +249,9 @@ module slice_ctrl (
+@@ -247,7 +248,9 @@ module slice_ctrl (
    // Cipher
    logic              slot_offer;
    logic [2:0]        offer_slot;
@@ -345,15 +339,7 @@ index 20a75ee..e16c1b9 100644
  
    // Read port
    logic [255:0]      line_half [32];
-@@ -306,6 +310,7 @@ module slice_ctrl (
-   logic              slot_write_ready;
-   logic [SLOTS-1:0]  read_conflict;
-   logic [2:0]        read_checked;
-+  logic [2:0]        check_pointer;
-   logic [2:0]        write_checked;
-   logic              write_blocked;
-   logic [2:0]        write_age;
-@@ -677,19 +682,32 @@ module slice_ctrl (
+@@ -677,19 +680,32 @@ module slice_ctrl (
    assign lookup_addr = slot_addr[lookup_pointer];
    assign lookup_key = slot_key[lookup_pointer];
  
@@ -388,7 +374,7 @@ index 20a75ee..e16c1b9 100644
        cipher_block = {slot_major[offer_slot], slot_minor[offer_slot], slot_addr[offer_slot], slice_id, issued[offer_slot], 25'd0};
        cipher_id = {offer_slot, issued[offer_slot]};
        cipher_key_select = {1'b0, slot_key[offer_slot]};
-@@ -700,8 +718,8 @@ module slice_ctrl (
+@@ -700,8 +716,8 @@ module slice_ctrl (
      end
    end
  
@@ -399,22 +385,7 @@ index 20a75ee..e16c1b9 100644
  
    // Read port: one line-buffer half a cycle
    always_comb begin
-@@ -852,8 +870,12 @@ module slice_ctrl (
-   // Controller requests: cache first, then reads, then writes
-   assign issue_ok = !second_pending && controller_req_ready && (pending_count != 5'd16);
- 
--  assign slot_read_ready = busy[read_pointer] && !is_write[read_pointer] && counted[read_pointer] && !unwritten[read_pointer] && !sent[read_pointer] && read_answered && !read_blocked && (read_checked == read_pointer);
--  assign read_check_addr = {1'b0, slot_addr[read_pointer]};
-+  assign slot_read_ready = busy[read_pointer] && !is_write[read_pointer] && counted[read_pointer] && !unwritten[read_pointer] && !sent[read_pointer] && read_answered && !read_blocked && (read_checked == read_pointer) && !cache_page_query;
-+
-+  // Lend the read address to the cache's page question for one cycle, in which no read is sent.
-+  // The tracker and the controller share one address select, so the page question costs no second one.
-+  assign check_pointer = cache_page_query ? lookup_pointer : read_pointer;
-+  assign read_check_addr = {1'b0, slot_addr[check_pointer]};
-   assign read_check_slot = read_pointer;
-   assign head_slot = head;
- 
-@@ -889,7 +911,7 @@ module slice_ctrl (
+@@ -889,7 +905,7 @@ module slice_ctrl (
    assign pick_slot_read = issue_ok && !cache_request_valid && !init_write_valid && slot_read_ready;
    assign pick_seq_read = issue_ok && !cache_request_valid && !init_write_valid && !slot_read_ready && seq_read_valid;
    assign pick_slot_write = issue_ok && !cache_request_valid && !init_write_valid && !slot_read_ready && !seq_read_valid && slot_write_ready;
@@ -423,16 +394,7 @@ index 20a75ee..e16c1b9 100644
  
    assign request_new = pick_cache || pick_init || pick_slot_read || pick_seq_read || pick_slot_write || pick_seq_write;
    assign port_for_request = pick_slot_write || pick_seq_write || (second_pending && controller_req_ready && ((second_source == FROM_SLOT) || (second_source == FROM_SEQ)));
-@@ -940,7 +962,7 @@ module slice_ctrl (
-       request_kind = KIND_INIT;
-     end else if (pick_slot_read) begin
-       controller_req_push = 1'b1;
--      controller_req_addr = {1'b0, slot_addr[read_pointer]};
-+      controller_req_addr = read_check_addr;
-       request_kind = KIND_SLOT_READ;
-       request_index = read_pointer;
-     end else if (pick_seq_read) begin
-@@ -1092,7 +1114,7 @@ module slice_ctrl (
+@@ -1092,7 +1108,7 @@ module slice_ctrl (
    assign read_done = response_final && !head_write_done;
    assign write_done = response_final && head_write_done;
    assign read_failed = response_final && head_read_done && head_failed;
@@ -441,7 +403,7 @@ index 20a75ee..e16c1b9 100644
    assign fail_events = {1'b0, read_failed} + {1'b0, seq_line_failed || block_failed};
  
    // Choose the failure to record: the read's, then the fetching lookup's, then the sequencer's line
-@@ -1244,6 +1266,7 @@ module slice_ctrl (
+@@ -1244,6 +1260,7 @@ module slice_ctrl (
    cover property (@(posedge clk) disable iff (!rst_n) $past(cache_start, 5) && $past(cache_hit, 4) && !$past(lookup_write, 4) && counted[$past(lookup_pointer, 4)]);
  
    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(cache_track_alloc && pick_seq_write));
