@@ -505,6 +505,19 @@ failing test behind it.
      - 0 router violations
      - first stage 156 cells of 300
      - Both ECOs as layout stages of their own
+   * - E4
+     - 47e71bc
+     - slice, ECO revision
+     - the patch script alone on E3's bases, with the page question on the
+       cache's page register: integrity status 9 flops and 73 gates;
+       overflow headroom 813 cells of 300 (stops at its patch)
+     -
+     -
+     -
+     -
+     -
+     -
+     - The overflow-headroom patch with the page register on the query port
 
 Records
 -------
@@ -537,4 +550,5 @@ Records
    e2l_integrity_status_eco
    w6_make_signoff
    e3_eco_stages
+   e4_eco_patch
    t26_clock_slew
