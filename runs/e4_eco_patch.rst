@@ -1,5 +1,5 @@
 The overflow-headroom patch with the page register on the query port
-===================================================================
+====================================================================
 
 Run E4 was the patch script of commit 47e71bc (``scripts/eco_patch.py``, the
 same options as the layout stages, one process a stage) on the bases of run
