@@ -111,6 +111,15 @@ cone (159 cells): 867 cells in all. A version that also searched the cones
 of inputs that differ on few patterns took over ten minutes a round and was
 stopped. Neither is in this commit.
 
+A probe on the netlist that the first of these passes left (the same
+simulation, outside the script) found 268 of the 297 bit compares of the
+page-hit register's revised cone equal to database nets with the same cut
+points, and 29 without one; copying the rest of that cone down to the shared
+nets would take 188 cells (the entries' AND and OR trees, 29 compares and
+inverters). So even with the query bits mended, the page-hit register needs
+well over the specification's 32 to 64 cells for the entries' page matches
+unless each is rebuilt from existing subtrees of its compare.
+
 What the patch needs next
 -------------------------
 
