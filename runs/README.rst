@@ -505,6 +505,29 @@ failing test behind it.
      - 0 router violations
      - first stage 156 cells of 300
      - Both ECOs as layout stages of their own
+   * - W7
+     - ac81db6
+     - both
+     - make signoff of the base alone from a clean checkout: slice SIGNOFF
+       PASS, top SIGNOFF PASS; flat timing and every own check pass
+     - slice +10.7, top +1.3 (sign-off); func SS +5.9 (flat)
+     - 0
+     - slice +4.1, top +7.0 (sign-off); edge +5.5 (flat, FF)
+     - 0
+     - 0 router violations; drc passed at both levels
+     - slice 55.9%; top clock slew 33.6 ps at TT
+     - Whole sign-off of the base with the clock slew fix
+   * - D4
+     - ac81db6 (W7's build)
+     - slice
+     - sign-off drc check with ``--seed 3``
+     -
+     -
+     -
+     -
+     - drc passed on another 68 of 338 windows
+     -
+     - Whole sign-off of the base with the clock slew fix
    * - E4
      - 47e71bc
      - slice, ECO revision
@@ -549,6 +572,7 @@ Records
    w5_make_signoff
    e2l_integrity_status_eco
    w6_make_signoff
+   w7_make_signoff
    e3_eco_stages
    e4_eco_patch
    t26_clock_slew

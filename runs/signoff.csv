@@ -19,16 +19,16 @@ mee_top,bench_counter_miss_clean_cycles,196.5
 mee_top,bench_cycles_per_line,50
 mee_top,bench_miss_cycles,170
 mee_top,bench_reenc_stall_cycles,5486
-mee_top,cell_area_um2,2391.18
+mee_top,cell_area_um2,2391.44
 mee_top,core_area_um2,307080
 mee_top,die_area_um2,308278
 mee_top,excepted_endpoints,192
 mee_top,exceptions,13
-mee_top,hold_slack_ns,0.003138
+mee_top,hold_slack_ns,0.007011
 mee_top,max_delays_ns,0.909
 mee_top,period_ns,0.909
-mee_top,power_mw,362.663
-mee_top,setup_slack_ns,0.001281
+mee_top,power_mw,362.671
+mee_top,setup_slack_ns,0.001343
 mee_top,synth_cells,5793
 mee_top,timed_endpoints,27966
-mee_top,wire_length_um,334155
+mee_top,wire_length_um,334154
