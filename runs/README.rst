@@ -541,6 +541,18 @@ failing test behind it.
      -
      -
      - The overflow-headroom patch with the page register on the query port
+   * - E5
+     - f44f421
+     - slice, ECO revision
+     - the integrity-status stage alone with E4's patch script on W4 to W7's
+       routed slice: patch, layout and extent check
+     - +6.3 (flow)
+     - 0
+     - +3.9 (flow)
+     - 0
+     - 0 router violations
+     - 143 cells of 300 (126 added, 17 removed)
+     - The overflow-headroom patch with the page register on the query port
 
 Records
 -------

@@ -120,6 +120,28 @@ inverters). So even with the query bits mended, the page-hit register needs
 well over the specification's 32 to 64 cells for the entries' page matches
 unless each is rebuilt from existing subtrees of its compare.
 
+The first stage laid out (run E5)
+---------------------------------
+
+Run E5 was ``make eco-extent-integrity_status`` at eight threads on commit
+f44f421, in E3's build, whose base slice has the final DEF of runs W4 to W7
+(73acd3c5...): the first stage's patch with this script, its layout, and its
+extent check.
+
+.. code-block:: text
+
+   eco_patch: patch: 9 registers, 73 gates, 11 pins rewired
+   eco_patch: check: with the patch, all 15344 register inputs match the revision on 8192 patterns
+   report: stage eco_integrity_status wns_ps 6.3 tns_ps 0.0 hold_wns_ps 3.9 ... flops_added 9 gates_added 73 gates_removed 17 drc 0 antennas 0 slew_violations 0 clock_slew_ps 66.0
+   eco_extent: added 126: ...
+   eco_extent: removed 17: ...
+   PASS: 143 cells touched of 300, macros, pins, power grid and clock cells unchanged
+
+The chains hold 1,897 flops in chains 0 to 5 and 1,896 in chains 6 and 7, as
+in E3. Against E3's first stage (156 cells touched, 92 gates), the patch
+takes 19 fewer gates and the layout 13 fewer cells. The scan simulation and
+the sign-off checks were not run on this layout.
+
 What the patch needs next
 -------------------------
 
