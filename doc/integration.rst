@@ -13,10 +13,10 @@ been checked.
 
 Every figure names the run that measured it, and the runs are listed in
 Runs. The figures are of the base design, the RTL with the counter-block
-check. The whole run W5 (commit df9aa01) rebuilt both levels from a clean
-checkout with the same slice layout as W4 and the same top layout as T21,
-so figures named W4 or T21 hold for W5 too. A figure that no run gives is
-marked "not measured".
+check. The whole run W7 (commit ac81db6) rebuilt both levels from a clean
+checkout and signed both off; its slice layout is the one of runs W4 to W6,
+so figures named W4 hold for W7 too. Its top differs from W5's (T21's) in
+the ECO stage alone. A figure that no run gives is marked "not measured".
 
 Outline and pins
 ----------------
@@ -313,36 +313,36 @@ the top and in every slice, to lie within 30 ps of the mean, and the slice
      - Setup
      - Hold
    * - Sign-off, slack check
-     - W5 (T21's top)
-     - +0.2 ps at SS
-     - +4.6 ps at FF
+     - W7
+     - +1.3 ps at SS
+     - +7.0 ps at FF
    * - Flat timing, functional, SS
-     - W5
-     - +5.1 ps, ``ctl_rsp_data[808]`` into ``u_slice3``
+     - W7
+     - +5.9 ps, ``ctl_rsp_data[808]`` into ``u_slice3``
      - +17.3 ps
    * - Flat timing, functional, FF
-     - W5
-     - +132.7 ps
-     - +4.1 ps, and +6.0 ps across a slice edge
+     - W7
+     - +133.5 ps
+     - +4.1 ps, and +5.5 ps across a slice edge
    * - Flat timing, shift, SS and FF
-     - W5
+     - W7
      - +675.3 ps, +789.6 ps
-     - +22.0 ps, +6.3 ps
+     - +22.0 ps, +6.2 ps
    * - Flat timing, worst ``clk`` port register from the mean (limit 30 ps)
-     - W5
-     - +33.0 ps at SS and +34.7 ps at FF, at ``slice_reset_pipe[5]``, so
-       flat timing fails
+     - W7
+     - +19.3 ps at SS (``slice_reset_pipe[1]``) and +22.2 ps at FF
+       (``slice_reset_pipe[7]``)
      -
    * - Flat timing, worst ``pclk`` port register from the mean
-     - W5
+     - W7
      - -4.2 ps at SS, -1.9 ps at FF
      -
 
-Run T25 (commit c9ccedd, the top's ECO stage taking out the late registers'
-lone clock leaves) puts every ``clk`` port register within 19.3 ps of the
-mean and passes flat timing in functional mode, with sign-off's slack check
-at +1.3 ps and +3.1 ps; no whole run carries it yet. Both sign-off margins
-are under 5 ps.
+The top's ECO stage hangs late port registers on the branch above their
+leaf (commit c9ccedd), with a leaf buffer midway to far ones (commit
+8366823), which keeps the clock pin slew at 33.6 ps at TT (W7). Sign-off's
+setup margin at SS is +1.3 ps, so the controller port paths leave little to
+spare.
 
 Resets
 ------
@@ -492,7 +492,7 @@ the typical corner, and its percentages are of that corner's 0.7 V.
      - the tag macro ``u_ctr_cache.g_tag[1].u_tag_ram.u_mem``
    * - Top
      - 2%
-     - T13
+     - W7 (T13 the same)
      - 1.30% (9.1 mV)
      - 0.84% (5.9 mV)
      - VDD at ``clkbuf_leaf_18_clk_top_tap_clock`` (457.7, 273.0 um), VSS
@@ -510,7 +510,7 @@ The figures hold for bumps at these places with an ideal supply at each.
 Any drop in the package and in the chip's grid above the bumps is yours.
 
 Sign-off's power run on the workload gives 44.9 mW a slice (run W4) and
-362.7 mW for the block (run T13) at the typical corner. The specification
+362.7 mW for the block (runs T13 and W7) at the typical corner. The specification
 counts 13 mW a slice for the macros, 104 mW for the block.
 
 SRAM views
@@ -669,13 +669,12 @@ those above and are not measured.
 Status and what was not checked
 -------------------------------
 
-The slice is signed off on the RTL with the counter-block check (run W4,
-SIGNOFF PASS, setup +10.7 ps at SS and hold +4.1 ps at FF). The block is
-not. The top's last run of every sign-off check but drc and record was on
-the layout of run T13, where 27 checks passed and slack stayed open at
--0.4 ps of hold. The top's layout has since changed in its ECO stage alone
-(runs T14 to T21), and only sign-off's slack check, flat timing and, on
-T15, the project's own checks have run on it.
+The base is signed off at both levels on the RTL with the counter-block
+check: run W7 gave SIGNOFF PASS for the slice (28 checks, setup +10.7 ps at
+SS and hold +4.1 ps at FF) and for the top (29 checks, setup +1.3 ps and
+hold +7.0 ps), and flat timing and the project's own checks passed. The ECO
+revision is not signed off: its overflow-headroom change is not laid out
+(runs E4 and E5).
 
 .. list-table::
    :header-rows: 1
@@ -686,27 +685,25 @@ T15, the project's own checks have run on it.
    * - drc
      - The kit has no sign-off deck, so sign-off runs the flow's KLayout deck.
        On a die of more than 36 windows of 10 um it checks 36 of them or a
-       fifth, whichever is more. It ran on 68 of the slice's 338 windows
-       (run W4) and on 622 of the top's 3,108 (run W3). The other windows
-       are not checked. The top's drc has not run since W3, so it has not
-       seen the top's grid of run T11 or any layout from T13 on.
+       fifth, whichever is more. On the final layouts it ran on three draws
+       of 68 of the slice's 338 windows (W4 to W7, and ``--seed 2`` and
+       ``--seed 3`` in runs D2 and D4) and on one draw of 622 of the top's
+       3,108 (W7). How far the draws overlap is not reported; the other
+       windows are not checked.
    * - lvs
      - On ASAP7, lvs holds each cell's layout to its library's and traces
        metal and vias to every pin, supplies included. It extracts no
        device. The top's lvs traces the slices' pins without looking inside
        them, which the slice's own run covers (run W3). The SRAMs are seen
-       only at their pins. The top's lvs and routing checks last passed on
-       T13. T21 differs from it in its ECO stage alone (422 edits against
-       T13's 3,228), which neither check has seen.
+       only at their pins. The top's lvs and routing checks passed on W7's
+       layout.
    * - Antenna
      - Not applicable, because ASAP7 has no antenna rules.
    * - Flat timing
      - The project's own check, not a sign-off check. It reads the SRAMs'
        typical views at both corners and reduces each net's parasitics to a
-       pi model. On T18 it fails the port register offset (+33.0 ps at SS,
-       +34.7 ps at FF, limit 30 ps) at the last stages of the slice reset
-       pipeline. It has not been measured on T21, and in shift mode not
-       since T16.
+       pi model. On W7 it passes in both modes at SS and FF (port
+       registers within +22.2 ps of the mean, limit 30 ps).
    * - Sign-off slack at the slice pins
      - Sign-off reads each slice through its timing view, which leaves out
        the enable check of the slice's clock gates. A handshake input
@@ -717,8 +714,8 @@ T15, the project's own checks have run on it.
        1, so its own transitions are not timed. The time it needs to settle
        is not measured.
    * - Static drop
-     - Measured on T13's layout. The grid is unchanged since T11, but the
-       ir check has not run on T14 to T21.
+     - Measured on W7's layouts: VDD 1.30% and VSS 0.84% at the top, with
+       the slice's own 0.50% and 0.53%.
    * - Slice equivalence
      - Proved with the x constants of the RTL reference taken as don't-care.
        The stricter setting did not finish on the slice with the
