@@ -143,6 +143,23 @@ the draws overlap is not reported. The top's layout is new in W7, and its
 deck has run on W7's one draw of 622 of 3,108 windows; D3's draw was on
 W6's layout.
 
+The base's hand-off views
+-------------------------
+
+After the run, ``make views`` in W7's checkout wrote the base's views from
+W7's final layouts and sign-off runs into ``build/views/base/``, from 15:43
+to 16:10, beside other work:
+
+.. code-block:: text
+
+   manifest: 23 files in build/views/base match manifest.txt
+
+For each level: the GDS, the LEF, Liberty at SS, TT and FF (each corner in
+a session of its own, from an SDC without ``set_driving_cell``), the
+netlist, the SPEF of each corner (the three are the same file's content,
+since one set of extraction rules serves every corner) and the SDC of each
+mode. The revision's views were not built.
+
 What follows
 ------------
 
