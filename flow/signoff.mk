@@ -229,6 +229,9 @@ endef
 # revision's parts then reads SKIP in the summary, and the make's result is
 # the base's.
 SIGNOFF_REVISIONS = base eco
+ifneq ($(filter-out base eco,$(SIGNOFF_REVISIONS))$(filter-out $(SIGNOFF_REVISIONS),base),)
+$(error SIGNOFF_REVISIONS is "base eco" or "base", not "$(SIGNOFF_REVISIONS)")
+endif
 SIGNOFF_ECO = $(if $(filter eco,$(SIGNOFF_REVISIONS)),1,0)
 ECO_SKIPPED = SKIP  not built or checked (SIGNOFF_REVISIONS=$(SIGNOFF_REVISIONS))
 SLICE_PART_RESULT = $(OWN_CHECKS)/signoff_slice_part.txt
