@@ -139,8 +139,18 @@ extent check.
 
 The chains hold 1,897 flops in chains 0 to 5 and 1,896 in chains 6 and 7, as
 in E3. Against E3's first stage (156 cells touched, 92 gates), the patch
-takes 19 fewer gates and the layout 13 fewer cells. The scan simulation and
-the sign-off checks were not run on this layout.
+takes 19 fewer gates and the layout 13 fewer cells. The scan shift
+simulation (``make scan-sim`` with this stage's netlist and chain list, in a
+folder of its own) passes on it:
+
+.. code-block:: text
+
+   chain_map: 15174 scan cells, lengths 1897 1897 1897 1897 1897 1897 1896 1896, 8832 hold key material
+   scan_shift_tb: chain 0 length 1897 inverting: 256 bits compared, 0 wrong
+   scan_shift_tb: chain 7: 1345 key cells, 0 not cleared, 0 unknown
+   PASS  build/scan_sim_e5/scan_sim.log
+
+The sign-off checks were not run on this layout.
 
 What the patch needs next
 -------------------------
