@@ -1115,17 +1115,13 @@ def main():
         return output
 
     # The cheapest single library cell for a function of two or three nets:
-    # each of its inputs takes one of the nets or its complement, and an
-    # inverter counts unless the patch has that one already
-    compiled_cells = {}
-    for name, cell in cells.items():
-        if (cell.sequential or cell.clock_gate or len(cell.outputs) != 1 or not 2 <= len(cell.inputs) <= 4
-                or not name.endswith("_ASAP7_75t_L") or name.startswith(("BUF", "INV", "HB", "TIE", "FA", "HA"))):
-            continue
-        function = next(iter(cell.outputs.values()))
-        if function is None:
-            continue
-        compiled_cells[name] = eval(f"lambda v, M: {compile_function(function, cell.inputs)}")
+    # each of its inputs takes one of the nets or its complement, and each
+    # complemented net counts as one inverter, which gate() shares
+    single_cells = sorted(
+        name for name, cell in cells.items()
+        if not (cell.sequential or cell.clock_gate or len(cell.outputs) != 1 or not 2 <= len(cell.inputs) <= 4
+                or not name.endswith("_ASAP7_75t_L") or name.startswith(("BUF", "INV", "HB", "TIE", "FA", "HA")))
+        and next(iter(cell.outputs.values())) is not None)
     one_cell_memo = {}
 
     def one_cell(table, width):
@@ -1141,7 +1137,8 @@ def main():
             columns.append(((index, 1), column))
             columns.append(((index, 0), full ^ column))
         best = None
-        for name, function in sorted(compiled_cells.items()):
+        for name in single_cells:
+            function = revised_sim.function(cells[name], next(iter(cells[name].outputs)))
             pins = len(cells[name].inputs)
             for choice in itertools.product(columns, repeat=pins):
                 output = function([column for _, column in choice], full) & full
