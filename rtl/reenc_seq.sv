@@ -247,15 +247,16 @@ module reenc_seq (
   assign probe_addr = {1'b0, page, buffer_line[read_buffer]};
   assign read_addr = probe_addr;
   assign probe_active = running && (|needs_read);
-  assign read_valid = probe_active && probe_settled && !probe_hit;
+  assign read_valid = probe_active && probe_settled && (read_buffer == probed_buffer) && !probe_hit;
 
-  // The tracker answers a cycle late, so ask about one buffer for two cycles
+  // The tracker answers a cycle late, so a read goes out only on the answer for its own line, asked in the cycle
+  // before. The read buffer can change between the two cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_settled <= 1'b0;
       probed_buffer <= 1'b0;
     end else begin
-      probe_settled <= running && (|needs_read) && (read_buffer == probed_buffer);
+      probe_settled <= probe_active;
       probed_buffer <= read_buffer;
     end
   end
@@ -446,6 +447,7 @@ module reenc_seq (
 
   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !(pad_valid && !running));
   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) |-> !write_acked || (outstanding != 5'd0) || write_taken);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $past(rst_n, 2) && read_valid |-> $past(probe_active) && (probe_addr == $past(probe_addr)));
   cover property (@(posedge clk) disable iff (!rst_n) line_failed);
 
 endmodule
