@@ -5,6 +5,7 @@ module apb_bridge (
   input  logic        apb_rst_n,
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        pclk_core_rst_n,
   input  logic        scan_en,
 
   input  logic        apb_psel,
@@ -48,6 +49,7 @@ module apb_bridge (
   logic        core_error;
 
   logic        ready_to_start;
+  logic        result_seen;
   logic        take_result;
 
   // APB side, on pclk
@@ -71,7 +73,13 @@ module apb_bridge (
   end
 
   assign ready_to_start = apb_psel && settle[1] && !ack_sync && !held_request && !pready_q;
-  assign take_result = held_request && ack_sync && apb_penable;
+  assign result_seen = held_request && ack_sync && apb_penable && !pready_q;
+
+  // Complete nothing from the start of a core reset until the core has left it. The acknowledge from before the
+  // reset can stand in the synchronizer for two more pclk edges, and the transfer is carried out again afterwards.
+  // pclk_core_rst_n asserts at once, so only pready_q and pslverr_q see it change near an edge. The request is
+  // dropped on pready_q, so that it agrees with the completion that was given.
+  assign take_result = result_seen && pclk_core_rst_n;
 
   // Request level and held fields
   always_ff @(posedge pclk) begin : pclk_request
@@ -83,7 +91,7 @@ module apb_bridge (
       held_request <= 1'b1;
       held_addr <= apb_paddr[11:2];
       held_write <= apb_pwrite;
-    end else if (take_result) begin
+    end else if (pready_q) begin
       held_request <= 1'b0;
     end
   end
@@ -111,7 +119,7 @@ module apb_bridge (
   always_ff @(posedge pclk) begin : pclk_prdata
     if (!apb_rst_n || scan_en) begin
       key_prdata <= '0;
-    end else if (take_result) begin
+    end else if (result_seen) begin
       key_prdata <= key_rdata;
     end
   end
@@ -174,17 +182,17 @@ module apb_bridge (
     end
   end
 
-  // Hold the result until the next access
+  // Hold the result until the next access.
+  // The core reset leaves the result alone, because the APB side can still see the acknowledge from before the
+  // reset for two pclk edges and load the read data then.
   always_ff @(posedge clk) begin : clk_result
-    if (!core_rst_n) begin
-      core_error <= 1'b0;
-    end else if (core_busy && access_done) begin
+    if (core_busy && access_done) begin
       core_error <= access_error;
     end
   end
 
   always_ff @(posedge clk) begin : clk_rdata
-    if (!core_rst_n || scan_en) begin
+    if (scan_en) begin
       key_rdata <= '0;
     end else if (core_busy && access_done) begin
       key_rdata <= access_rdata;

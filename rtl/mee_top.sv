@@ -58,6 +58,7 @@ module mee_top (
 
   logic         core_reset_n;
   logic         apb_reset_n;
+  logic         pclk_core_reset_n;
   logic         top_reset_n;
 
   logic         access_start;
@@ -104,6 +105,13 @@ module mee_top (
     .rst_n_out (apb_reset_n)
   );
 
+  // The core reset on pclk holds back APB completions while the core is in reset
+  reset_sync u_core_pclk_reset_sync (
+    .clk       (pclk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (pclk_core_reset_n)
+  );
+
   // Pipeline the core reset, one flop for each slice and one for the top.
   // The nine flops carry the same value and must stay separate, so that each
   // can be placed at its own slice and all release in the same cycle.
@@ -130,6 +138,7 @@ module mee_top (
     .apb_rst_n    (apb_reset_n),
     .clk          (clk),
     .core_rst_n   (top_reset_n),
+    .pclk_core_rst_n (pclk_core_reset_n),
     .scan_en      (scan_en),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
