@@ -69,8 +69,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan chain ends
 # Chains 0 to 8 shift on clk and chain 9 on pclk. The tester ignores these ports in this mode, so they take almost no time
-# outside (10 ps, since sign-off wants a delay above zero) and leave the period to the chains that return from u_slice7,
-# 1 mm away at the far end.
+# outside (10 ps, since sign-off wants a delay above zero) and leave the period to the chains, which return from
+# u_slice0 beside the scan pins.
 set core_scan_inputs [delete_from_list [get_ports scan_in*] [get_ports {scan_in[9]}]]
 set core_scan_outputs [delete_from_list [get_ports scan_out*] [get_ports {scan_out[9]}]]
 set_input_delay {*}$core_outside -max 10 $core_scan_inputs

@@ -89,7 +89,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[coverage.exclude]]
 module = "ctr_cache"
 text = ["default: begin"]
-reason = "the state register holds one of the fourteen state codes from reset on, and no input leads to the two unused codes"
+reason = "the five-bit state register holds one of the sixteen state codes from reset on, and no input leads to the sixteen unused codes"
 
 [[coverage.exclude]]
 module = "ctr_cache"

@@ -705,7 +705,7 @@ reason = "registers are 32-bit words at word-aligned APB addresses, so the two l
 scheme = "other"
 from = ["u_bridge.held_request", "u_bridge.core_ack"]
 modes = ["shift"]
-reason = "while shifting, the scan muxes of the synchronizer flops carry the chains, and no handshake runs"
+reason = "while shifting, nothing acts on the synchronizer outputs and no handshake runs, and both resets must follow a scan test"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -722,7 +722,7 @@ reason = "held on pclk from before the request rises until the acknowledge retur
 scheme = "qualified"
 from = ["u_bridge.key_rdata", "u_bridge.core_error"]
 to = ["u_bridge.key_prdata", "u_bridge.pslverr_q"]
-reason = "held on clk while the acknowledge stands, and taken on pclk only once the synchronized acknowledge is seen"
+reason = "held on clk from the end of an access until the next one starts and not cleared by the core reset, so they are stable whenever pclk can see the synchronized acknowledge, and pclk takes them only then"
 
 [[crossing]]
 scheme = "reset"
@@ -730,6 +730,13 @@ from = ["rst_n"]
 to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
 modes = ["func"]
 reason = "the core reset asserts at once and is released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_pclk_reset_sync.stage1", "u_core_pclk_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset on pclk asserts at once and is released through two pclk flops"
 
 [[crossing]]
 scheme = "reset"
@@ -747,7 +754,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[coverage.exclude]]
 module = "ctr_cache"
 text = ["default: begin"]
-reason = "the state register holds one of the fourteen state codes from reset on, and no input leads to the two unused codes"
+reason = "the five-bit state register holds one of the seventeen state codes from reset on, and no input leads to the fifteen unused codes"
 
 [[coverage.exclude]]
 module = "ctr_cache"
