@@ -332,9 +332,12 @@ A write whose minor is 127 waits, and the slice raises ``reenc_req``. On
 ``reenc_gnt`` it copies the old major and 64 minors into the sequencer's
 512-bit snapshot and writes the new block (major + 1, minors 0) into the
 cache, where the entry stays locked. For each line in turn the sequencer
-waits for the tracker, reads the line, verifies and decrypts it under the
-snapshot, encrypts and tags it under the new counter, and writes it. A line
-whose old counter is (0, 0) is not read and is written as encrypted zeros.
+asks the tracker whether an entry holds the line. The answer is registered,
+so the read of the line is sent only on a clear answer for that same line,
+asked in the cycle before. The sequencer then verifies and decrypts the line
+under the snapshot, encrypts and tags it under the new counter, and writes
+it. A line whose old counter is (0, 0) is not read and is written as
+encrypted zeros.
 The sequencer uses the triggering write's key slot.
 
 A line that fails verification is not written back. Its old ciphertext and
