@@ -660,11 +660,11 @@ To clear the record, write ``SLICE_STATUS`` of slice ``s`` (APB address
 
 Overflow headroom awaits the customer's review of its counter-exhaustion
 analysis, and integrity status the approval of the customer's safety case.
-So far only integrity status exists as an RTL patch, and no run has laid out
-the revision, so none of the figures in these notes is of it. Its new
-flops (9 a slice for integrity status, about 22 expected for overflow
-headroom) join the existing scan chains, so its chain lengths differ from
-those above and are not measured.
+Both changes exist as RTL patches. The integrity-status stage has been laid
+out alone, but no layout holds the whole revision, so none of the figures in
+these notes is of it. The revision's new flops (9 a slice for integrity
+status and 6 for overflow headroom) join the existing scan chains, so its
+chain lengths differ from those above and are not measured.
 
 Status and what was not checked
 -------------------------------

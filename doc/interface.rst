@@ -559,8 +559,11 @@ key table and sends
 requests (``fab_req_ready`` = 0), lets every line in flight and any
 re-encryption finish, clears its four data key slots, invalidates its counter
 cache without writing back dirty blocks, and writes zero counter blocks, each
-with its tag, to pages 0 to ``INIT_PAGES`` - 1 of its counter region. A page
-takes about 35 cycles, because each tag takes a hash and a cipher step.
+with its tag, to pages 0 to ``INIT_PAGES`` - 1 of its counter region. With
+the controller always ready it writes one block every 41 cycles, at any
+controller latency, because a page's tag (a hash and a cipher step) starts
+only after the previous page's two beats have been sent. A region of 2^20
+pages takes about 43 million cycles (39 ms).
 ``SLICE_STATUS.INIT_BUSY`` is 1 from the command until the last of these
 writes is acknowledged. Fabric requests are then taken again.
 

@@ -373,8 +373,9 @@ because the command tags the zero counter blocks that it writes under it. The
 top refuses the command unless slot 4 has been loaded with a nonzero hash key
 since the last command or core reset, so every command runs under a freshly
 loaded counter key. For each page the command runs the hash and cipher steps
-of a zero block at that page's address, about 35 cycles a page, then writes
-the block and its tag. A core reset clears the counter key with the other
+of a zero block at that page's address, then writes the block and its tag.
+The next page's steps start only after both beats have been sent, so a page
+takes 41 cycles. A core reset clears the counter key with the other
 slots. A key load that reaches a slice during the command waits until the
 command has ended, so the command's clear never undoes it.
 
