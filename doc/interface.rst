@@ -179,7 +179,8 @@ Each slice has its own fabric request and response channel. At the block each
 signal is a packed vector of eight channels, with slice ``s`` at
 ``[s*W +: W]``. A beat is transferred in a cycle where valid and ready are both
 1. Valid, once asserted, stays asserted with its payload unchanged until the
-beat is taken.
+beat is taken. This holds on every channel of both ports, and the beats of one
+transfer may have idle cycles between them.
 
 .. list-table:: Fabric request (per slice)
    :header-rows: 1
@@ -366,6 +367,7 @@ The slice sends four kinds of request:
      - 2, tag on the last
      - 1 beat, ``ctl_rsp_write`` = 1
 
+``ctl_req_write`` and ``ctl_req_addr`` are equal on both beats of a write.
 The controller must return every response in the order of the requests, and
 keep the order of requests to one address. It stores the tag with the line.
 The slice asserts ``ctl_rsp_ready`` whenever its two-entry input buffer has
@@ -403,7 +405,9 @@ into the core domain and back through synchronizers.
      - 0
      - Bit 0 ``INIT``: start the initialization command. Bit 1 ``LOAD``:
        load key slot ``SLOT`` into every slice. Bits [6:4] ``SLOT``, 0 to 4.
-       A load of a higher slot number is ignored. Reads as 0.
+       A load of a higher slot number is ignored. With ``INIT`` and
+       ``LOAD`` both set, the initialization command starts first and the
+       load follows it. Reads as 0.
    * - 0x008
      - ``STATUS``
      - RO
@@ -422,7 +426,9 @@ into the core domain and back through synchronizers.
      - RW
      - 0
      - Bits [5:0]: the counter region's base, bits [25:20] of the controller
-       address. A write is copied into every slice.
+       address. A write is copied into every slice. Write it only before the
+       initialization command, with no request in flight. The outcome of a
+       change during traffic is not defined.
    * - 0x014
      - ``INIT_PAGES``
      - RW
@@ -449,7 +455,8 @@ when every slice has acknowledged the copy. A key load completes in the
 background and ``STATUS.LOAD_BUSY`` shows it. During a key load, reads of the
 top registers are answered at once, and every access that needs the slice
 register bus (the slice window and the writes that are copied into the slices)
-waits until the load has finished. A key load waits for every slice to drain.
+waits until the load has finished. Writes to ``KEY`` and ``COMMAND`` also wait
+until the load has finished. A key load waits for every slice to drain.
 A slice's drain includes the re-encryption that it holds and one more for
 each write in its line slots that finds minor 127, up to eight in all, and
 with ``REENC_LIMIT`` = 1 the re-encryptions of all slices run one after the
@@ -489,6 +496,7 @@ Word address ``r`` in the slice window:
      - WO
      - 0
      - Bit 0 ``INIT``: start the initialization command in this slice.
+       Reads as 0.
    * - 0x21
      - ``SLICE_CTR_BASE``
      - RW
@@ -506,18 +514,20 @@ Word address ``r`` in the slice window:
      - Bits [7:0] ``FAIL_COUNT``: integrity failures of reads, of
        re-encrypted lines and of counter-block fetches, saturating at 255.
        Only a core reset clears it. Bit 8 ``INIT_BUSY``. Bit 9
-       ``REENC_BUSY``. Bit 10 ``KEY_PENDING``: a slot waits to take effect.
-       Bits [24:16] are reserved and read as 0. Other bits read as 0.
+       ``REENC_BUSY``: 1 from the slice's request for a grant to the end of
+       the re-encryption. Bit 10 ``KEY_PENDING``: a slot waits to take
+       effect. Bits [24:16] are reserved and read as 0. Other bits read as
+       0.
    * - 0x29
      - ``READ_LINES``
      - RO
      - 0
-     - Fabric reads completed, wrapping at 2^32
+     - Fabric reads answered, failed reads included, wrapping at 2^32
    * - 0x2A
      - ``WRITE_LINES``
      - RO
      - 0
-     - Fabric writes completed
+     - Fabric writes answered, refused writes included
    * - 0x2B
      - ``CTR_MISSES``
      - RO
@@ -543,9 +553,12 @@ then stops taking new requests. ``fab_req_ready`` falls, after the second
 beat of a write that has started, and a request that waits in the port's
 input buffer is not taken into a line slot. The slice waits until every
 request already in a slot has completed and no re-encryption uses any key,
-then makes the slot take effect in one cycle and acknowledges word 5. Requests in a slot
-when word 5 arrives use the old key in full, and requests behind them use the
-new key in full. A line is never encrypted or checked with a mix of the two.
+then makes the slot take effect in one cycle and acknowledges word 5. A
+request has completed once its last response beat has entered the fabric
+port's output stage, where it can still wait while ``fab_rsp_ready`` is 0.
+Requests in a slot when word 5 arrives use the old key in full, and requests
+behind them use the new key in full. A line is never encrypted or checked
+with a mix of the two.
 
 Lines written under the old key fail a read under the new key, so reload a
 slot only after the initialization command, with a new key.
@@ -556,10 +569,11 @@ Initialization command
 Writing ``COMMAND`` with ``INIT`` = 1 clears the data key slots of the top's
 key table and sends
 ``SLICE_COMMAND.INIT`` to every slice. Each slice then stops taking fabric
-requests (``fab_req_ready`` = 0), lets every line in flight and any
-re-encryption finish, clears its four data key slots, invalidates its counter
-cache without writing back dirty blocks, and writes zero counter blocks, each
-with its tag, to pages 0 to ``INIT_PAGES`` - 1 of its counter region. With
+requests (``fab_req_ready`` = 0), lets every request already in a slot
+complete, as under key loading, and any re-encryption finish, clears its four
+data key slots, invalidates its counter cache without writing back dirty
+blocks, and writes zero counter blocks, each with its tag, to pages 0 to
+``INIT_PAGES`` - 1 of its counter region in ascending page order. With
 the controller always ready it writes one block every 41 cycles, at any
 controller latency, because a page's tag (a hash and a cipher step) starts
 only after the previous page's two beats have been sent. A region of 2^20
