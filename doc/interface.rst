@@ -57,26 +57,30 @@ progress on the core side completes there, and its result is discarded.
        pipeline stage, the slice's input register and then the port
        registers. The partners share ``rst_n`` and present no valid beat
        while it is low, so no transfer happens in the first three edges
-       either. ``apb_pready`` is 0 for a
-       transfer in progress.
+       either. ``apb_pready`` is 0 from the second ``pclk`` edge after the
+       reset falls. At the first it can still complete a transfer whose
+       ``apb_pready`` rose before the fall, with its result from before the
+       reset.
      - A fabric request can be accepted from the 6th ``clk`` edge after
        ``rst_n`` rises. Any ``fab_req_valid`` held from the first cycle is
        taken when ``fab_req_ready`` rises.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - ``apb_pready`` is 0.
+     - ``apb_pready`` is 0 from the second ``pclk`` edge after the reset
+       falls. At the first it can still complete a transfer whose
+       ``apb_pready`` rose before the fall, with its result from before the
+       reset.
      - An APB transfer can start in the first ``pclk`` cycle after the
        synchronized release (the 3rd ``pclk`` edge). It waits in its access
        phase until the core side has finished any transfer that the reset cut
        short.
 
-An APB transfer that is in progress when ``rst_n`` is asserted completes
-after the core leaves reset, with ``apb_pslverr`` = 0. Whether its access takes
-effect is free: if the core had not yet taken it when the reset arrived, it is
-performed after the reset, and if the core had already performed it, the reset
-cleared its effect and it is not repeated. A read returns either the value from
-before the reset or the reset value. Repeat your register writes after a core
-reset. Both resets together leave both sides idle.
+An APB transfer that is in progress when ``rst_n`` is asserted, and does not
+complete at the first ``pclk`` edge as the table allows, completes after the
+core leaves reset. The core performs its access after the reset, even if it
+had already performed it before, and the transfer completes with the result
+of that access, as if it had started then. Repeat your other register writes
+after a core reset. Both resets together leave both sides idle.
 
 Data formats
 ------------

@@ -396,10 +396,19 @@ lost and software must initialize it again. The controllers and the fabric's
 partner share ``rst_n`` and drop transfers in flight. An APB reset alone
 clears only the bridge's ``pclk`` side, and the four-phase handshake returns
 to idle on both sides. While a domain is in reset its ports accept nothing and
-present no valid beat, and ``apb_pready`` stays low while the core domain is
-in reset. The minimum lengths and the first accepted transfer are given in
-the interface document. +test=resets runs each reset at its minimum length,
-alone and together, in mid-traffic and in each cycle of an APB transfer.
+present no valid beat.
+
+The bridge takes ``rst_n`` through a third ``reset_sync``, on ``pclk``, which
+asserts at once and releases on the second ``pclk`` edge after ``rst_n``
+rises. It holds back APB completions from the start of a core reset until the
+core has left reset, and a transfer in progress completes after the core has
+performed it again. The core reset leaves the bridge's held read data and
+error as they are, because the ``pclk`` side can still see the acknowledge
+from before the reset for two edges and take the data then.
+
+The minimum lengths and the first accepted transfer are given in the
+interface document. +test=resets runs each reset at its minimum length, alone
+and together, in mid-traffic and in each cycle of an APB transfer.
 
 Top level
 ---------
@@ -415,6 +424,7 @@ Top level
      - ``apb_bridge``
      - ``pclk`` side of APB, four-phase request and acknowledge to the core
        through ``sync_2ff`` wrappers, address and data held while qualified.
+       The request falls on ``apb_pready``, a cycle after the result is taken.
    * - Register file
      - ``mee_regs``
      - Global control and status, ``REENC_LIMIT``, ``CTR_BASE``,
@@ -428,7 +438,8 @@ Top level
      - Counts grants, round-robin among ``reenc_req[7:0]``.
    * - Resets
      - ``reset_sync``
-     - One synchronizer a domain.
+     - One synchronizer a domain, and one of ``rst_n`` on ``pclk`` for the
+       bridge.
    * - Slices
      - ``mee_slice``
      - Eight instances, hardened once.
