@@ -359,7 +359,8 @@ Resets
      - 64 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer
      - Two stages on ``clk`` (``u_core_reset_sync``), then one pipeline
        stage for each slice (``slice_reset_pipe``) and the slice's input
-       register
+       register. Two stages on ``pclk`` (``u_core_pclk_reset_sync``) hold
+       back APB completions.
      - A fabric request can be taken from the 6th ``clk`` edge after
        ``rst_n`` rises.
    * - ``presetn``
@@ -367,9 +368,9 @@ Resets
      - Two stages on ``pclk`` (``u_apb_reset_sync``)
      - An APB transfer can start at the 3rd ``pclk`` edge after the release.
 
-Both resets are active low and assert at once at their synchronizer. Inside
-the block each raw reset reaches both stages of its synchronizer within
-909 ps of the pin. Its release needs no timing from you, because the
+Both resets are active low and assert at once at their synchronizers. Inside
+the block each raw reset reaches both stages of each of its synchronizers
+within 909 ps of the pin. Its release needs no timing from you, because the
 synchronizer takes it at any time, and the pin has no hold or removal check.
 The release of ``rst_n`` passes the same number of flops to every slice, so
 all slices leave reset in one cycle. The port behaviour while a reset is
