@@ -225,9 +225,6 @@ endef
 # revisions follow the top runs, one after the other. The checks that read a
 # top run's final layout follow that run, since a run empties its folder
 # first (run W5 read it too early).
-# With the base alone, the top's run reads nothing of the slice's run, so it
-# starts beside it as soon as the top's layout is made, and the other own
-# checks wait for the slice's run alone.
 # SIGNOFF_REVISIONS=base builds and checks the base alone; each of the
 # revision's parts then reads SKIP in the summary, and the make's result is
 # the base's.
@@ -251,29 +248,20 @@ endef
 signoff: synth-slice eco-slice gds-slice views-slice
 	@mkdir -p $(OWN_CHECKS); rm -f $(OWN_CHECKS)/signoff_*part*.txt $(OWN_CHECKS)/signoff_rest*.txt
 	@$(call part_result,$(MAKE) --no-print-directory signoff-run-mee_slice,signoff-run-mee_slice,$(SLICE_PART_RESULT)) & \
-	slice_runs=$$!; \
 	want_eco=$(SIGNOFF_ECO); eco=0; \
 	if [ $$want_eco -eq 1 ]; then \
 	  $(MAKE) --no-print-directory eco-sources eco-layout-slice eco-gds-slice views-slice-eco || eco=$$?; \
 	else eco=255; fi; \
 	if [ $$eco -eq 0 ]; then \
 	  $(call part_result,$(MAKE) --no-print-directory signoff-run-mee_slice_eco,signoff-run-mee_slice_eco,$(ECO_SLICE_PART_RESULT)) & \
-	  slice_runs="$$slice_runs $$!"; \
 	elif [ $$want_eco -eq 0 ]; then echo "$(ECO_SKIPPED)" > $(ECO_SLICE_PART_RESULT); \
 	else echo "FAIL  the revision's slice layout (exit $$eco)" > $(ECO_SLICE_PART_RESULT); fi; \
 	layout=0; $(MAKE) --no-print-directory synth-top eco-top gds-top || layout=$$?; \
 	if [ $$layout -eq 0 ] && [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory eco-gds-top || eco=$$?; fi; \
-	top_started=0; \
-	if [ $$layout -eq 0 ] && [ $$want_eco -eq 0 ]; then \
-	  ( $(call run_parts,signoff-run-mee_top $(TOP_RUN_PARTS),$(OWN_CHECKS)/signoff_top_part.txt) ) > $(OWN_CHECKS)/signoff_top_part.log 2>&1 & \
-	  top_started=1; \
-	fi; \
-	wait $$slice_runs; \
+	wait; \
 	[ $$layout -eq 0 ] || { echo "FAIL  the top's layout (exit $$layout)"; exit 1; }; \
 	[ -f $(SLICE_PART_RESULT) ] || { echo "FAIL  the slice's sign-off run left no result"; exit 1; }; \
-	if [ $$top_started -eq 0 ]; then \
-	  ( $(call run_parts,signoff-run-mee_top $(TOP_RUN_PARTS),$(OWN_CHECKS)/signoff_top_part.txt) ) > $(OWN_CHECKS)/signoff_top_part.log 2>&1 & \
-	fi; \
+	( $(call run_parts,signoff-run-mee_top $(TOP_RUN_PARTS),$(OWN_CHECKS)/signoff_top_part.txt) ) > $(OWN_CHECKS)/signoff_top_part.log 2>&1 & \
 	if [ $$eco -eq 0 ]; then \
 	  ( $(call run_parts,signoff-run-mee_top_eco,$(OWN_CHECKS)/signoff_eco_top_part.txt) ) > $(OWN_CHECKS)/signoff_eco_top_part.log 2>&1 & \
 	elif [ $$want_eco -eq 0 ]; then echo "$(ECO_SKIPPED)" > $(OWN_CHECKS)/signoff_eco_top_part.txt; \
