@@ -971,6 +971,17 @@ package mee_test_pkg;
       end
       push_read(0, {page, 6'd0});
       for (int s = 0; s < SLICES; s += 6) push_write(s, {page, 6'd0});
+
+      // Slice 3 overflows page 80 at the same time, which is not cached and has line 0 at minor 1 and line 40
+      // at minor 127. Two writes of line 1 wait for their pads behind the fetch when the write of line 40
+      // overflows, and the sequencer reads line 1 in the cycle after line 0. That read must wait until both
+      // writes have been sent, so that line 1 is re-encrypted with the second write's data.
+      seed_line(3, {20'h00050, 6'd0}, 0, random_line(), 64'd0, 7'd1);
+      seed_line(3, {20'h00050, 6'd40}, 0, random_line(), 64'd0, 7'd127);
+      push_write(3, {20'h00050, 6'd1});
+      push_write(3, {20'h00050, 6'd1});
+      push_write(3, {20'h00050, 6'd40});
+      push_read(3, {20'h00050, 6'd1});
       start = cycle;
       while (reenc_writes_seen[0] == reenc_before && cycle - start < 4000) @(posedge bus.clk);
       if (reenc_writes_seen[0] == reenc_before)
@@ -1006,7 +1017,7 @@ package mee_test_pkg;
         push_read(s, {page, 6'd20});
       end
       wait_idle("rewrite");
-      check_slice_registers("reenc_lines", 8'h41);
+      check_slice_registers("reenc_lines", 8'h49);
     endtask
 
     // core_reset: rst_n in mid-traffic and in each beat of each channel
