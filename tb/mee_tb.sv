@@ -191,10 +191,19 @@ module mee_tb;
   end
 
   // Reset port checks
+  // The core has left reset at the 6th clk edge after rst_n rises, when it can take a fabric request. The first
+  // pclk edge of a core reset can still show a completion that was set before rst_n fell.
+  always @(posedge bus.clk) begin
+    if (!bus.rst_n) clk_edges_since_release = 0;
+    else if (clk_edges_since_release < 6) clk_edges_since_release++;
+  end
+
   always @(posedge bus.pclk) begin
     presetn_low_edges <= bus.presetn ? 0 : presetn_low_edges + 1;
-    rst_n_low_pclk_edges <= bus.rst_n ? 0 : rst_n_low_pclk_edges + 1;
     if (!bus.presetn && presetn_low_edges >= 1 && bus.apb_pready) fail("apb_pready is 1 in APB reset");
+    core_reset_pclk_edges = (!bus.rst_n || clk_edges_since_release < 6) ? core_reset_pclk_edges + 1 : 0;
+    if (core_reset_pclk_edges >= 2 && bus.apb_pready)
+      fail($sformatf("apb_pready is 1 at pclk edge %0d of a core reset", core_reset_pclk_edges));
   end
 
   // First fabric acceptance after a core reset
@@ -229,7 +238,8 @@ module mee_tb;
     release_edges = 0;
     last_progress = 0;
     presetn_low_edges = 0;
-    rst_n_low_pclk_edges = 0;
+    core_reset_pclk_edges = 0;
+    clk_edges_since_release = 6;
     for (int s = 0; s < SLICES; s++) first_accept_edge[s] = 0;
     test = new(bus);
     test.configure();
