@@ -1199,6 +1199,8 @@ package mee_test_pkg;
 
     task automatic test_resets();
       logic [31:0] value;
+      longint      read_start;
+      int          read_edges;
       set_agents(70, 10, 70, 100, 60);
       phase("start-up");
       start_up(16, 6'h19, 1);
@@ -1335,6 +1337,45 @@ package mee_test_pkg;
         write_done(addr, value);
         expect_register(ID, ID_VALUE);
       end
+
+      // A read cut by rst_n returns the value from before the reset or the reset value
+      phase("rst_n at each clk edge of an APB read");
+      apb_write(REENC_LIMIT, 11);
+      @(posedge bus.pclk);
+      read_start = cycle;
+      apb_read(REENC_LIMIT, value, 0, 1);
+      read_edges = int'(cycle - read_start);
+      if (value[3:0] != 4'd11) fail($sformatf("REENC_LIMIT reads %0d, expected 11", value[3:0]));
+      $display("[tb] a read of REENC_LIMIT takes %0d clk edges from its setup phase", read_edges);
+      for (int k = 0; k <= read_edges; k++) begin
+        realtime reset_time;
+        realtime done_time;
+        apb_write(REENC_LIMIT, 11);
+        @(posedge bus.pclk);
+        fork
+          begin
+            apb_read(REENC_LIMIT, value, 0, 1);
+            done_time = $realtime;
+          end
+          begin
+            repeat (k) @(posedge bus.clk);
+            @(negedge bus.clk);
+            reset_time = $realtime;
+            core_reset_begin();
+            #(core_reset_minimum());
+            core_reset_end();
+          end
+        join
+        release_watch = 0;
+        value &= 32'hf;
+        $display("[tb] rst_n %0d clk edges into a read of REENC_LIMIT, which completed %s it and read %0d", k,
+                 done_time < reset_time ? "before" : "after ", value);
+        if (done_time < reset_time && value != 11)
+          fail($sformatf("REENC_LIMIT read that completed before rst_n returns %0d, expected 11", value));
+        else if (value != 11 && value != 1)
+          fail($sformatf("REENC_LIMIT read cut by rst_n returns %0d, expected 11 or the reset value 1", value));
+      end
+      expect_register(REENC_LIMIT, 1, 32'hf);
 
       // Both resets follow at once, because the shift leaves the state random
       phase("scan shift after a key load, then both resets");
