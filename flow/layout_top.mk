@@ -34,7 +34,7 @@ endef
 
 $(foreach stage,$(TOP_CORNER_STAGES),$(eval $(call top_corner_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
-$(TOP_BUILD)/cts/mee_top.def $(TOP_BUILD)/route/mee_top.def $(TOP_BUILD)/eco/mee_top.def: %/mee_top.def: %/mee_top.odb
+$(TOP_BUILD)/cts/mee_top.def $(TOP_BUILD)/route/mee_top.def $(TOP_BUILD)/repair/mee_top.def $(TOP_BUILD)/eco/mee_top.def: %/mee_top.def: %/mee_top.odb
 
 # Extract the routed top as sign-off does
 # The router's own extraction gives the clock trunk's wires about a quarter
@@ -42,23 +42,41 @@ $(TOP_BUILD)/cts/mee_top.def $(TOP_BUILD)/route/mee_top.def $(TOP_BUILD)/eco/mee
 # the ECO stage balances the slice clock pins and repairs timing on this one.
 EXTRACT_TOOL ?= openroad
 TOP_SIGNOFF_SPEF = $(TOP_BUILD)/route/signoff.spef
+TOP_REPAIR_SPEF = $(TOP_BUILD)/repair/signoff.spef
 
-$(TOP_SIGNOFF_SPEF): $(TOP_BUILD)/route/mee_top.odb $(LAYOUT_ROOT)/flow/top/extract.tcl $(SLICE_ABSTRACT)
-	@echo "layout: mee_top extraction"
-	@rm -f $@
+# Arguments: stage
+define top_extraction
+$(TOP_BUILD)/$(1)/signoff.spef: $(TOP_BUILD)/$(1)/mee_top.odb $(LAYOUT_ROOT)/flow/top/extract.tcl $(SLICE_ABSTRACT)
+	@echo "layout: mee_top $(1) extraction"
+	@rm -f $$@
 	cd $(LAYOUT_ROOT) && env LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(SLICE_ABSTRACT))" \
-	  DEF=$(abspath $(TOP_BUILD)/route/mee_top.def) RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(abspath $@) \
-	  $(EXTRACT_TOOL) -exit -no_splash -no_init flow/top/extract.tcl > $(abspath $(TOP_BUILD)/route)/extract.log 2>&1 \
-	  || { tail -20 $(abspath $(TOP_BUILD)/route)/extract.log; rm -f $@; exit 1; }
+	  DEF=$(abspath $(TOP_BUILD)/$(1)/mee_top.def) RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$$(abspath $$@) \
+	  $(EXTRACT_TOOL) -exit -no_splash -no_init flow/top/extract.tcl > $(abspath $(TOP_BUILD)/$(1))/extract.log 2>&1 \
+	  || { tail -20 $(abspath $(TOP_BUILD)/$(1))/extract.log; rm -f $$@; exit 1; }
+endef
 
-# Timing ECO on the routed top
-$(TOP_BUILD)/eco/inputs.sum: layout-force | $(TOP_BUILD)/route/mee_top.odb $(TOP_SIGNOFF_SPEF)
-	$(call content_stamp,$@,$(LAYOUT_ROOT)/flow/eco.tcl $(TOP_CORNER_FIXED) \
-	  $(TOP_BUILD)/route/mee_top.odb $(TOP_SIGNOFF_SPEF),$(TOP_CORNER_WORDS))
+$(foreach stage,route repair,$(eval $(call top_extraction,$(stage))))
 
-$(TOP_BUILD)/eco/mee_top.odb: $(TOP_BUILD)/eco/inputs.sum
-	$(call run_stage,mee_top,eco,flow/eco.tcl,$(TOP_CORNER_ENV) LEVEL=top \
-	  INPUT_DB=$(abspath $(TOP_BUILD)/route/mee_top.odb) INPUT_SPEF=$(abspath $(TOP_SIGNOFF_SPEF)))
+# Timing ECO on the routed top, in two passes
+# The first pass (repair) balances the slice clock pins, aligns the top
+# registers and repairs timing, then times its routed result with the router's
+# own extraction, which can read the clock far from sign-off's (run T27: slice
+# pin spread 17.6 ps and top registers 7.3 ps early, against 7.1 ps and 5.7 ps
+# late in sign-off's extraction). The second pass (eco) times the first one's
+# wires with sign-off's extraction and repairs only what that shows.
+# Arguments: stage, input stage, input SPEF
+define top_eco_pass
+$(TOP_BUILD)/$(1)/inputs.sum: layout-force | $(TOP_BUILD)/$(2)/mee_top.odb $(3)
+	$$(call content_stamp,$$@,$(LAYOUT_ROOT)/flow/eco.tcl $(TOP_CORNER_FIXED) \
+	  $(TOP_BUILD)/$(2)/mee_top.odb $(3),$(TOP_CORNER_WORDS))
+
+$(TOP_BUILD)/$(1)/mee_top.odb: $(TOP_BUILD)/$(1)/inputs.sum
+	$$(call run_stage,mee_top,$(1),flow/eco.tcl,$(TOP_CORNER_ENV) LEVEL=top \
+	  INPUT_DB=$(abspath $(TOP_BUILD)/$(2)/mee_top.odb) INPUT_SPEF=$(abspath $(3)))
+endef
+
+$(eval $(call top_eco_pass,repair,route,$(TOP_SIGNOFF_SPEF)))
+$(eval $(call top_eco_pass,eco,repair,$(TOP_REPAIR_SPEF)))
 
 $(TOP_BUILD)/eco/routed.png: $(TOP_BUILD)/eco/mee_top.odb
 	cd $(LAYOUT_ROOT) && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_BUILD)/eco/mee_top.def) \
