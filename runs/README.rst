@@ -10,8 +10,11 @@ RTL freeze was declared at commit 87d870f and declared again at commit
 e8eef74, which carries the counter-block check (case S5 of the design
 review and the failing run ``+test=counter_tamper``, in commits b2778f7,
 0349ce7 and e8eef74). Runs up to W3 use the RTL of 87d870f, and later runs
-that of e8eef74. Any later RTL change names the report, review case or
-failing test behind it.
+that of e8eef74, up to W7. The mends of the sequencer's tracker question
+(763ab55) and of the APB bridge across a core reset (a77f401), behind the
+failing runs ``+test=reenc_lines`` and ``+test=resets`` (run M1), change the
+RTL again, and runs from T27 on use it. Any later RTL change names the
+report, review case or failing test behind it.
 
 .. list-table::
    :header-rows: 1
@@ -553,6 +556,31 @@ failing test behind it.
      - 0 router violations
      - 143 cells of 300 (126 added, 17 removed)
      - The overflow-headroom patch with the page register on the query port
+   * - M1
+     - 72d1db7
+     - testbench
+     - ``reenc_lines`` and ``resets`` on the RTL before the mends (b1b64e1):
+       both fail; on the mended RTL all twelve runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - Two base mends and the tests that show them
+   * - T27
+     - ccdf2eb, 7ba4584
+     - both
+     - layout of the mended RTL; the top's ECO read -6.2 ps and -4.8 ps on
+       the router's extraction and +8.4 ps and +1.3 ps on sign-off's, with
+       no edit in the new second pass
+     - slice +11.0 (route); top +8.4 (second ECO pass)
+     - 0
+     - slice +4.7; top +1.3 (second ECO pass)
+     - 0
+     - 0 router violations
+     - slice 56.7%
+     - Layout of the mended RTL and the top's second ECO pass
 
 Records
 -------
@@ -588,3 +616,5 @@ Records
    e3_eco_stages
    e4_eco_patch
    t26_clock_slew
+   m1_base_mends
+   t27_top_second_eco_pass
