@@ -84,9 +84,10 @@ The other ten runs pass on both. The revision's runs (``make bench-eco``)
 fail in ``reenc_lines`` and ``resets`` on the revision's RTL without the
 mends, including the early-start case on slice 4 (``read of line 0001481
 reaches the controller before the re-encryption write of the line is
-acknowledged``), and all twelve pass with them; those revision runs were
-made in a separate checkout before the tests landed and were not repeated
-on the landed commit.
+acknowledged``), and all twelve pass with them. ``make bench-eco`` on
+commit 7ba4584, which carries the tests and the revision's patches onto the
+mended RTL, passed all twelve revision runs (112 s in all, beside a whole
+sign-off run).
 
 The new ``resets`` phase takes the run from about 4 s to about 7 s, and
 the twelve runs from about 53 s to about 55 s on a loaded machine, against
