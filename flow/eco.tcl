@@ -29,6 +29,15 @@ foreach corner {slow fast} {
 set before [corner_slacks]
 puts "eco: routed $before"
 
+# Count slew violations with scan_en free, as sign-off does in both modes
+proc slew_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+set slew_before [slew_violations]
+
 # Note every instance's master and place and every net's pins, to find what
 # the repair changes
 proc net_pins {net} {
@@ -60,7 +69,8 @@ if {$level eq "top"} {
     }
   }
 }
-if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_ps] < 0} {
+if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_ps] < 0
+    || ($level eq "top" && $slew_before > 0)} {
   remove_fillers
   global_route -start_incremental
   if {$spread_miss} {
@@ -208,6 +218,18 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
       }
     }
     puts "eco: $slowed buffers ahead of slice pins slowed, $added added, $undone edits undone for setup"
+
+    # Repair the slews that the setup repair left over their limit
+    # The repair trades drive for area, and on run W8 it left the scan_en
+    # inverter of the bridge's read data driving 31 loads at 357 ps at SS
+    # (limit 320 ps), which sign-off's electrical check failed.
+    set slew_left [slew_violations]
+    if {$slew_left > 0} {
+      unset_case_analysis [get_ports scan_en]
+      repair_design
+      set_case_analysis 0 [get_ports scan_en]
+      puts "eco: $slew_left slew violations repaired, [slew_violations] left"
+    }
   }
 
   # Legalize only new and resized cells
@@ -300,11 +322,8 @@ if {$level eq "top"} {
   set figures [concat $figures [report_clock_alignment eco]]
   report_late_registers $late_pins
   check_port_buffers
-} else {
-  unset_case_analysis [get_ports scan_en]
-  lappend figures slew_violations [sta::max_slew_violation_count]
-  set_case_analysis 0 [get_ports scan_en]
 }
+lappend figures slew_violations [slew_violations]
 set clock_slew [clock_pin_slew]
 lappend figures clock_slew_ps $clock_slew eco_minutes $eco_minutes
 check_macros
