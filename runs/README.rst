@@ -581,6 +581,43 @@ report, review case or failing test behind it.
      - 0 router violations
      - slice 56.7%
      - Layout of the mended RTL and the top's second ECO pass
+   * - W8
+     - 7ba4584, 1859958 (the top)
+     - both
+     - make signoff of the mended base from a clean checkout: slice SIGNOFF
+       PASS; the top's first run failed electrical (31 pins over their slew
+       limit), and the top laid out again on 1859958 gave SIGNOFF PASS; flat
+       timing misses hold at FF by 2.6 ps; every other own check passes
+     - slice +6.0, top +8.2 (sign-off); func SS +19.2 (flat)
+     - 0
+     - slice +3.8, top +1.2 (sign-off); edge -2.6 (flat, FF)
+     - 0
+     - 0 router violations; drc passed at both levels
+     - slice 56.7%; top clock slew 36.5 ps at TT
+     - Whole sign-off of the mended base
+   * - D5, D6
+     - 7ba4584 (W8's build)
+     - slice
+     - sign-off drc check with ``--seed 2`` and ``--seed 3``
+     -
+     -
+     -
+     -
+     - drc passed on two more draws of 68 of 338 windows
+     -
+     - Whole sign-off of the mended base
+   * - T28
+     - 1859958 with a trial change
+     - top
+     - the second ECO pass made to run the edge-hold step below 10 ps of
+       hold: no edit; not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     - Whole sign-off of the mended base
 
 Records
 -------
@@ -618,3 +655,4 @@ Records
    t26_clock_slew
    m1_base_mends
    t27_top_second_eco_pass
+   w8_make_signoff
