@@ -13,10 +13,12 @@ been checked.
 
 Every figure names the run that measured it, and the runs are listed in
 Runs. The figures are of the base design, the RTL with the counter-block
-check. The whole run W7 (commit ac81db6) rebuilt both levels from a clean
-checkout and signed both off; its slice layout is the one of runs W4 to W6,
-so figures named W4 hold for W7 too. Its top differs from W5's (T21's) in
-the ECO stage alone. A figure that no run gives is marked "not measured".
+check and the two mends of run M1. The whole run W8 rebuilt both levels from
+a clean checkout of commit 7ba4584 and signed the slice off. Its top was laid
+out again on commit 1859958, whose ECO stage repairs the slews that its
+setup repair left over their limit, and signed off. Figures named by an
+earlier run were measured on the layouts before the mends, whose pins and
+floorplan W8 keeps. A figure that no run gives is marked "not measured".
 
 Outline and pins
 ----------------
@@ -313,36 +315,39 @@ the top and in every slice, to lie within 30 ps of the mean, and the slice
      - Setup
      - Hold
    * - Sign-off, slack check
-     - W7
-     - +1.3 ps at SS
-     - +7.0 ps at FF
+     - W8
+     - +8.2 ps at SS
+     - +1.2 ps at FF (a scan path between top registers)
    * - Flat timing, functional, SS
-     - W7
-     - +5.9 ps, ``ctl_rsp_data[808]`` into ``u_slice3``
-     - +17.3 ps
+     - W8
+     - +19.2 ps, ``ctl_rsp_data[929]`` into ``u_slice3``
+     - +17.8 ps
    * - Flat timing, functional, FF
-     - W7
-     - +133.5 ps
-     - +4.1 ps, and +5.5 ps across a slice edge
+     - W8
+     - +131.9 ps
+     - -2.6 ps across a slice edge, ``ctl_rsp_data[1935]`` into
+       ``u_slice7`` (fails)
    * - Flat timing, shift, SS and FF
-     - W7
-     - +675.3 ps, +789.6 ps
-     - +22.0 ps, +6.2 ps
+     - W8
+     - +668.5 ps, +780.2 ps
+     - +20.2 ps, -2.5 ps (fails, the same path)
    * - Flat timing, worst ``clk`` port register from the mean (limit 30 ps)
-     - W7
-     - +19.3 ps at SS (``slice_reset_pipe[1]``) and +22.2 ps at FF
-       (``slice_reset_pipe[7]``)
+     - W8
+     - +20.6 ps at SS (``u_core_reset_sync.stage1``) and +22.5 ps at FF
+       (``slice_reset_pipe[6]``)
      -
    * - Flat timing, worst ``pclk`` port register from the mean
-     - W7
-     - -4.2 ps at SS, -1.9 ps at FF
+     - W8
+     - -3.2 ps at SS, -5.7 ps at FF
      -
 
 The top's ECO stage hangs late port registers on the branch above their
 leaf (commit c9ccedd), with a leaf buffer midway to far ones (commit
-8366823), which keeps the clock pin slew at 33.6 ps at TT (W7). Sign-off's
-setup margin at SS is +1.3 ps, so the controller port paths leave little to
-spare.
+8366823), which keeps the clock pin slew at 36.5 ps at TT (W8). Flat timing
+misses hold at FF by 2.6 ps on one controller response input of
+``u_slice7``, which sign-off's view of the slice passes, so an input hold
+margin at ``ctl_rsp_data`` is not shown (Runs, "Whole sign-off of the mended
+base").
 
 Resets
 ------
@@ -487,21 +492,21 @@ the typical corner, and its percentages are of that corner's 0.7 V.
      - Worst place
    * - Slice
      - 1%
-     - W4
+     - W8
      - 0.50% (3.48 mV)
      - 0.53% (3.73 mV)
      - the tag macro ``u_ctr_cache.g_tag[1].u_tag_ram.u_mem``
    * - Top
      - 2%
-     - W7 (T13 the same)
-     - 1.30% (9.1 mV)
+     - W8
+     - 1.37% (9.6 mV)
      - 0.84% (5.9 mV)
-     - VDD at ``clkbuf_leaf_18_clk_top_tap_clock`` (457.7, 273.0 um), VSS
+     - VDD at ``clkbuf_leaf_32_clk_top_tap_clock`` (468.5, 267.6 um), VSS
        at the supply pins of ``u_slice7``
    * - Sum
      - 3%
      -
-     - 1.80% (12.6 mV)
+     - 1.87% (13.1 mV)
      - 1.37% (9.6 mV)
      -
 
@@ -510,8 +515,8 @@ millivolts it stays under 18.9 mV, which is 3% of the slow corner's 0.63 V.
 The figures hold for bumps at these places with an ideal supply at each.
 Any drop in the package and in the chip's grid above the bumps is yours.
 
-Sign-off's power run on the workload gives 44.9 mW a slice (run W4) and
-362.7 mW for the block (runs T13 and W7) at the typical corner. The specification
+Sign-off's power run on the workload gives 45.3 mW a slice and 365.9 mW
+for the block (run W8) at the typical corner. The specification
 counts 13 mW a slice for the macros, 104 mW for the block.
 
 SRAM views
@@ -671,10 +676,11 @@ Status and what was not checked
 -------------------------------
 
 The base is signed off at both levels on the RTL with the counter-block
-check: run W7 gave SIGNOFF PASS for the slice (28 checks, setup +10.7 ps at
-SS and hold +4.1 ps at FF) and for the top (29 checks, setup +1.3 ps and
-hold +7.0 ps), and flat timing and the project's own checks passed. The ECO
-revision is not signed off: its overflow-headroom change is not laid out
+check and the two mends: run W8 gave SIGNOFF PASS for the slice (28 checks,
+setup +6.0 ps at SS and hold +3.8 ps at FF) and for the top (29 checks,
+setup +8.2 ps and hold +1.2 ps). The project's own checks passed except flat
+timing, which misses hold at FF by 2.6 ps on one path into ``u_slice7``. The
+ECO revision is not signed off: its overflow-headroom change is not laid out
 (runs E4 and E5).
 
 .. list-table::
@@ -687,24 +693,25 @@ revision is not signed off: its overflow-headroom change is not laid out
      - The kit has no sign-off deck, so sign-off runs the flow's KLayout deck.
        On a die of more than 36 windows of 10 um it checks 36 of them or a
        fifth, whichever is more. On the final layouts it ran on three draws
-       of 68 of the slice's 338 windows (W4 to W7, and ``--seed 2`` and
-       ``--seed 3`` in runs D2 and D4) and on one draw of 622 of the top's
-       3,108 (W7). How far the draws overlap is not reported; the other
-       windows are not checked.
+       of 68 of the slice's 338 windows (W8, and ``--seed 2`` and
+       ``--seed 3`` in runs D5 and D6) and on one draw of 622 of the top's
+       3,108 (W8). How far the draws overlap is not reported; the
+       other windows are not checked.
    * - lvs
      - On ASAP7, lvs holds each cell's layout to its library's and traces
        metal and vias to every pin, supplies included. It extracts no
        device. The top's lvs traces the slices' pins without looking inside
        them, which the slice's own run covers (run W3). The SRAMs are seen
-       only at their pins. The top's lvs and routing checks passed on W7's
+       only at their pins. The top's lvs and routing checks passed on W8's
        layout.
    * - Antenna
      - Not applicable, because ASAP7 has no antenna rules.
    * - Flat timing
      - The project's own check, not a sign-off check. It reads the SRAMs'
        typical views at both corners and reduces each net's parasitics to a
-       pi model. On W7 it passes in both modes at SS and FF (port
-       registers within +22.2 ps of the mean, limit 30 ps).
+       pi model. On W8 it passes in both modes at SS (port registers within
+       +22.5 ps of the mean, limit 30 ps) and fails hold at FF by 2.6 ps
+       (func) and 2.5 ps (shift) on one path into ``u_slice7``.
    * - Sign-off slack at the slice pins
      - Sign-off reads each slice through its timing view, which leaves out
        the enable check of the slice's clock gates. A handshake input
@@ -715,7 +722,7 @@ revision is not signed off: its overflow-headroom change is not laid out
        1, so its own transitions are not timed. The time it needs to settle
        is not measured.
    * - Static drop
-     - Measured on W7's layouts: VDD 1.30% and VSS 0.84% at the top, with
+     - Measured on W8's layouts: VDD 1.37% and VSS 0.84% at the top, with
        the slice's own 0.50% and 0.53%.
    * - Slice equivalence
      - Proved with the x constants of the RTL reference taken as don't-care.
