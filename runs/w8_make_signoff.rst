@@ -213,6 +213,28 @@ this layout (the pass entered its edits whenever the top's hold was under
 pins was not looked into. The change was not kept, and the miss stands in
 ``signoff/pending`` as ``flat_timing_hold``.
 
+Flat timing's path report shows where the margin goes. The capturing
+register gets its clock at 356.1 ps, 25.9 ps after the mean of every
+``clk`` register (330.2 ps), and 4.0 ps after its leaf buffer, while the
+data leaves the port at the reference register's 306.5 ps and passes the
+top's input buffer, the slice's input buffer and two hold buffers inside the
+slice (61.5 ps in all). The miss therefore comes from a late port register
+in the slice's clock tree at FF, which the slice's own check of its port
+registers (within 7.5 ps of their mean at FF) does not show against the mean
+of all registers.
+
+.. code-block:: text
+
+     1.3  307.8 v ctl_rsp_data[1935] (in)
+     8.1  315.8 v input1092/Y (BUFx6f_ASAP7_75t_SL)
+     9.1  324.9 v u_slice7/input50/Y (BUFx2_ASAP7_75t_SL)
+    24.4  349.4 v u_slice7/hold16758/Y (HB3xp67_ASAP7_75t_L)
+    18.6  368.0 v u_slice7/hold16759/Y (HB2xp67_ASAP7_75t_L)
+     4.0  356.1 ^ u_slice7/u_ctl_response.pin_data_q[200]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     8.0  364.1   clock uncertainty
+     6.6  370.6   library hold time
+          -2.6   slack (VIOLATED)
+
 Not run
 -------
 
