@@ -235,6 +235,13 @@ of all registers.
      6.6  370.6   library hold time
           -2.6   slack (VIOLATED)
 
+Hand-off views
+--------------
+
+``make views`` in W8's build after the runs wrote the base's views from
+W8's layouts and sign-off runs (1859958's top) into ``build/views/base/``:
+23 files, and the manifest check passes.
+
 Not run
 -------
 
