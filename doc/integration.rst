@@ -694,9 +694,9 @@ ECO revision is not signed off: its overflow-headroom change is not laid out
        On a die of more than 36 windows of 10 um it checks 36 of them or a
        fifth, whichever is more. On the final layouts it ran on three draws
        of 68 of the slice's 338 windows (W8, and ``--seed 2`` and
-       ``--seed 3`` in runs D5 and D6) and on one draw of 622 of the top's
-       3,108 (W8). How far the draws overlap is not reported; the
-       other windows are not checked.
+       ``--seed 3`` in runs D5 and D6) and on two draws of 622 of the top's
+       3,108 (W8, and ``--seed 2`` in run D7). How far the draws overlap
+       is not reported; the other windows are not checked.
    * - lvs
      - On ASAP7, lvs holds each cell's layout to its library's and traces
        metal and vias to every pin, supplies included. It extracts no

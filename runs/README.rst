@@ -606,6 +606,18 @@ report, review case or failing test behind it.
      - drc passed on two more draws of 68 of 338 windows
      -
      - Whole sign-off of the mended base
+   * - D7
+     - 1859958 (W8's build)
+     - top
+     - sign-off drc check with ``--seed 2`` (``--seed 3``, run D8, stopped
+       unfinished)
+     -
+     -
+     -
+     -
+     - drc passed on another 622 of 3,108 windows
+     -
+     - Whole sign-off of the mended base
    * - T28
      - 1859958 with a trial change
      - top

@@ -235,6 +235,22 @@ of all registers.
      6.6  370.6   library hold time
           -2.6   slack (VIOLATED)
 
+Two more draws of the top's drc
+-------------------------------
+
+Run D7 was ``signoff run signoff/mee_top.toml --only drc --seed 2 -j 8`` with
+its own output folder on the final top (1859958's layout), beside the views
+and a CI dry run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3841 s
+           note: the deck ran on 622 of the die's 3108 windows; --seed draws others
+           note: 581972 markers lie in 17 rules that stock blocks break too, and are not judged
+
+Run D8, the same with ``--seed 3`` at six cores, was stopped unfinished to
+let D7 end in time, and gives no result.
+
 Hand-off views
 --------------
 
