@@ -1,5 +1,5 @@
 Two base mends and the tests that show them
-==========================================
+===========================================
 
 Two defects were found in the base RTL that runs W4 to W7 had laid out and
 signed off. Both were mended at their cause, and each has a test in the

@@ -1,5 +1,5 @@
 Layout of the mended RTL and the top's second ECO pass
-=====================================================
+======================================================
 
 Run T27 laid out both levels from the RTL with the two base mends (the
 sequencer's tracker question, 763ab55, and the APB bridge across a core
