@@ -735,6 +735,13 @@ ECO revision is not signed off: its overflow-headroom change is not laid out
        initialization command with a new counter key (Sankuru-MEE
        specification, "Counter-block check"). A system that must detect it
        needs a counter tree with an on-chip root around this block.
+   * - APB completion at a core reset
+     - The bridge's ``pclk`` copy of ``rst_n`` asserts at once, so a fall
+       of ``rst_n`` inside the setup window of a ``pclk`` edge can resolve
+       ``apb_pready`` and ``apb_pslverr`` differently at that edge when the
+       access had failed. Simulation cannot show this. Back-to-back APB
+       transfers may take one ``pclk`` cycle more than before the mend,
+       which was not measured.
    * - ECO revision
      - Not laid out, so its timing, drop, cell count and chain lengths are
        not measured.
