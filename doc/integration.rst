@@ -739,9 +739,7 @@ ECO revision is not signed off: its overflow-headroom change is not laid out
      - The bridge's ``pclk`` copy of ``rst_n`` asserts at once, so a fall
        of ``rst_n`` inside the setup window of a ``pclk`` edge can resolve
        ``apb_pready`` and ``apb_pslverr`` differently at that edge when the
-       access had failed. Simulation cannot show this. Back-to-back APB
-       transfers may take one ``pclk`` cycle more than before the mend,
-       which was not measured.
+       access had failed. Simulation cannot show this.
    * - ECO revision
      - Not laid out, so its timing, drop, cell count and chain lengths are
        not measured.

@@ -722,7 +722,7 @@ reason = "held on pclk from before the request rises until the acknowledge retur
 scheme = "qualified"
 from = ["u_bridge.key_rdata", "u_bridge.core_error"]
 to = ["u_bridge.key_prdata", "u_bridge.pslverr_q"]
-reason = "held on clk from the end of an access until the next one starts and not cleared by the core reset, so they are stable whenever pclk can see the synchronized acknowledge, and pclk takes them only then"
+reason = "set in the clk edge that raises the acknowledge and not cleared by the core reset; pclk loads them only for its own request while it sees that acknowledge, and the access that next changes them starts only after pclk has seen the acknowledge fall (across a core reset, through the reset's minimum length); an access cut by an APB reset can change them under its early acknowledge, while pclk holds no request"
 
 [[crossing]]
 scheme = "reset"
