@@ -69,8 +69,20 @@ if {$level eq "top"} {
     }
   }
 }
-if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_ps] < 0
-    || ($level eq "top" && $slew_before > 0)} {
+# The second pass at the top also takes the list of slice input pins that
+# flat timing reads short of hold (flow/top/flat_hold.tcl)
+set flat_hold_pins [expr {[info exists ::env(FLAT_HOLD_PINS)] ? $::env(FLAT_HOLD_PINS) : ""}]
+if {$flat_hold_pins ne ""} {
+  if {$level ne "top"} {
+    fail_stage "FLAT_HOLD_PINS is for the top's ECO stage"
+  }
+  require_env {FLAT_HOLD_TARGET_PS}
+  source $flow_dir/top/flat_hold.tcl
+}
+# Without a timing miss, only the listed pins are edited
+set timing_miss [expr {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_ps] < 0
+  || ($level eq "top" && $slew_before > 0)}]
+if {$timing_miss || $flat_hold_pins ne ""} {
   remove_fillers
   global_route -start_incremental
   if {$spread_miss} {
@@ -82,7 +94,7 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
     set before [corner_slacks]
     puts "eco: balanced $before"
   }
-  if {$level eq "top"} {
+  if {$level eq "top" && $timing_miss} {
     set late_pins [pull_late_registers $late_register_limit $late_register_reach]
   }
   set_opt_config -area_per_period 10
@@ -94,7 +106,7 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
     repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
   }
-  if {$level eq "top"} {
+  if {$level eq "top" && $timing_miss} {
     restore_port_buffers $port_buffer
     set edge_hold_margin 10
 
@@ -218,6 +230,14 @@ if {$spread_miss || [dict get $before wns_ps] < 0 || [dict get $before hold_wns_
       }
     }
     puts "eco: $slowed buffers ahead of slice pins slowed, $added added, $undone edits undone for setup"
+  }
+  if {$level eq "top"} {
+    # Slow the nets into the slice pins that flat timing reads short of hold
+    # A buffer stays only where the pin keeps at least 10 ps of flat setup, and
+    # a pin takes three at most (a BUFx2 adds about 7 ps at FF and 14 at SS).
+    if {$flat_hold_pins ne ""} {
+      set flat_hold [flat_hold_edits $flat_hold_pins $::env(FLAT_HOLD_TARGET_PS) 10 BUFx2_ASAP7_75t_L $slice_master 3]
+    }
 
     # Repair the slews that the setup repair left over their limit
     # The repair trades drive for area, and on run W8 it left the scan_en
@@ -318,6 +338,10 @@ if {$edits} {
 }
 set figures [concat [corner_slacks] [list routed_wns_ps [dict get $before wns_ps] \
   routed_hold_wns_ps [dict get $before hold_wns_ps] edits $edits drc $drc_count antennas $antenna_count]]
+if {[info exists flat_hold]} {
+  lappend figures flat_hold_pins [dict get $flat_hold edited] flat_hold_buffers [dict get $flat_hold buffers] \
+    flat_hold_short [dict get $flat_hold short]
+}
 if {$level eq "top"} {
   set figures [concat $figures [report_clock_alignment eco]]
   report_late_registers $late_pins

@@ -277,6 +277,59 @@ if {[llength $edge_pins]} {
   }
 }
 
+# List every path across a block edge within FLAT_EDGE_SLACK ps of failing on
+# FLAT_EDGE_SIDE (setup or hold), one a path end, with the slice pin that it
+# crosses, for scripts/flat_hold_pins.py. The crossing pin is named by the
+# block's port net, the net of the path's first pin inside the block on the
+# way in and of its last one on the way out.
+set edge_side [env_or FLAT_EDGE_SIDE ""]
+if {$edge_side ne ""} {
+  if {$edge_side ni {setup hold} || ![string is double -strict [env_or FLAT_EDGE_SLACK ""]]} {
+    puts "flat: FLAT_EDGE_SIDE is $edge_side and FLAT_EDGE_SLACK [env_or FLAT_EDGE_SLACK {}]"
+    exit 2
+  }
+  stamp "listing $edge_side paths across a block edge"
+  set edge_slack $::env(FLAT_EDGE_SLACK)
+  set ends [find_timing_paths -path_delay [expr {$edge_side eq "setup" ? "max" : "min"}] -through $edge_pins \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $edge_slack -sort_by_slack]
+  set handle [open [file join $out_dir edge_paths.txt] w]
+  puts $handle "# flat timing $top $mode $corner: $edge_side paths across a block edge with slack under $edge_slack ps"
+  puts $handle "# slack_ps startpoint endpoint block_pin"
+  foreach end $ends {
+    # Into a block: its first pin inside. Out of one: the last pin inside.
+    set inside {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      foreach block $blocks {
+        if {[string first "$block/" [get_full_name $pin]] == 0} {
+          lappend inside $pin
+          break
+        }
+      }
+    }
+    set crossing ""
+    if {[llength $inside]} {
+      set into 0
+      foreach block $blocks {
+        if {[string first "$block/" [get_full_name [get_property $end endpoint]]] == 0} {
+          set into 1
+        }
+      }
+      set pin [expr {$into ? [lindex $inside 0] : [lindex $inside end]}]
+      set crossing [get_full_name [get_nets -of_objects $pin]]
+    }
+    if {$crossing eq ""} {
+      miss "cannot find the block pin of the path to [get_full_name [get_property $end endpoint]]"
+      continue
+    }
+    puts $handle [format "%.1f %s %s %s" [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]] $crossing]
+  }
+  puts $handle "# end: [llength $ends] paths"
+  close $handle
+  figure ${edge_side}_edge_paths_listed [llength $ends] "under $edge_slack ps"
+}
+
 # Clock arrivals
 # A clock gate whose test enable is held high passes no rising edge in the
 # timer, so in shift the registers behind it read as unclocked. The tree is the

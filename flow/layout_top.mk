@@ -64,19 +64,28 @@ $(foreach stage,route repair,$(eval $(call top_extraction,$(stage))))
 # pin spread 17.6 ps and top registers 7.3 ps early, against 7.1 ps and 5.7 ps
 # late in sign-off's extraction). The second pass (eco) times the first one's
 # wires with sign-off's extraction and repairs only what that shows.
-# Arguments: stage, input stage, input SPEF
+# The second pass also slows the nets into the slice input pins that flat
+# timing read short of hold (flow/top/flat_hold.tcl). Their list,
+# FLAT_HOLD_PINS, is written by make flat-hold-pins from a flat timing run and
+# committed with the figures that the run read.
+# Arguments: stage, input stage, input SPEF, further stamped files, further environment
 define top_eco_pass
 $(TOP_BUILD)/$(1)/inputs.sum: layout-force | $(TOP_BUILD)/$(2)/mee_top.odb $(3)
 	$$(call content_stamp,$$@,$(LAYOUT_ROOT)/flow/eco.tcl $(TOP_CORNER_FIXED) \
-	  $(TOP_BUILD)/$(2)/mee_top.odb $(3),$(TOP_CORNER_WORDS))
+	  $(TOP_BUILD)/$(2)/mee_top.odb $(3) $(4),$(TOP_CORNER_WORDS) $(5))
 
 $(TOP_BUILD)/$(1)/mee_top.odb: $(TOP_BUILD)/$(1)/inputs.sum
 	$$(call run_stage,mee_top,$(1),flow/eco.tcl,$(TOP_CORNER_ENV) LEVEL=top \
-	  INPUT_DB=$(abspath $(TOP_BUILD)/$(2)/mee_top.odb) INPUT_SPEF=$(abspath $(3)))
+	  INPUT_DB=$(abspath $(TOP_BUILD)/$(2)/mee_top.odb) INPUT_SPEF=$(abspath $(3)) $(5))
 endef
 
+FLAT_HOLD_PINS = flow/top/flat_hold_pins.txt
+FLAT_HOLD_TARGET_PS = 3
+FLAT_HOLD_ENV = FLAT_HOLD_PINS=$(abspath $(FLAT_HOLD_PINS)) FLAT_HOLD_TARGET_PS=$(FLAT_HOLD_TARGET_PS)
+
 $(eval $(call top_eco_pass,repair,route,$(TOP_SIGNOFF_SPEF)))
-$(eval $(call top_eco_pass,eco,repair,$(TOP_REPAIR_SPEF)))
+$(eval $(call top_eco_pass,eco,repair,$(TOP_REPAIR_SPEF),$(LAYOUT_ROOT)/$(FLAT_HOLD_PINS) \
+  $(LAYOUT_ROOT)/flow/top/flat_hold.tcl,$(FLAT_HOLD_ENV)))
 
 $(TOP_BUILD)/eco/routed.png: $(TOP_BUILD)/eco/mee_top.odb
 	cd $(LAYOUT_ROOT) && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_BUILD)/eco/mee_top.def) \

@@ -29,6 +29,12 @@ FLAT_SDC.shift = $(TOP_SHIFT_SDC)
 FLAT_CORNERS = SS FF
 FLAT_MODES = func shift
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+# Each run lists the paths across a slice edge near failing on the side that
+# its corner binds, for make flat-hold-pins
+FLAT_EDGE_SIDE.FF = hold
+FLAT_EDGE_SIDE.SS = setup
+FLAT_EDGE_SLACK.FF = 10
+FLAT_EDGE_SLACK.SS = 60
 FLAT_THREADS = 4
 FLAT_JOBS = 4
 PORT_OFFSET_LIMIT_PS = 30
@@ -51,6 +57,7 @@ mkdir -p $(3) && rm -f $(3)/summary.txt $(3)/top.spef $(3)/slice.spef && $(call 
   FLAT_BLOCK_SPEF="$(call flat_spef,$(3),$(5),$(6),slice)" FLAT_SDC=$(FLAT_SDC.$(1)) \
   FLAT_MACROS="$(MACROS)" FLAT_CLOCKS="clk pclk" FLAT_QUIET_PORTS="clk pclk scan_en" \
   FLAT_OFFSET_LIMIT=$(PORT_OFFSET_LIMIT_PS) FLAT_SPREAD_LIMIT=$(SLICE_CLOCK_SPREAD_PS) \
+  FLAT_EDGE_SIDE=$(FLAT_EDGE_SIDE.$(2)) FLAT_EDGE_SLACK=$(FLAT_EDGE_SLACK.$(2)) \
   sta -no_init -exit -threads $(FLAT_THREADS) flow/flat_timing.tcl > $(3)/sta.log 2>&1
 endef
 
@@ -76,6 +83,35 @@ flat-timing:
 
 $(FLAT_RUNS:%=flat-%): flat-%:
 	@$(call flat_verdict,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(OWN_CHECKS)/flat/$*,$(FINAL_TOP_NETLIST),$(call spef_of,$(FINAL_TOP_PARASITICS),$*),$(call spef_of,$(FINAL_SLICE_PARASITICS),$*))
+
+# The slice input pins that flat timing reads short of hold, for the top's
+# ECO stage, from the four runs' edge path lists. The pins listed already stay.
+# FLAT_HOLD_SOURCE names the run in the list's header.
+FLAT_HOLD_SOURCE ?= the flat timing in $(OWN_CHECKS)/flat
+flat_hold_lists = --hold $(OWN_CHECKS)/flat/func-FF/edge_paths.txt $(OWN_CHECKS)/flat/shift-FF/edge_paths.txt \
+  --setup $(OWN_CHECKS)/flat/func-SS/edge_paths.txt $(OWN_CHECKS)/flat/shift-SS/edge_paths.txt
+
+.PHONY: flat-hold-pins flat-hold-pins-selftest
+flat-hold-pins:
+	$(PYTHON) scripts/flat_hold_pins.py $(flat_hold_lists) --target $(FLAT_HOLD_TARGET_PS) \
+	  $(if $(wildcard $(FLAT_HOLD_PINS)),--keep $(FLAT_HOLD_PINS)) --source "$(FLAT_HOLD_SOURCE)" -o $(FLAT_HOLD_PINS).new
+	mv $(FLAT_HOLD_PINS).new $(FLAT_HOLD_PINS)
+
+# Show that the list's script refuses a cut list, a short path out of a slice
+# and a listed pin that is still short
+FLAT_HOLD_SELFTEST = $(OWN_CHECKS)/flat_hold_selftest
+flat_hold_case = $(PYTHON) scripts/flat_hold_pins.py --hold $(1) --setup tests/cases/flat_setup_paths.txt \
+  --target 3 --source selftest $(2) -o $(FLAT_HOLD_SELFTEST)/pins.txt
+
+flat-hold-pins-selftest:
+	mkdir -p $(FLAT_HOLD_SELFTEST)
+	$(call flat_hold_case,tests/cases/flat_hold_paths.txt,)
+	@grep -qx 'u_slice7/ctl_rsp_data\[143\] -2.6 32.7' $(FLAT_HOLD_SELFTEST)/pins.txt \
+	  || { echo "FAIL  the good lists gave no line for u_slice7/ctl_rsp_data[143]"; exit 1; }
+	head -n 3 tests/cases/flat_hold_paths.txt > $(FLAT_HOLD_SELFTEST)/cut.txt
+	@$(call must_fail,$(call flat_hold_case,$(FLAT_HOLD_SELFTEST)/cut.txt,),$(FLAT_HOLD_SELFTEST)/cut.log,has no end line)
+	@$(call must_fail,$(call flat_hold_case,tests/cases/flat_hold_out_of_slice.txt,),$(FLAT_HOLD_SELFTEST)/out.log,only inputs can be slowed)
+	@$(call must_fail,$(call flat_hold_case,tests/cases/flat_hold_paths.txt,--keep $(FLAT_HOLD_SELFTEST)/pins.txt),$(FLAT_HOLD_SELFTEST)/kept.log,is listed already and still reads)
 
 # Show that flat timing fails when one slice's clock arrives late, when a file is missing
 # and when a parasitics file is cut short
@@ -182,7 +218,7 @@ pin-sides-selftest:
 	@$(call must_fail,$(call check_slice_pins,$(LAYOUT_SELFTEST)/south_fab.def),$(LAYOUT_SELFTEST)/south_fab.log,FAIL .*fab_ pins on the north edge)
 	@$(call must_fail,$(call check_top_pins,$(LAYOUT_SELFTEST)/cut_top.def),$(LAYOUT_SELFTEST)/cut_top.log,has no COMPONENTS section)
 
-own-checks-selftest: channels-selftest pin-sides-selftest flat-timing-selftest
+own-checks-selftest: channels-selftest pin-sides-selftest flat-timing-selftest flat-hold-pins-selftest
 
 # Sign-off runs
 # SIGNOFF_RUN_FLAGS=--record renews runs/signoff.csv from this run.

@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+"""Write the list of slice input pins that flat timing reads short of hold.
+
+Reads the edge path lists that flat timing writes (edge_paths.txt, one path a
+path end, with the block pin that it crosses): the hold lists of the fast
+corner and the setup lists of the slow corner, each mode's. Writes one line a
+slice input pin whose worst hold is under the target:
+
+    PIN HOLD_PS SETUP_PS
+
+with the worst hold over the hold lists and the worst setup over the setup
+lists, or the setup lists' window where they hold no path through the pin (so
+a lower bound). The top's ECO stage slows the net into each listed pin.
+
+With --keep, the pins of an earlier list stay with their earlier figures,
+since the ECO stage applies the whole list to the layout before its edits. A
+kept pin that the new lists still read short fails the run: the stage's
+estimate for it was wrong and needs a look.
+
+Fails on a missing or cut list, an unreadable line, and a short hold path out
+of a block, which the stage cannot mend.
+"""
+
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
+
+def read_list(path, side):
+    """Return (window, rows), rows as (slack, start, end, pin)."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not lines or not lines[0].startswith("# flat timing "):
+        fail(f"{path} is not an edge path list")
+    header = re.search(r": (setup|hold) paths across a block edge with slack under (\S+) ps$", lines[0])
+    if not header:
+        fail(f"{path}: cannot read the header '{lines[0]}'")
+    if header.group(1) != side:
+        fail(f"{path} lists {header.group(1)} paths, not {side} paths")
+    window = float(header.group(2))
+    end = re.fullmatch(r"# end: (\d+) paths", lines[-1])
+    if not end:
+        fail(f"{path} has no end line, so it was cut short")
+    rows = []
+    for number, line in enumerate(lines[1:-1], start=2):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        try:
+            if len(fields) != 4:
+                raise ValueError
+            rows.append((float(fields[0]), fields[1], fields[2], fields[3]))
+        except ValueError:
+            fail(f"{path} line {number}: cannot read '{line}'")
+    if len(rows) != int(end.group(1)):
+        fail(f"{path} holds {len(rows)} paths for an end line of {end.group(1)}")
+    return window, rows
+
+
+def read_kept(path):
+    kept = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            try:
+                if len(fields) != 3:
+                    raise ValueError
+                kept[fields[0]] = (float(fields[1]), float(fields[2]))
+            except ValueError:
+                fail(f"{path} line {number}: cannot read '{line}'")
+    return kept
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--hold", nargs="+", required=True, help="hold lists of the fast corner")
+    parser.add_argument("--setup", nargs="+", required=True, help="setup lists of the slow corner")
+    parser.add_argument("--target", type=float, required=True, help="hold target, ps")
+    parser.add_argument("--keep", help="an earlier list whose pins stay")
+    parser.add_argument("--source", required=True, help="the run that made the lists, for the header")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    hold = {}
+    for path in args.hold:
+        window, rows = read_list(path, "hold")
+        if window < args.target:
+            fail(f"{path} lists hold paths under {window} ps only, below the target {args.target} ps")
+        for slack, start, end, pin in rows:
+            block = pin.split("/")[0] + "/"
+            if slack < args.target and not end.startswith(block):
+                fail(f"hold {slack} ps from {start} to {end} leaves the block at {pin}: only inputs can be slowed")
+            hold[pin] = min(slack, hold.get(pin, slack))
+
+    setup = {}
+    windows = []
+    for path in args.setup:
+        window, rows = read_list(path, "setup")
+        windows.append(window)
+        for slack, _start, _end, pin in rows:
+            setup[pin] = min(slack, setup.get(pin, slack))
+    bound = min(windows)
+
+    kept = read_kept(args.keep) if args.keep else {}
+    entries = dict(kept)
+    renewed = 0
+    for pin, slack in hold.items():
+        if slack >= args.target:
+            continue
+        if pin in kept:
+            fail(f"{pin} is listed already and still reads hold {slack} ps, under {args.target} ps")
+        entries[pin] = (slack, min(setup.get(pin, bound), bound))
+        renewed += 1
+
+    with open(args.output, "w") as handle:
+        handle.write("# Generated by scripts/flat_hold_pins.py; do not edit.\n")
+        handle.write(f"# Slice input pins that flat timing read short of {args.target} ps of hold, from {args.source}\n")
+        handle.write(f"# PIN HOLD_PS SETUP_PS (setup {bound} ps means at least that)\n")
+        for pin in sorted(entries):
+            slack, margin = entries[pin]
+            handle.write(f"{pin} {slack:.1f} {margin:.1f}\n")
+    print(f"flat hold pins: {len(entries)} listed, {renewed} new, {len(kept)} kept, "
+          f"worst hold {min((s for s, _ in entries.values()), default=0):.1f} ps")
+
+
+if __name__ == "__main__":
+    main()
