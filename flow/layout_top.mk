@@ -87,6 +87,23 @@ $(eval $(call top_eco_pass,repair,route,$(TOP_SIGNOFF_SPEF)))
 $(eval $(call top_eco_pass,eco,repair,$(TOP_REPAIR_SPEF),$(LAYOUT_ROOT)/$(FLAT_HOLD_PINS) \
   $(LAYOUT_ROOT)/flow/top/flat_hold.tcl,$(FLAT_HOLD_ENV)))
 
+# Show that the second pass stops on a listed pin that no slice has
+FLAT_HOLD_SELFTEST_DIR = $(TOP_BUILD)/flat_hold_selftest
+.PHONY: eco-top-flat-hold-selftest
+eco-top-flat-hold-selftest: $(TOP_BUILD)/repair/mee_top.odb $(TOP_REPAIR_SPEF)
+	@test -n "$(PNR)" || { echo "PNR is not set: include the router's make file"; exit 1; }
+	@rm -rf $(FLAT_HOLD_SELFTEST_DIR) && mkdir -p $(FLAT_HOLD_SELFTEST_DIR)
+	@{ head -n 3 $(FLAT_HOLD_PINS); echo 'u_slice7/no_such_pin -2.6 32.7'; } > $(FLAT_HOLD_SELFTEST_DIR)/bad_pins.txt
+	@if cd $(LAYOUT_ROOT) && env OUT_DIR=$(abspath $(FLAT_HOLD_SELFTEST_DIR)) DESIGN=mee_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	    TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" $(TOP_CORNER_ENV) LEVEL=top \
+	    INPUT_DB=$(abspath $(TOP_BUILD)/repair/mee_top.odb) INPUT_SPEF=$(abspath $(TOP_REPAIR_SPEF)) \
+	    FLAT_HOLD_PINS=$(abspath $(FLAT_HOLD_SELFTEST_DIR))/bad_pins.txt FLAT_HOLD_TARGET_PS=$(FLAT_HOLD_TARGET_PS) \
+	    $(PNR) flow/eco.tcl > $(abspath $(FLAT_HOLD_SELFTEST_DIR))/eco.log 2>&1; then \
+	  echo "FAIL  the ECO stage took a list with a pin that no slice has"; exit 1; fi
+	@grep -q 'u_slice7/no_such_pin is not a connected input' $(FLAT_HOLD_SELFTEST_DIR)/eco.log \
+	  || { echo "FAIL  the ECO stage failed without naming the bad pin"; tail -n 5 $(FLAT_HOLD_SELFTEST_DIR)/eco.log; exit 1; }
+	@echo "caught  $$(grep -m 1 'no_such_pin' $(FLAT_HOLD_SELFTEST_DIR)/eco.log)"
+
 $(TOP_BUILD)/eco/routed.png: $(TOP_BUILD)/eco/mee_top.odb
 	cd $(LAYOUT_ROOT) && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_BUILD)/eco/mee_top.def) \
 	  IMAGE=$(abspath $@) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(SLICE_ABSTRACT))" \
