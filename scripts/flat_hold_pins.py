@@ -130,8 +130,9 @@ def main():
         for pin in sorted(entries):
             slack, margin = entries[pin]
             handle.write(f"{pin} {slack:.1f} {margin:.1f}\n")
+    worst = min((slack for slack, _ in entries.values()), default=None)
     print(f"flat hold pins: {len(entries)} listed, {renewed} new, {len(kept)} kept, "
-          f"worst hold {min((s for s, _ in entries.values()), default=0):.1f} ps")
+          + ("no pin short" if worst is None else f"worst listed hold {worst:.1f} ps"))
 
 
 if __name__ == "__main__":
