@@ -13,12 +13,14 @@ been checked.
 
 Every figure names the run that measured it, and the runs are listed in
 Runs. The figures are of the base design, the RTL with the counter-block
-check and the two mends of run M1. The whole run W8 rebuilt both levels from
-a clean checkout of commit 7ba4584 and signed the slice off. Its top was laid
-out again on commit 1859958, whose ECO stage repairs the slews that its
-setup repair left over their limit, and signed off. Figures named by an
+check and the two mends of run M1. The whole run W9 rebuilt both levels from
+a clean checkout of commit 938de2d and signed both off, with every own check
+passing. Its slice is byte-identical to that of run W8, and its top is W8's
+with a buffer ahead of each of 508 slice input pins that flat timing read
+short of hold on W8 (run T29). Figures named by W8 hold for the slice and
+for the parts of the top that the buffers do not touch. Figures named by an
 earlier run were measured on the layouts before the mends, whose pins and
-floorplan W8 keeps. A figure that no run gives is marked "not measured".
+floorplan W8 and W9 keep. A figure that no run gives is marked "not measured".
 
 Outline and pins
 ----------------
@@ -315,39 +317,47 @@ the top and in every slice, to lie within 30 ps of the mean, and the slice
      - Setup
      - Hold
    * - Sign-off, slack check
-     - W8
-     - +8.2 ps at SS
+     - W9
+     - +0.1 ps at SS, ``ctl_rsp_tag[126]`` into ``u_slice2``
      - +1.2 ps at FF (a scan path between top registers)
    * - Flat timing, functional, SS
-     - W8
-     - +19.2 ps, ``ctl_rsp_data[929]`` into ``u_slice3``
+     - W9
+     - +11.3 ps, ``ctl_rsp_data[766]`` into ``u_slice2``
      - +17.8 ps
    * - Flat timing, functional, FF
-     - W8
+     - W9
      - +131.9 ps
-     - -2.6 ps across a slice edge, ``ctl_rsp_data[1935]`` into
-       ``u_slice7`` (fails)
+     - +1.2 ps (the same scan path); +3.0 ps across a slice edge,
+       ``ctl_rsp_data[707]`` into ``u_slice2``
    * - Flat timing, shift, SS and FF
-     - W8
+     - W9
      - +668.5 ps, +780.2 ps
-     - +20.2 ps, -2.5 ps (fails, the same path)
+     - +20.2 ps, +1.2 ps (+3.9 ps across a slice edge)
    * - Flat timing, worst ``clk`` port register from the mean (limit 30 ps)
-     - W8
+     - W9
      - +20.6 ps at SS (``u_core_reset_sync.stage1``) and +22.5 ps at FF
        (``slice_reset_pipe[6]``)
      -
    * - Flat timing, worst ``pclk`` port register from the mean
-     - W8
+     - W9
      - -3.2 ps at SS, -5.7 ps at FF
      -
 
 The top's ECO stage hangs late port registers on the branch above their
 leaf (commit c9ccedd), with a leaf buffer midway to far ones (commit
-8366823), which keeps the clock pin slew at 36.5 ps at TT (W8). Flat timing
-misses hold at FF by 2.6 ps on one controller response input of
-``u_slice7``, which sign-off's view of the slice passes, so an input hold
-margin at ``ctl_rsp_data`` is not shown (Runs, "Whole sign-off of the mended
-base").
+8366823), which keeps the clock pin slew at 36.5 ps at TT (W9). Flat timing
+reads hold into a slice input worse than sign-off does through the slice's
+timing view: it counts the port budgets from the mean of every register and
+derates the capturing register's whole clock path against the reference
+register's. The top's ECO stage therefore puts a BUFx2 ahead of each slice
+input pin that the last flat timing read under 3 ps of hold
+(``flow/top/flat_hold_pins.txt``, 508 ``ctl_rsp_*`` and ``fab_req_data``
+pins on W8's layouts). The controller response and fabric request inputs
+thus keep at least 3.0 ps of hold in flat timing at FF, beyond the 8 ps
+uncertainty, and the slowed pins at least 11.3 ps of setup at SS (run W9).
+The list holds the figures of the layout that it was made from, so a new
+layout of either level needs a new list (Runs, "Flat hold at the slice
+input pins").
 
 Resets
 ------
@@ -498,7 +508,7 @@ the typical corner, and its percentages are of that corner's 0.7 V.
      - the tag macro ``u_ctr_cache.g_tag[1].u_tag_ram.u_mem``
    * - Top
      - 2%
-     - W8
+     - W9
      - 1.37% (9.6 mV)
      - 0.84% (5.9 mV)
      - VDD at ``clkbuf_leaf_32_clk_top_tap_clock`` (468.5, 267.6 um), VSS
@@ -516,7 +526,7 @@ The figures hold for bumps at these places with an ideal supply at each.
 Any drop in the package and in the chip's grid above the bumps is yours.
 
 Sign-off's power run on the workload gives 45.3 mW a slice and 365.9 mW
-for the block (run W8) at the typical corner. The specification
+for the block (run W9) at the typical corner. The specification
 counts 13 mW a slice for the macros, 104 mW for the block.
 
 SRAM views
@@ -676,12 +686,11 @@ Status and what was not checked
 -------------------------------
 
 The base is signed off at both levels on the RTL with the counter-block
-check and the two mends: run W8 gave SIGNOFF PASS for the slice (28 checks,
+check and the two mends: run W9 gave SIGNOFF PASS for the slice (28 checks,
 setup +6.0 ps at SS and hold +3.8 ps at FF) and for the top (29 checks,
-setup +8.2 ps and hold +1.2 ps). The project's own checks passed except flat
-timing, which misses hold at FF by 2.6 ps on one path into ``u_slice7``. The
-ECO revision is not signed off: its overflow-headroom change is not laid out
-(runs E4 and E5).
+setup +0.1 ps and hold +1.2 ps), and every own check passed, flat timing
+included. The ECO revision is not signed off: its overflow-headroom change
+is not laid out (runs E4 and E5).
 
 .. list-table::
    :header-rows: 1
@@ -694,35 +703,38 @@ ECO revision is not signed off: its overflow-headroom change is not laid out
        On a die of more than 36 windows of 10 um it checks 36 of them or a
        fifth, whichever is more. On the final layouts it ran on three draws
        of 68 of the slice's 338 windows (W8, and ``--seed 2`` and
-       ``--seed 3`` in runs D5 and D6) and on two draws of 622 of the top's
-       3,108 (W8, and ``--seed 2`` in run D7). How far the draws overlap
-       is not reported; the other windows are not checked.
+       ``--seed 3`` in runs D5 and D6) and on one draw of 622 of the top's
+       3,108 (W9); the top before the flat hold buffers passed two draws
+       (W8, and ``--seed 2`` in run D7). How far the draws overlap is not
+       reported; the other windows are not checked.
    * - lvs
      - On ASAP7, lvs holds each cell's layout to its library's and traces
        metal and vias to every pin, supplies included. It extracts no
        device. The top's lvs traces the slices' pins without looking inside
        them, which the slice's own run covers (run W3). The SRAMs are seen
-       only at their pins. The top's lvs and routing checks passed on W8's
+       only at their pins. The top's lvs and routing checks passed on W9's
        layout.
    * - Antenna
      - Not applicable, because ASAP7 has no antenna rules.
    * - Flat timing
      - The project's own check, not a sign-off check. It reads the SRAMs'
        typical views at both corners and reduces each net's parasitics to a
-       pi model. On W8 it passes in both modes at SS (port registers within
-       +22.5 ps of the mean, limit 30 ps) and fails hold at FF by 2.6 ps
-       (func) and 2.5 ps (shift) on one path into ``u_slice7``.
+       pi model. On W9 it passes in both modes at SS and FF (port registers
+       within +22.5 ps of the mean, limit 30 ps; hold across a slice edge
+       +3.0 ps at FF, setup +11.3 ps at SS).
    * - Sign-off slack at the slice pins
      - Sign-off reads each slice through its timing view, which leaves out
        the enable check of the slice's clock gates. A handshake input
        therefore reads about 24 ps more setup at the top than in flat timing
-       (run T13).
+       (run T13). Other pins read less there: ``u_slice2``'s
+       ``ctl_rsp_tag[14]`` has +0.1 ps of setup at the top and +11.4 ps in
+       flat timing (run W9).
    * - ``scan_en``
      - The functional constraints hold it at 0 and the shift constraints at
        1, so its own transitions are not timed. The time it needs to settle
        is not measured.
    * - Static drop
-     - Measured on W8's layouts: VDD 1.37% and VSS 0.84% at the top, with
+     - Measured on W9's layouts: VDD 1.37% and VSS 0.84% at the top, with
        the slice's own 0.50% and 0.53%.
    * - Slice equivalence
      - Proved with the x constants of the RTL reference taken as don't-care.

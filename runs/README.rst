@@ -631,6 +631,33 @@ report, review case or failing test behind it.
      -
      - Whole sign-off of the mended base
 
+   * - T29
+     - 15d48e3 (a copy of W8's build)
+     - top
+     - flat timing's lists of paths across a slice edge on W8's layouts: 508
+       slice input pins under 3 ps of hold at FF; the top's second ECO pass
+       slowed each with a BUFx2, and flat timing at FF on the result passed
+       in both modes (func SS not measured)
+     - stage estimate of flat setup +10.8 (SS)
+     -
+     - edge +3.0 (flat, FF, router's extraction of the top)
+     - 0
+     - 0 router violations
+     - 508 buffers
+     - Flat hold at the slice input pins
+   * - W9
+     - 938de2d
+     - both
+     - make signoff of the base from a clean checkout: slice and top SIGNOFF
+       PASS, every own check passes, flat timing included
+     - slice +6.0, top +0.1 (sign-off); func SS +11.3 (flat)
+     - 0
+     - slice +3.8, top +1.2 (sign-off); edge +3.0 (flat, FF)
+     - 0
+     - 0 router violations; drc passed at both levels
+     - top 29,025 cells, 17.3% SLVT
+     - Whole sign-off with the flat hold step
+
 Records
 -------
 
@@ -668,3 +695,5 @@ Records
    m1_base_mends
    t27_top_second_eco_pass
    w8_make_signoff
+   t29_flat_hold_pins
+   w9_make_signoff

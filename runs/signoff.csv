@@ -19,16 +19,16 @@ mee_top,bench_counter_miss_clean_cycles,196.5
 mee_top,bench_cycles_per_line,50
 mee_top,bench_miss_cycles,170
 mee_top,bench_reenc_stall_cycles,5486
-mee_top,cell_area_um2,2493.82
+mee_top,cell_area_um2,2530.85
 mee_top,core_area_um2,307080
 mee_top,die_area_um2,308278
 mee_top,excepted_endpoints,196
 mee_top,exceptions,13
-mee_top,hold_slack_ns,0.001214
+mee_top,hold_slack_ns,0.001226
 mee_top,max_delays_ns,0.909
 mee_top,period_ns,0.909
-mee_top,power_mw,365.907
-mee_top,setup_slack_ns,0.008242
+mee_top,power_mw,365.911
+mee_top,setup_slack_ns,0.000106
 mee_top,synth_cells,5777
 mee_top,timed_endpoints,27970
-mee_top,wire_length_um,336100
+mee_top,wire_length_um,336361
