@@ -117,9 +117,10 @@ After the runs
 --------------
 
 ``make views`` in W9's build wrote the base's hand-off views, 23 files,
-and its manifest check passed. ``make check`` passed in a dry run from a
-clean clone of 35d3979 with an empty home (587 s); 35d3979 adds to 938de2d
-only the ECO stage's flat hold self-test target and README lines. That
+and its manifest check passed. ``make check`` passed in dry runs from
+clean clones of 35d3979 (587 s) and a4b7d2f (582 s) with an empty home;
+after 938de2d these commits add only the ECO stage's flat hold self-test
+target, a message of the list's script, records and documents. That
 self-test, run in a copy of W8's build, passed: the stage stopped on a list
 with ``u_slice7/no_such_pin`` ("flat hold list: u_slice7/no_such_pin is not a
 connected input of u_slice7"), and ``make flat-hold-pins-selftest`` refused
