@@ -106,6 +106,8 @@ package mee_model_pkg;
   int         init_pages [SLICES];
   int         zeroed_pages [SLICES];
   bit         init_running [SLICES];
+  // Page of the running command's next zero counter block
+  int         init_next_page [SLICES];
   int         reenc_limit;
 
   // Fabric intake closed by the initialization command, until its last zero block is acknowledged
@@ -222,6 +224,7 @@ package mee_model_pkg;
       init_pages[s] = 0;
       zeroed_pages[s] = 0;
       init_running[s] = 0;
+      init_next_page[s] = 0;
       init_hold[s] = 0;
       init_acks[s] = 0;
       fail_count[s] = 0;
@@ -259,6 +262,7 @@ package mee_model_pkg;
     foreach (lines[index]) if (index[31:29] == 3'(slice)) lines[index].broken = 1;
     zeroed_pages[slice] = init_pages[slice];
     init_running[slice] = 1;
+    init_next_page[slice] = 0;
     init_acks[slice] = 0;
   endfunction
 
@@ -584,7 +588,17 @@ package mee_model_pkg;
         if (!counter_tag_matches(slice, addr[25:20], addr[19:0], data, tag))
           fail($sformatf("slice %0d: counter block write of page %h with tag %h, expected %h", slice, addr[19:0], tag,
                          counter_tag(slice, addr[25:20], addr[19:0], data)));
-        if (init_running[slice] && data == '0) init_written[location] = 1;
+        // The command writes the blocks of pages 0 to INIT_PAGES - 1, each once and in ascending order, and no other
+        if (init_running[slice] && data == '0) begin
+          if (init_next_page[slice] >= zeroed_pages[slice])
+            fail($sformatf("slice %0d: initialization wrote the counter block of page %h after its %0d pages", slice,
+                           addr[19:0], zeroed_pages[slice]));
+          else if (addr[19:0] != 20'(init_next_page[slice]))
+            fail($sformatf("slice %0d: initialization wrote the counter block of page %h, expected page %h", slice,
+                           addr[19:0], 20'(init_next_page[slice])));
+          init_next_page[slice]++;
+          init_written[location] = 1;
+        end
       end
       return;
     end
