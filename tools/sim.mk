@@ -60,6 +60,29 @@ BENCH_MISSES = tb/misses.txt
 bench-misses: $(BENCH_BINARY) $(BENCH_DATA)
 	$(call bench_runs,verilator,$(BENCH_BINARY),$(BENCH_MISSES))
 
+# One-line RTL faults that the testbench must catch (tests/faults/faults.txt)
+# Each fault is built on its own copy of the RTL and runs the one run that
+# its list names; the check fails unless that run fails with the listed
+# report. The script's self-test runs first.
+BENCH_FAULTS = tests/faults/faults.txt
+FAULT_BUILD = build/faults
+
+.PHONY: bench-faults
+bench-faults: $(BENCH_FAULTS) $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_DATA) scripts/bench_faults.py
+	rm -rf $(FAULT_BUILD)
+	mkdir -p $(FAULT_BUILD)
+	python3 scripts/bench_faults.py selftest > $(FAULT_BUILD)/selftest.log 2>&1 \
+	  || { cat $(FAULT_BUILD)/selftest.log; exit 1; }
+	python3 scripts/bench_faults.py prepare $(BENCH_FAULTS) $(FAULT_BUILD)
+	for folder in $(FAULT_BUILD)/*/; do \
+	  verilator --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) -Mdir $$folder/verilator \
+	    $(BENCH_SOURCES) $$(cat $$folder/rtl.txt) $(sort $(wildcard tb/models/*.sv)) > $$folder/verilator.log 2>&1 \
+	    || { grep -A4 '%Error' $$folder/verilator.log; exit 1; }; \
+	  $$folder/verilator/V$(BENCH_TOP) $$(cat $$folder/run.txt) $(BENCH_PERIOD) > $$folder/run.log 2>&1; \
+	  echo $$? > $$folder/status; \
+	done
+	python3 scripts/bench_faults.py judge $(BENCH_FAULTS) $(FAULT_BUILD)
+
 # Top scan shift on the netlists, with the cells' functions alone
 # Arguments: top netlist, slice netlist.
 top_scan_sim_run = $(CHECK_SIM) -nospecify --cache $(TOP_SCAN_SIM_BUILD)/cache --top top_scan_shift_tb \
