@@ -67,7 +67,8 @@ early-top: $(TOP_EARLY_INPUT)
 # The testbench with coverage and mutants on each level, the assertion check,
 # the slice flow through placement with its floorplan and scan checks,
 # equivalence of the placed slice with the RTL, the early sign-off of each
-# level, the reference model's self-test and the flat hold list script's.
+# level, the reference model's self-test, the flat hold list script's and the
+# testbench's one-line RTL faults.
 SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
 # The three groups share nothing but the sources, so they run side by side.
@@ -86,6 +87,7 @@ check-function-slice:
 
 check-function-top:
 	signoff run signoff/mee_top.toml --only $(SIGNOFF_CHECKS)
+	$(MAKE) bench-faults
 
 check-layout: place-slice check-slice-floorplan equivalence-slice synth-top flat-hold-pins-selftest
 	$(MAKE) early-slice early-top
