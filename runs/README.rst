@@ -657,6 +657,19 @@ report, review case or failing test behind it.
      - 0 router violations; drc passed at both levels
      - top 29,025 cells, 17.3% SLVT
      - Whole sign-off with the flat hold step
+   * - F1
+     - 4e50acb
+     - testbench
+     - the page-order check of the initialization command: all twelve runs
+       pass on the RTL and fail on the one-line fault
+       ``init_page_idle_ones``, which the testbench of 4c7ad3a passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - The initialization command's pages and a fault that wrote one more
 
 Records
 -------
@@ -697,3 +710,4 @@ Records
    w8_make_signoff
    t29_flat_hold_pins
    w9_make_signoff
+   f1_init_page_fault
