@@ -120,7 +120,6 @@ package mee_model_pkg;
   int              expected_reads [bit [31:0]];
   int              reenc_reads [bit [31:0]];
   bit              nonces [string];
-  bit              init_written [bit [31:0]];
 
   // Observed counts
   int fail_count [SLICES];
@@ -244,7 +243,6 @@ package mee_model_pkg;
     expected_reads.delete();
     reenc_reads.delete();
     pages.delete();
-    init_written.delete();
     foreach (lines[index]) lines[index].broken = 1;
   endfunction
 
@@ -256,9 +254,6 @@ package mee_model_pkg;
     // Collect first, since deleting inside foreach skips entries
     foreach (pages[index]) if (index[31:29] == 3'(slice)) doomed.push_back(index);
     foreach (doomed[i]) pages.delete(doomed[i]);
-    doomed.delete();
-    foreach (init_written[index]) if (index[31:29] == 3'(slice)) doomed.push_back(index);
-    foreach (doomed[i]) init_written.delete(doomed[i]);
     foreach (lines[index]) if (index[31:29] == 3'(slice)) lines[index].broken = 1;
     zeroed_pages[slice] = init_pages[slice];
     init_running[slice] = 1;
@@ -266,20 +261,19 @@ package mee_model_pkg;
     init_acks[slice] = 0;
   endfunction
 
-  // Check the zero blocks once INIT_BUSY has fallen
+  // Check the zero blocks once INIT_BUSY has fallen: the command wrote pages 0 up to its next page, in order
   function automatic void init_end(input int slice);
-    int missing;
-    missing = 0;
-    for (int page = 0; page < zeroed_pages[slice]; page++) begin
+    for (int page = 0; page < init_next_page[slice] && page < zeroed_pages[slice]; page++) begin
       bit [31:0] index;
       index = memory_index(slice, counter_address(slice, 20'(page)));
-      if (!init_written.exists(index)) missing++;
-      else if (memory.exists(index) && memory[index].data != '0) begin
+      if (memory.exists(index) && memory[index].data != '0) begin
         fail($sformatf("slice %0d: counter block of page %0d is not zero after initialization", slice, page));
         return;
       end
     end
-    if (missing != 0) fail($sformatf("slice %0d: initialization left %0d of %0d counter blocks unwritten", slice, missing, zeroed_pages[slice]));
+    if (init_next_page[slice] < zeroed_pages[slice])
+      fail($sformatf("slice %0d: initialization left %0d of %0d counter blocks unwritten", slice,
+                     zeroed_pages[slice] - init_next_page[slice], zeroed_pages[slice]));
     init_running[slice] = 0;
     init_hold[slice] = 0;
   endfunction
@@ -597,7 +591,6 @@ package mee_model_pkg;
             fail($sformatf("slice %0d: initialization wrote the counter block of page %h, expected page %h", slice,
                            addr[19:0], 20'(init_next_page[slice])));
           init_next_page[slice]++;
-          init_written[location] = 1;
         end
       end
       return;
