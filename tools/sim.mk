@@ -4,7 +4,8 @@ BENCH_BUILD = build/tb
 BENCH_TOP = mee_tb
 BENCH_SOURCES = tb/mee_ref_pkg.sv tb/mee_model_pkg.sv tb/mee_bus_if.sv tb/mee_test_pkg.sv \
   tb/fabric_agent.sv tb/controller_model.sv tb/mee_tb.sv
-BENCH_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
+BENCH_MODELS = $(sort $(wildcard tb/models/*.sv))
+BENCH_RTL = $(sort $(wildcard rtl/*.sv)) $(BENCH_MODELS)
 BENCH_DATA = tests/cases/line_vectors.hex tests/cases/counter_vectors.hex
 BENCH_RUNS = tb/runs.txt
 BENCH_PERIOD = +period_ns=0.909
@@ -12,11 +13,14 @@ BENCH_BINARY = $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench bench-sim
 
+# Build the testbench into FOLDER/verilator, its log in FOLDER/verilator.log
+# Arguments: folder, testbench and RTL files.
+bench_build = verilator --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) \
+  -Mdir $(1)/verilator $(2) > $(1)/verilator.log 2>&1 || { grep -A4 '%Error' $(1)/verilator.log; exit 1; }
+
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL)
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) \
-	  -Mdir $(BENCH_BUILD)/verilator $(BENCH_SOURCES) $(BENCH_RTL) > $(BENCH_BUILD)/verilator.log 2>&1 \
-	  || { grep -A4 '%Error' $(BENCH_BUILD)/verilator.log; exit 1; }
+	$(call bench_build,$(BENCH_BUILD),$(BENCH_SOURCES) $(BENCH_RTL))
 
 # Run every line of the run list and fail if any run does
 # A run passes when it exits with 0, its last line is BENCH PASS and no line
@@ -75,9 +79,7 @@ bench-faults: $(BENCH_FAULTS) $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_DATA) script
 	  || { cat $(FAULT_BUILD)/selftest.log; exit 1; }
 	python3 scripts/bench_faults.py prepare $(BENCH_FAULTS) $(FAULT_BUILD)
 	for folder in $(FAULT_BUILD)/*/; do \
-	  verilator --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) -Mdir $$folder/verilator \
-	    $(BENCH_SOURCES) $$(cat $$folder/rtl.txt) $(sort $(wildcard tb/models/*.sv)) > $$folder/verilator.log 2>&1 \
-	    || { grep -A4 '%Error' $$folder/verilator.log; exit 1; }; \
+	  $(call bench_build,$$folder,$(BENCH_SOURCES) $$(cat $$folder/rtl.txt) $(BENCH_MODELS)); \
 	  $$folder/verilator/V$(BENCH_TOP) $$(cat $$folder/run.txt) $(BENCH_PERIOD) > $$folder/run.log 2>&1; \
 	  echo $$? > $$folder/status; \
 	done

@@ -4,7 +4,7 @@
 # ECO_BENCH_RUNS names another list
 ECO_BENCH_BUILD = $(ECO)/bench
 ECO_BENCH_SOURCES = $(addprefix $(ECO)/,$(BENCH_SOURCES))
-ECO_BENCH_RTL = $(ECO_ALL_RTL) $(addprefix $(ECO)/,$(sort $(wildcard tb/models/*.sv)))
+ECO_BENCH_RTL = $(ECO_ALL_RTL) $(addprefix $(ECO)/,$(BENCH_MODELS))
 ECO_BENCH_BINARY = $(ECO_BENCH_BUILD)/verilator/V$(BENCH_TOP)
 ECO_BENCH_RUNS ?= $(ECO)/tb/runs.txt
 
@@ -12,9 +12,7 @@ ECO_BENCH_RUNS ?= $(ECO)/tb/runs.txt
 
 $(ECO_BENCH_BINARY): $(ECO)/rtl.ok $(ECO)/tb.ok
 	mkdir -p $(ECO_BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) \
-	  -Mdir $(ECO_BENCH_BUILD)/verilator $(ECO_BENCH_SOURCES) $(ECO_BENCH_RTL) > $(ECO_BENCH_BUILD)/verilator.log 2>&1 \
-	  || { grep -A4 '%Error' $(ECO_BENCH_BUILD)/verilator.log; exit 1; }
+	$(call bench_build,$(ECO_BENCH_BUILD),$(ECO_BENCH_SOURCES) $(ECO_BENCH_RTL))
 
 # The run logs go to build/eco/bench/logs/eco
 bench-eco: BENCH_BUILD = $(ECO_BENCH_BUILD)
