@@ -69,14 +69,14 @@ Testbench                  RTL                    Outcome
                                                   bench-eco``, patches remade on the new base)
 =========================  =====================  ==================================================
 
+The first failure comes at cycle 953 to 962 in eleven runs and at cycle
+9,199 in ``apb``, whose first command follows its register tests.
+
 Commit 32fdfa8 then derived the count of unwritten pages from the
 command's next page instead of a set of written blocks, with the same
 reports: the twelve runs of both revisions pass, ``make bench-faults``
 still catches the fault, and a trial fault (not kept) that ends the command
 one page early fails with "left 1 of 64 counter blocks unwritten".
-
-The first failure comes at cycle 953 to 962 in eleven runs and at cycle
-9,199 in ``apb``, whose first command follows its register tests.
 
 ``make bench-faults`` builds the fault on its own copy of the RTL and runs
 ``+test=workload +seed=1``; it fails unless that run fails with the page
